@@ -1,0 +1,419 @@
+Interface
+=========
+
+Geirrod-DDU takes string fields from the RPC parser, returns a 21-bit handle for each key and sends the handles to the DMA engine as pointer patches, in the order in which the fields arrived. A key that is new is given space in an arena in memory, its bytes are written there over AXI4, and it is inserted into one of four hash banks. This chapter gives everything that can be seen at the ports of ``ddu_top`` and in its registers. The bank partition ``ddu_bank`` is described in the specification (chapter Bank partition), since only ``ddu_top`` instantiates it.
+
+Ports
+-----
+
+All ports but those of the APB slave are synchronous to the rising edge of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - packet clock, 1.0625 GHz (period 0.941 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - reset of the ``clk`` domain, active low, asynchronous assertion
+   * - ``fld_valid``, ``fld_ready``
+     - in, out
+     - 1, 1
+     - field stream handshake
+   * - ``fld_data``
+     - in
+     - 176
+     - key, length and pointer slot of one field
+   * - ``pat_valid``, ``pat_ready``
+     - out, in
+     - 1, 1
+     - patch stream handshake
+   * - ``pat_data``
+     - out
+     - 64
+     - pointer slot and handle
+   * - ``pay_in``
+     - in
+     - 528
+     - payload bus from the parser
+   * - ``pay_out``
+     - out
+     - 528
+     - payload bus to the DMA engine
+   * - ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``
+     - mixed
+     - see below
+     - AXI4 write master to the memory fabric
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - reset of the ``pclk`` domain, active low, asynchronous assertion
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32, 32
+     - APB data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1, 1
+     - APB completion and error
+   * - ``test_mode``
+     - in
+     - 1
+     - 0 in functional use and memory BIST; 1 in scan test
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     - scan chains (see Scan)
+
+Field stream
+------------
+
+A field is accepted at a rising edge of ``clk`` at which ``fld_valid`` and ``fld_ready`` are both 1. ``fld_valid`` must not depend on ``fld_ready``. ``fld_data`` is laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 127:0
+     - key
+     - key bytes, byte 0 in bits 7:0
+   * - 132:128
+     - length
+     - number of key bytes, 1 to 16
+   * - 175:133
+     - slot
+     - byte address of the pointer slot divided by 8
+
+Key bytes at and above the length are ignored: two fields whose first *length* bytes and lengths are equal carry the same key. A length of 0 or above 16 is a protocol error. Such a field is counted in ``BAD_LENGTH`` and answered in its place in the patch stream by a null patch (handle 0). It is looked up nowhere and changes no table.
+
+``fld_ready`` is 0 while ``rst_n`` is low, during the table clear that follows every reset, every ``CTRL.CLEAR`` and every BIST run, while ``CTRL.ENABLE`` is 0, and while a fatal write error is recorded. It is also 0 for back-pressure, when 256 fields are in flight (accepted and not yet sent as patches) or when the input register cannot move on.
+
+Patch stream
+------------
+
+Each accepted field gives exactly one patch, and patches leave in the order in which their fields were accepted. A patch is sent at a rising edge at which ``pat_valid`` and ``pat_ready`` are both 1. Once ``pat_valid`` is 1 it stays 1, and ``pat_data`` stays unchanged, until the patch is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 42:0
+     - slot
+     - the slot of the field, as received
+   * - 63:43
+     - handle
+     - the key's handle; 0 (null) when the key could not be stored or the length was bad
+
+The handle ``h`` of a key names the arena bytes at ``ARENA_BASE + 8 * h``. All fields that carry the same key receive the same handle while the key stays in its bank. A patch with a non-null handle is sent only after the AXI write response of that key's bytes has returned OKAY, so a patch never points at bytes that are not yet in memory.
+
+Outcome of each field:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Handle in the patch
+     - Tables and memory
+   * - length 0 or above 16
+     - 0
+     - unchanged; ``BAD_LENGTH`` counts it
+   * - key found in its bank (stored, or being inserted by an earlier field)
+     - the stored handle
+     - unchanged; ``HITS`` counts it
+   * - key not found, arena has room
+     - a new handle
+     - one arena write; the key is inserted; ``INSERTS`` counts it
+   * - key not found, arena full
+     - 0
+     - nothing is written or inserted; ``NULLS`` counts it
+   * - key found, but an earlier field's insert of it was refused for lack of room
+     - 0
+     - unchanged; ``NULLS`` counts it
+   * - key not found, all ways of its set already hold other keys
+     - a new handle
+     - the key replaces the set's round-robin victim; the victim's key is forgotten and a later field with it is inserted again with a new handle
+
+The same key twice, in any two fields at any distance, gives one insert and one handle. Two different keys of one set in consecutive fields are inserted into two different ways. Fields to different banks are processed side by side, but their patches still leave in arrival order.
+
+Bank and set of a key
+^^^^^^^^^^^^^^^^^^^^^
+
+The bank and set of a key follow from its bytes, which decides which keys compete for the four ways of a set. The key is masked to its length (bytes at and above the length read as 0) and XOR-folded to 32 bits, ``fold = k[31:0] ^ k[63:32] ^ k[95:64] ^ k[127:96]``, and the length is XORed into bits 7:0 of the fold. The hash is the low 32 bits of ``fold * 0x9E3779B1``. Hash bits 31:30 give the bank and bits 29:22 the set. Each bank holds 256 sets of four ways. A new key takes the first free way of its set; in a full set it replaces a way chosen by a round-robin pointer of its bank, so any key of a full set can be displaced by the next insert into that set. While a set has held no more than four different keys since the last clear, none of them is displaced.
+
+Arena allocation
+^^^^^^^^^^^^^^^^
+
+The arena is a run of 8-byte granules starting at ``ARENA_BASE``. A key of 1 to 8 bytes takes one granule and a key of 9 to 16 bytes takes two. The allocation pointer ``ALLOC_PTR`` starts at 1 after every reset and every table clear, so handle 0 is never given out. A two-granule key always starts on an even granule: where the pointer is odd, one granule is skipped. An allocation is refused when it would pass ``ARENA_LIMIT``: a key is given handle ``h`` only if ``h + granules <= ARENA_LIMIT``. A refused allocation leaves the pointer where it was, so a later one-granule key can still fit.
+
+When several banks ask in one cycle, the requests are served in bank order, bank 0 first, so the handles that they receive rise with the bank number. Which of two fields in different banks is served first therefore follows from their bank numbers and the banks' pipelines, not from their order in the field stream; the handles of new keys are not in arrival order.
+
+Payload bus
+-----------
+
+``pay_out`` is ``pay_in`` delayed by exactly two ``clk`` cycles. The two register stages have no reset and no enable: the bus runs on through either reset, and a value in flight during a reset arrives unchanged.
+
+AXI4 write master
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Value
+   * - ``m_axi_awvalid``, ``m_axi_awready``
+     - out, in
+     - 1, 1
+     - address handshake
+   * - ``m_axi_awid``
+     - out
+     - 4
+     - always 0
+   * - ``m_axi_awaddr``
+     - out
+     - 48
+     - ``ARENA_BASE + 8 * h``
+   * - ``m_axi_awlen``
+     - out
+     - 8
+     - always 0 (one beat)
+   * - ``m_axi_awsize``
+     - out
+     - 3
+     - always 4 (16 bytes)
+   * - ``m_axi_awburst``
+     - out
+     - 2
+     - always 1 (INCR)
+   * - ``m_axi_awlock``, ``m_axi_awcache``, ``m_axi_awprot``, ``m_axi_awqos``
+     - out
+     - 1, 4, 3, 4
+     - always 0, 3 (bufferable, modifiable), 0, 0
+   * - ``m_axi_wvalid``, ``m_axi_wready``
+     - out, in
+     - 1, 1
+     - data handshake
+   * - ``m_axi_wdata``
+     - out
+     - 128
+     - the key bytes on their byte lanes
+   * - ``m_axi_wstrb``
+     - out
+     - 16
+     - one bit for each key byte
+   * - ``m_axi_wlast``
+     - out
+     - 1
+     - always 1
+   * - ``m_axi_bvalid``, ``m_axi_bready``
+     - in, out
+     - 1, 1
+     - response handshake
+   * - ``m_axi_bid``
+     - in
+     - 4
+     - ignored
+   * - ``m_axi_bresp``
+     - in
+     - 2
+     - OKAY (0) or EXOKAY (1) is a success; SLVERR (2) and DECERR (3) are fatal
+
+Each new key gives one write of one 16-byte beat. Because ``ARENA_BASE`` is 4 KB aligned and a two-granule key starts on an even granule, the key always lies within one 16-byte line, and no write crosses a 4 KB boundary. Key byte ``i`` of handle ``h`` goes to byte address ``ARENA_BASE + 8h + i``, on lane ``(8h + i) mod 16``, with its strobe set. All other strobes are 0, and the data of lanes without a strobe is 0. ``AWADDR`` is therefore 16-byte aligned for two-granule keys and may be only 8-byte aligned for one-granule keys.
+
+The address and data of a write are offered together, and each stays valid until it is taken, so either may be accepted first. At most 16 writes are outstanding (accepted address and no response yet). ``m_axi_bready`` is 1 whenever the block is out of reset. Writes leave in the order in which keys are granted space, which need not be field order.
+
+A response other than OKAY or EXOKAY is fatal. The block then sets ``STATUS.WRITE_ERROR`` and records the handle of the failed write in ``ERROR_HANDLE``. The patch of the field that inserted that key, and every patch after it, is held back, so no patch carries that handle. ``fld_ready`` goes to 0. Writes that were already granted still go out. Only ``rst_n`` clears the state.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``pclk`` are asynchronous. The configuration, status and counters live in the ``clk`` domain. The APB slave lives in the ``pclk`` domain and reaches them through a four-phase request and acknowledge handshake.
+
+``rst_n`` resets the ``clk`` domain, including the four banks. It is also the reset of the peers on ``clk``: the parser's field stream, the DMA engine's patch stream and the AXI port (its ARESETn), so those peers are reset together with the block. A field or patch that is caught by the edge at which the reset takes effect is lost on both sides, and writes in flight in the fabric are abandoned with the fabric's own reset. While the ``clk`` domain is in reset, ``fld_ready``, ``pat_valid``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are 0, so no port accepts a transfer, and every APB access to a register completes with ``PSLVERR`` (reads return 0, writes are dropped). The registers return to their reset values. When the reset ends, the banks clear their tables (about 260 cycles); ``fld_ready`` stays 0 during that time and while ``CTRL.ENABLE`` is 0, which is its reset value. The APB slave answers normally during the clear.
+
+``presetn`` resets the APB slave and the ``pclk`` half of the handshake. The ``clk`` domain runs on and traffic continues, with the configuration unchanged. While ``presetn`` is low ``apb_pready`` and ``apb_pslverr`` are 0 and no access is taken. An access that was in progress when the reset came is abandoned: a write has either been applied whole or not at all.
+
+Both resets are asserted asynchronously and released synchronously, and their assertion reaches the logic synchronously too, through two further flip-flops after each synchronizer. Each reset must be held low for at least 50 ns, which covers 5 cycles of ``pclk`` and 53 cycles of ``clk``. The resets may be applied alone or together, in any order, and at any point of a transfer between the clocks.
+
+An APB access in the first ``pclk`` cycle after ``presetn`` rises is served normally. A field offered in the first ``clk`` cycle after ``rst_n`` rises is not accepted (``fld_ready`` is 0 until the table clear has ended and ``CTRL.ENABLE`` has been set).
+
+APB slave
+---------
+
+The slave follows AMBA APB with ``PREADY`` and ``PSLVERR``. An access to a register holds ``apb_pready`` at 0 for several ``pclk`` cycles, because it crosses into the ``clk`` domain and back. Accesses to unused addresses, and accesses while the ``clk`` domain is in reset, complete with ``PSLVERR``; such a write changes nothing and such a read returns 0. Writes to read-only registers are ignored without an error.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4444_5501
+     - identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``ENABLE``: fields are accepted. Bit 1 ``CLEAR``: write 1 to clear the tables and reset ``ALLOC_PTR`` (reads 0). Bit 2 ``BIST_START``: write 1 to start the memory BIST (reads 0)
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - bit 0 ``IDLE``: no field in flight and no write outstanding. Bit 1 ``CLEARING``. Bit 2 ``BIST_BUSY``. Bit 3 ``BIST_DONE`` (sticky until the next start). Bit 4 ``BIST_REFUSED`` (sticky, write 1 to clear). Bit 5 ``WRITE_ERROR`` (sticky until ``rst_n``). Bit 6 ``PARITY_ERROR`` (sticky, write 1 to clear)
+   * - 0x00C
+     - ``BIST_FAIL``
+     - RO
+     - 0
+     - one fail bit for each macro, bits 21:0 (table below)
+   * - 0x010
+     - ``ARENA_BASE_LO``
+     - RW
+     - 0
+     - bits 31:12 of ``ARENA_BASE``; bits 11:0 read 0
+   * - 0x014
+     - ``ARENA_BASE_HI``
+     - RW
+     - 0
+     - bits 47:32 of ``ARENA_BASE`` in bits 15:0
+   * - 0x018
+     - ``ARENA_LIMIT``
+     - RW
+     - 0x1F_FFFF
+     - arena size in granules, bits 20:0
+   * - 0x01C
+     - ``ALLOC_PTR``
+     - RO
+     - 1
+     - next free granule
+   * - 0x020
+     - ``ERROR_HANDLE``
+     - RO
+     - 0
+     - handle of the first write whose response failed
+   * - 0x024
+     - ``FIELDS``
+     - RO
+     - 0
+     - fields accepted
+   * - 0x028
+     - ``HITS``
+     - RO
+     - 0
+     - fields whose key was found
+   * - 0x02C
+     - ``INSERTS``
+     - RO
+     - 0
+     - keys inserted
+   * - 0x030
+     - ``NULLS``
+     - RO
+     - 0
+     - fields with a good length answered with handle 0
+   * - 0x034
+     - ``BAD_LENGTH``
+     - RO
+     - 0
+     - fields with a length of 0 or above 16
+   * - 0x038
+     - ``PARITY_ERRORS``
+     - RO
+     - 0
+     - meta ways whose parity failed on a read
+   * - 0x03C
+     - ``BIST_CYCLES``
+     - RO
+     - 0
+     - ``clk`` cycles from the start of the last BIST run to its end
+
+Counters are 32 bits wide, wrap, and are cleared by ``rst_n`` alone. ``FIELDS`` equals ``HITS + INSERTS + NULLS + BAD_LENGTH`` once the block is idle.
+
+Writes to ``ARENA_BASE_LO``, ``ARENA_BASE_HI`` and ``ARENA_LIMIT`` take effect for allocations and writes granted after the access completes; software changes them only while the block is idle.
+
+Memory BIST
+-----------
+
+Writing 1 to ``CTRL.BIST_START`` while the block is idle (``CTRL.ENABLE`` is 0, ``STATUS.IDLE`` is 1 and no clear is running) starts the memory BIST of all 22 macros at once: one controller in each bank for its five macros and one at the top for its two. Otherwise the request is refused, ``STATUS.BIST_REFUSED`` is set and nothing else changes. Each controller runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) twice, first with a solid background (all zeros and all ones), then with a checkerboard (0x55 and 0xAA bytes, inverted on odd addresses). ``STATUS.BIST_BUSY`` is 1 while any controller runs. When all have ended, ``BIST_FAIL`` holds one bit for each macro that returned a wrong value, ``STATUS.BIST_DONE`` is set, ``BIST_CYCLES`` holds the duration, and the tables are cleared again, since BIST overwrites them. A run takes about 5,200 cycles, and at most 15,000.
+
+.. list-table:: ``BIST_FAIL`` bits
+   :header-rows: 1
+
+   * - Bits
+     - Macro
+   * - 5k to 5k+3 (k = 0 to 3)
+     - key ways 0 to 3 of bank k (instances ``u_bank<k>.u_key<w>``)
+   * - 5k+4
+     - meta memory of bank k (``u_bank<k>.u_meta``)
+   * - 20
+     - slot FIFO (``u_slot_ram``)
+   * - 21
+     - patch queue (``u_patch_ram``)
+
+Simultaneous requests
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - the same key in two fields at any distance, including back to back and while the first is being inserted
+     - one insert; both patches carry its handle; the second patch also waits for the first's write response
+   * - two new keys of one set in consecutive fields
+     - inserted into different ways; neither is lost
+   * - a new key for a set whose four ways all have inserts pending
+     - the field waits in its bank until a way is free
+   * - allocation requests from several banks in one cycle
+     - served in bank order; a refusal of one does not change the others' grants
+   * - a write response and the patch that waits for it, in one cycle
+     - the patch can leave from the next cycle on, never in the cycle of the response or before it
+   * - a patch whose write failed, and a later patch whose write succeeded
+     - both are held; patches leave in order only
+   * - an APB access while ``rst_n`` is low
+     - completes with ``PSLVERR``
+   * - an APB access during BIST
+     - served normally; ``CTRL`` writes other than to ``BIST_START`` take effect at once, a second ``BIST_START`` is refused
+   * - ``CTRL.CLEAR`` while fields are in flight
+     - software must disable and wait for ``STATUS.IDLE`` first; a clear that is written while not idle is carried out once idle is reached, and fields are not accepted meanwhile
+   * - ``rst_n`` during a transfer between the clocks
+     - the APB access completes with ``PSLVERR``; a write may or may not have reached its register before the reset, which clears it anyway
+   * - ``presetn`` during a transfer between the clocks
+     - the access is abandoned; a write has been applied whole or not at all
+
+Scan
+----
+
+In scan test ``test_mode`` is 1. The ``pclk`` registers are then clocked from ``clk``, the synchronized resets are held inactive, and all flip-flops but the reset synchronizers' shift on ``clk`` while ``scan_en`` is 1, at up to 100 MHz. Chains 0 to 3 are the top's own, including the payload registers; chains 4k+4 to 4k+7 run through bank k. ``scan_in[i]`` enters chain ``i`` and ``scan_out[i]`` leaves it. The chains are stitched after placement, and their lengths and unscanned flip-flops are given in the integration notes. ``scan_out`` is 0 in the RTL, before stitching. With ``test_mode`` and ``scan_en`` at 0 the scan inputs have no effect.
