@@ -248,7 +248,7 @@ AXI4 write master
 
 Each new key gives one write of one 16-byte beat. Because ``ARENA_BASE`` is 4 KB aligned and a two-granule key starts on an even granule, the key always lies within one 16-byte line, and no write crosses a 4 KB boundary. Key byte ``i`` of handle ``h`` goes to byte address ``ARENA_BASE + 8h + i``, on lane ``(8h + i) mod 16``, with its strobe set. All other strobes are 0, and the data of lanes without a strobe is 0. ``AWADDR`` is therefore 16-byte aligned for two-granule keys and may be only 8-byte aligned for one-granule keys.
 
-The address and data of a write are offered together, and each stays valid until it is taken, so either may be accepted first. At most 16 writes are outstanding (accepted address and no response yet). ``m_axi_bready`` is 1 whenever the block is out of reset. Writes leave in the order in which keys are granted space, which need not be field order.
+The address and data of a write are offered together, and each stays valid until it is taken, so either may be accepted first. At most 16 writes are outstanding (accepted address and no response yet). ``m_axi_bready`` is 1 whenever the block is out of reset. Writes of one bank leave in the order in which its keys were granted space. Writes of different banks may leave in any order, and neither follows field order.
 
 A response other than OKAY or EXOKAY is fatal. The block then sets ``STATUS.WRITE_ERROR`` and records the handle of the failed write in ``ERROR_HANDLE``. The patch of the field that inserted that key, and every patch after it, is held back, so no patch carries that handle. ``fld_ready`` goes to 0. Writes that were already granted still go out. Only ``rst_n`` clears the state.
 

@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan in the Specification was reviewed before design work, against the requirements alone. Concrete cases were worked through it step by step (area and pin counts against the floorplan, timing budgets across the levels and corners, the clock and power plans, and the design's own hazards), and its budgets were recomputed. Each finding below was shown with its failing case, and the plan was corrected. A second review, of the bank's in-flight rules, the result path, the resets and the power check, gave rows 15 to 19.
+
+The covering runs are the testbench runs by their names and the flow's own checks, which are the floorplan check, the global-route congestion map, the scan shift simulation and the four-state reset simulation. The bank pipeline model and the patch order model are the Murphi models of the bank's tables and of the patch order.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - An insert leaves the in-flight table at its SRAM write, but a lookup that read the set one or two cycles before that write compares later. It misses a key that is being inserted and gives it a second handle, and its meta word, built from its stale read, erases the earlier insert or pairs a key with another key's handle.
+     - serious
+     - Entries stay after their write for as long as a lookup that read before it can still compare, a lookup matches the entries written after its read, and each insert builds its meta word from the newest committed meta of its set. Row 15 gives the final form of the first rule.
+     - bank pipeline model, ``forwarding`` run (a key repeated at every distance from 1 to 12 fields, different keys of one set back to back)
+   * - 2
+     - A key of 9 to 16 bytes granted granules 511 and 512 of an arena aligned to 4 KB gives a two-beat burst across a 4 KB boundary, which AXI4 forbids. At the target load this happens about once every 4,500 cycles.
+     - serious
+     - A two-granule key starts on an even granule and ``ARENA_BASE`` is 4 KB aligned, so every write is a single 16-byte beat.
+     - the AXI slave model of every run, which fails any burst longer than one beat or crossing 4 KB, and the ``axi`` run, which drives the pointer to odd granules and page ends
+   * - 3
+     - A write response of SLVERR still released its patch, and every later field with that key got a handle to bytes that were never written.
+     - serious
+     - A response other than OKAY or EXOKAY stops the patch stream ahead of the affected patch and records a sticky error with its handle. Only ``rst_n`` recovers.
+     - ``axi`` run with an erroring response (no patch carries that handle, ``STATUS`` and ``ERROR_HANDLE`` show it)
+   * - 4
+     - ``rst_n`` alone, while an address has been accepted and its data is pending, leaves the fabric pairing the next write's data with the old address. A field taken at the reset edge is lost while the parser counts it as delivered.
+     - serious
+     - ``rst_n`` is also the reset of the field and patch streams and the AXI port's ARESETn. Interface states it and the testbench resets its models with it.
+     - ``resets`` run (each reset alone and both together, mid-traffic and mid-burst, an access in the first cycle after each reset ends)
+   * - 5
+     - The slot FIFO macro (33.25 x 46.8 µm) does not fit a band of 50 µm with its halo. Over it M4 is lost, which leaves 91% of the M6 tracks for the 700 long nets that pass.
+     - serious
+     - The slot FIFO, the patch queue and the reassembler stand in a column at the east end of the bank row.
+     - floorplan check, global-route congestion map
+   * - 6
+     - The banks' scan and test ports sat on their south edge, which is the die edge, and the top has no horizontal layer over a bank, so ``scan_en``, ``test_mode`` and the bank chains could not be reached.
+     - serious
+     - Every bank port, scan and test included, is on the bank's north edge, and the test wires reach the band up the channels.
+     - floorplan check (pin sides), scan shift simulation through every chain
+   * - 7
+     - With a plain full flag two registers away from the dispatcher, a run of new keys to one bank fills its four-entry FIFO and the next two fields are dropped. The slot FIFO still names that bank, and the reassembler waits for ever.
+     - serious
+     - The dispatcher holds a credit counter for each bank, and each bank's FIFO holds the credit loop plus one entry.
+     - ``one_bank`` run (every key to one bank and missing, and one key repeating, so the bank takes a lookup every cycle)
+   * - 8
+     - With ways 0 to 2 valid and the round-robin pointer at way 3, two misses in one set a cycle apart both write way 3, and the first insert is lost.
+     - moderate
+     - The victim is chosen among the ways with no insert pending, and a lookup waits while every way of its set is pending.
+     - bank pipeline model, ``forwarding`` run (two misses in a part-full set one cycle apart)
+   * - 9
+     - A synchronously reset register behind a clock gate whose enable is itself in reset sees no clock edge during ``rst_n`` and leaves reset unknown.
+     - moderate
+     - The clock gate wrapper opens its clock while the synchronized reset is active.
+     - four-state reset simulation
+   * - 10
+     - A bank of 74 x 180 µm at 54% leaves 0.053 µm² of cell area for each of 20,000 logic cells, less than the smallest two-input gate, so the bank would land near 60 to 65%. No full-width band that carries about 1,000 long nets can hold the top at 46%.
+     - moderate
+     - Banks are sized from the area after scan substitution with the macro halos. The top's logic regions are held at 46%, and the rest of the band is a routing channel whose height is derived from its tracks. The top's utilization over the whole band stays far below 46%, and this conflict with the requirements stays recorded.
+     - floorplan check (utilization of each region) on the first synthesis and placement
+   * - 11
+     - One balanced clock tree cannot give the AXI, patch and payload output registers the short latency that their output budgets need and also match the bank's insertion delay at the registers on the bank edges.
+     - moderate
+     - The clock plan is a written latency budget. The bank's insertion delay is stated in its abstract, the registers on the bank edges are balanced to it, and the port registers sit on an early branch of at most about 200 ps, with payload stage 2 near 85% of the width.
+     - clock tree figures and port timing of the first full sign-off pass, flat timing check across both levels
+   * - 12
+     - A 64-bit patch fills the patch queue's word and leaves no room to record whether it waits for a write response, and for which.
+     - minor
+     - Release tags stand in a flip-flop FIFO beside the queue, and write responses are counted for each bank.
+     - patch order model, ``axi`` run (slow write responses)
+   * - 13
+     - The second stage of a reset synchronizer needs an asynchronous clear, and the kit's only such flip-flop has no scan form.
+     - minor
+     - Both asynchronous-clear stages stay off the chains with a written reason, and ``test_mode`` holds the synchronized resets inactive in shift.
+     - list of unscanned flip-flops from the chain stitching, scan shift simulation
+   * - 14
+     - Resetting the payload stages puts zeros on ``pay_out`` while the parser and the DMA engine run on, and adds about 1,000 reset gates.
+     - minor
+     - The payload stages have no reset.
+     - ``resets`` run (``pay_out`` follows ``pay_in`` across each reset)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 8 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - 15
+     - A miss to a set whose four ways are all pending holds the compare stage. Behind it waits a lookup of another set whose key is being inserted. If the insert's entry leaves the table a fixed number of cycles after its write, it is gone when that lookup compares. The lookup misses, takes another way and writes a stale meta word, and one key ends up with another key's handle.
+     - serious
+     - A lookup records the entries not yet written when it issues its read and carries the record to its compare. An entry is freed by the pipeline's advances, once no lookup holds it, and never by a count of cycles.
+     - fixed in the plan
+     - bank pipeline model with the cycle-count rule as its fault case, ``forwarding`` run (a repeating key of one set while another set's four ways fill)
+   * - 16
+     - The top's static IR-drop analysis sees each bank as an abstract. Without the banks' current it can pass a grid that fails once the banks draw their power through it.
+     - moderate
+     - No change to the design. The sign-off command adds each hardened block's power from that block's own run by default.
+     - open, to be confirmed at the first full pass
+     - sign-off of the top at the first full pass
+   * - 17
+     - With one granule left in the arena, a new 16-byte key and a new 8-byte key reach one full set a cycle apart. The younger builds its meta word from the older's pending fields, and the older is then refused. The younger writes a zero length and handle into the older's way while that way's key SRAM still holds the key it had, so that key is lost or answered with another key's fields.
+     - serious
+     - Each entry's base meta word is built from committed meta words only, which are the lookup's read and the writes of older entries. A refused entry writes nothing and changes no base.
+     - fixed in the plan
+     - ``arena_full`` run (this case), bank pipeline model
+   * - 18
+     - ``res_`` had no back-pressure. With the patch sink stalled, a bank's result FIFO at the top overflows and an outcome is lost, so the reassembler joins later fields with the wrong outcomes or waits for ever.
+     - serious
+     - A bank sends on ``res_`` only while it holds a result credit and on ``wrq_`` only while it holds a write credit, so it stalls instead of overrunning the top.
+     - fixed in the plan
+     - ``stalls`` run (``pat_ready`` held at 0 while 256 fields are sent, many to one bank), patch order model
+   * - 19
+     - An asynchronous reset assertion went straight into synchronously reset flip-flops. ``presetn`` falling just before the ``pclk`` edge that loads the bridge's request, address and data made the request flip-flop load 1 while some data flip-flops were already reset, and the ``clk`` domain then wrote a mixed value.
+     - serious
+     - Two plain flip-flops follow each synchronizer, so assertion reaches the synchronously reset logic at a clock edge, and at the same edge for all of it.
+     - fixed in the plan
+     - ``crossings`` run (``presetn`` in every ``pclk`` cycle of a register write while traffic runs), ``resets`` run, four-state reset simulation

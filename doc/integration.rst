@@ -1,0 +1,148 @@
+Integration notes
+=================
+
+Geirrod-DDU is delivered to chip integration as one hard block, ``ddu_top``, into which the four bank partitions and the SRAM macros are merged. The chip holds two instances, one for each 400 Gb/s port, and each is integrated alike. The block's ports, registers and behaviour are specified in Interface, and its design, floorplan and clock plan in the Specification. These notes give what chip integration needs besides.
+
+Hand-off views
+--------------
+
+Every view is built by make from a clean checkout of the repository and the installed tools. None has been built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+     - Status
+   * - GDS
+     - ``ddu_top`` with the banks and all 22 macros merged
+     - to be built
+   * - LEF abstract
+     - outline, pins, routing blockages on M1 to M7, supply pins on M9
+     - to be built
+   * - Liberty
+     - timing views of ``ddu_top`` at SS, TT and FF, from the routed design
+     - to be built
+   * - netlist
+     - final gate-level netlist with the scan chains, the banks as instances of ``ddu_bank``
+     - to be built
+   * - SPEF
+     - extracted parasitics for each corner, of the top and of the bank
+     - to be built
+   * - SDC
+     - one file for the modes ``func``, ``mbist`` and ``shift``, the mode taken from ``SIGNOFF_MODE``
+     - to be built
+   * - BIST and scan port description
+     - these notes, with Interface (Memory BIST and Scan)
+     - written
+
+The outline is planned at about 375 x 240 µm and is fixed by the floorplan from the synthesized netlist (Specification, Floorplan). The pin sides are given in Specification, Channels and pins.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the centre of the north edge and ``pclk`` on the south edge with the APB ports. The two are asynchronous, and the block needs no phase relation between them. The registers of every ``clk`` port sit on an early branch of the block's clock tree, at most about 200 ps from the ``clk`` pin (Specification, Clock latency budget). The port budgets count from the mean arrival of ``clk`` at those registers, so the block's side of each interface is later than the ``clk`` pin by that latency. The arcs of the Liberty view count from the ``clk`` pin and include it, and the chip times the parser, the DMA engine and the memory fabric against them.
+
+``rst_n`` is also the reset of the block's peers on ``clk``, which are the parser's field stream, the DMA engine's patch stream and the AXI port (its ARESETn), and the chip must reset them together (Interface, Clocks and resets). ``presetn`` belongs to the APB peer. Each reset may be asserted asynchronously, alone or with the other, and must be held low for the minimum length given in Interface. After ``rst_n`` the block clears its tables before it takes fields, and software then sets ``CTRL.ENABLE``.
+
+Memory BIST over APB
+--------------------
+
+The memory BIST runs at speed on ``clk`` and is driven over APB on ``pclk``. A run over all 22 macros goes as follows.
+
+#. Write ``CTRL`` with ``ENABLE`` at 0, so that no field is accepted.
+#. Read ``STATUS`` until ``IDLE`` is 1 and ``CLEARING`` is 0.
+#. Write ``CTRL`` with ``ENABLE`` at 0 and ``BIST_START`` at 1.
+#. Read ``STATUS``. If ``BIST_REFUSED`` is 1 the block was not idle, so write 1 to that bit to clear it and go back to step 2.
+#. Read ``STATUS`` until ``BIST_BUSY`` is 0 and ``BIST_DONE`` is 1.
+#. Read ``BIST_FAIL``, which holds one bit for each macro (Interface, Memory BIST), and ``BIST_CYCLES``.
+#. Read ``STATUS`` until ``CLEARING`` is 0, since the tables are cleared after the run, and set ``CTRL.ENABLE`` to resume traffic.
+
+A run lasts about 5 µs at the packet clock. Each register access takes several ``pclk`` cycles, because it crosses into the ``clk`` domain and back. A macro passes when its bit of ``BIST_FAIL`` is 0.
+
+Scan
+----
+
+Scan test uses the south-edge ports ``test_mode``, ``scan_en``, ``scan_in[19:0]`` and ``scan_out[19:0]``. With ``test_mode`` and ``scan_en`` at 1, every scanned flip-flop shifts on ``clk`` at up to 100 MHz, those of the ``pclk`` domain included, which the test clock mux then clocks from ``clk``. ``test_mode`` holds the synchronized resets inactive, and ``rst_n`` and ``presetn`` should be held high throughout. ``pclk`` has no effect in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chains
+     - Flip-flops
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - top chains 0 to 3
+     - to be measured
+   * - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - chains 0 to 3 of bank 0
+     - to be measured
+   * - ``scan_in[11:8]``, ``scan_out[11:8]``
+     - chains 0 to 3 of bank 1
+     - to be measured
+   * - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - chains 0 to 3 of bank 2
+     - to be measured
+   * - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - chains 0 to 3 of bank 3
+     - to be measured
+
+The four banks are one hardened design, so their chains are alike. The top's chains hold the two payload stages. The chain lengths are fixed by the stitching after placement. No lockup latch stands in any chain, because no chain crosses between the levels.
+
+Four flip-flops are not scanned, the two asynchronous-clear stages of the ``clk`` reset synchronizer and the two of the ``pclk`` reset synchronizer. The kit's only flip-flop with an asynchronous clear has no scan form. Test patterns are not part of the hand-off, and the shift path of every chain is verified by the scan shift simulation on the routed netlist (to be run).
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input and output delay
+   * - ``fld_valid``, ``fld_ready``, ``fld_data``
+     - west
+     - ``clk``
+     - 0 to 0.376 ns
+   * - ``pay_in``, ``pay_out``
+     - west, east
+     - ``clk``
+     - 0 to 0.470 ns
+   * - ``pat_valid``, ``pat_ready``, ``pat_data``
+     - east
+     - ``clk``
+     - 0 to 0.423 ns
+   * - ``m_axi_*``
+     - north
+     - ``clk``
+     - 0 to 0.518 ns
+   * - ``apb_*``
+     - south
+     - ``pclk``
+     - 0 to 4.0 ns
+   * - every port in ``shift``
+     - all
+     - ``clk`` at 10 ns
+     - 0 to 40% of the period
+
+A budget applies to inputs and outputs alike, so ``fld_ready`` has an output delay of up to 0.376 ns. The budgets count from the mean arrival of the clock at the block's port registers. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF. The corners, uncertainty and derates of sign-off are given in the Specification (Modes and case analysis, and Targets). The payload bus crosses the block in two register stages and has no reset (Interface, Payload bus).
+
+Power and IR drop
+-----------------
+
+The block's supplies are VDD and VSS, with pins on M9 over the whole die. The block's static IR-drop limit is 3% per rail, measured from those pins and shared between the banks and the top's grid (Specification, Power grid and IR drop). The chip's own drop up to the block's pins comes on top of it.
+
+The power of the SRAM macros is estimated in Specification, Memories. The power of the logic is to be measured from the activity of the testbench's workload run. The top's drop analysis adds each bank's power from the bank's own sign-off run, which is to be confirmed at the first full pass.
+
+What is estimated
+-----------------
+
+The following figures are estimates or are not measured yet.
+
+* Timing through every SRAM macro rests on the kit's typical view with a 10% derate, so every path that starts or ends at a macro is an estimate.
+* SRAM power is the figure per macro in Specification, Memories, and the macros' behaviour in simulation is the project's own model of each.
+* The outline and the bank size are planned from cell estimates until the floorplan sizes them from the synthesized netlist.
+* The bank's insertion delay, the chain lengths, the logic's power and the IR drop are to be measured.
+* Throughput, hit latency and BIST duration are to be measured by the testbench on the RTL and on the netlists.
+* Flat timing across both levels with extracted parasitics is to be run.

@@ -1,0 +1,731 @@
+Specification
+=============
+
+Geirrod-DDU is the string-interning deduplicator of the RPC offload chip, which holds two instances of it, one for each 400 Gb/s port. The RPC parser hands it up to one string field a cycle. The block hashes the key of each field, looks it up in one of four hash banks and answers the field with a 21-bit handle that names the key's bytes in an arena in memory. A key that is not found is given arena space, its bytes are written there over AXI4, and it is inserted, so later fields with the same key receive the same handle. The handles leave as pointer patches to the DMA engine, in the order in which the fields arrived.
+
+What is seen at the ports and in the registers is specified in Interface. This specification gives the design behind it, its floorplan and clocking, and the budgets between its levels. The design is built in the ASAP7 kit for the packet clock of Targets and has two levels. The bank partition is hardened once and placed four times, and the top holds everything else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+     - Top routing layer
+   * - bank partition
+     - ``ddu_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 24,000
+     - five ``fakeram_256x128``
+     - M6
+   * - top
+     - ``ddu_top``
+     - one
+     - 18,000, banks excluded
+     - ``fakeram7_64x256``, ``fakeregfile_128x64``
+     - M7
+
+The planned cell counts are estimates. The size limits in the sign-off configuration are twice these, 48,000 cells for the bank and 36,000 for the top. The number of ways is ``WAYS`` in the package ``ddu_pkg``. Four are planned and two to four are accepted, and the value is fixed once, from the first synthesis, as the one whose cell count lies nearest the planned size. ``ddu_bank`` is instantiated without parameter overrides.
+
+Function
+--------
+
+A field is taken into the input register. Its key is masked to its length, XOR-folded to 32 bits with the length XORed into bits 7:0, and multiplied by 0x9E3779B1, of which the low 32 bits are kept (Interface, Bank and set of a key). The constant has 19 set bits, so the product is the sum of 19 shifted copies of the fold. They are reduced by a tree of 3:2 compressors over two register stages and closed by a final add, in the manner of the Wallace tree in section 2.2.5 of T. Gonçalves, *Multiplicação de inteiros em hardware digital: implementação em VHDL*, Universidade NOVA de Lisboa, 2024. Bits 31:30 of the hash choose the bank and bits 29:22 the set. A field with a bad length bypasses the banks.
+
+The slot, the bank and the bad-length flag of every field are written in arrival order to the slot FIFO. The dispatcher sends the masked key, the length and the set to the chosen bank. The bank reads the set, compares the key with its four ways and with the inserts that it has in flight, and returns an outcome. For a miss it asks the allocator for arena space, writes the key and the set's meta word into its SRAMs and passes the key to the AXI write engine. The reassembler takes the fields back in arrival order from the slot FIFO, joins each with the next outcome of its bank and queues the patch. A patch with a handle leaves only once the write of that handle's bytes has been answered with OKAY.
+
+Pipeline
+--------
+
+Stages are counted in cycles from the acceptance of a field. The table gives the hit path without contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Registers and work
+   * - 0
+     - top
+     - input register, with a skid register so that ``fld_ready`` comes from a flip-flop
+   * - 1
+     - top
+     - mask, fold, first compressor levels
+   * - 2
+     - top
+     - last compressor levels, final add
+   * - 3
+     - top
+     - sequence count, slot FIFO staging, credit check, dispatch register over the bank
+   * - 4
+     - bank
+     - port register, input FIFO (passed through when empty)
+   * - 5
+     - bank
+     - read issue into the SRAM input registers, with the BIST mux in front of them
+   * - 6
+     - bank
+     - SRAM read
+   * - 7
+     - bank
+     - capture flip-flops fed straight from the SRAM read data pins
+   * - 8
+     - bank
+     - key, length and parity compares, in-flight check, way select, outcome register
+   * - 9
+     - bank
+     - result queue and ``res_`` port register
+   * - 10
+     - top
+     - band register over the bank
+   * - 11
+     - top
+     - result FIFO of the bank
+   * - 12
+     - top
+     - reassembler, patch queue write (passed through when the queue is empty)
+   * - 13
+     - top
+     - patch queue read
+   * - 14
+     - top
+     - output register, ``pat_valid``
+
+A hit therefore reaches ``pat_valid`` about 15 cycles after it is accepted. The latency target (Targets) leaves room for register stages that the band's wires may call for.
+
+The dispatcher holds a credit counter for each bank, which starts at the depth of the bank's input FIFO. A credit is spent with each lookup sent, and it returns with each pop of the FIFO as a ``dsp_credit`` pulse through the band register. The loop from the dispatch register through the bank and back to the counter takes at most seven cycles, so the eight entries of the FIFO let one bank take a lookup every cycle. When the field's bank holds no credit, or 256 fields are in flight, stages 0 to 3 hold and ``fld_ready`` falls, and the skid register keeps the field that was offered meanwhile.
+
+Bank partition
+--------------
+
+``ddu_bank`` holds four ways of 256 sets. Each key way is one ``fakeram_256x128`` (``u_key0`` to ``u_key3``) and the meta words of the sets are one more (``u_meta``). Every port is on the north edge, and every port but ``rst_n`` is registered inside the bank, so no path runs through the bank combinationally.
+
+Ports
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - packet clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronized reset, used synchronously, active low
+   * - ``dsp_valid``
+     - in
+     - 1
+     - one lookup, sent only while the top holds a credit
+   * - ``dsp_key``
+     - in
+     - 128
+     - key, masked to its length (bytes at and above the length are 0)
+   * - ``dsp_len``
+     - in
+     - 5
+     - length, 1 to 16
+   * - ``dsp_set``
+     - in
+     - 8
+     - set, hash bits 29:22
+   * - ``dsp_credit``
+     - out
+     - 1
+     - one-cycle pulse for each pop of the input FIFO
+   * - ``res_valid``
+     - out
+     - 1
+     - one outcome, in the bank's lookup order, sent only while the bank holds a result credit
+   * - ``res_handle``
+     - out
+     - 21
+     - handle, 0 (null) for an arena refusal or a hit on a refused insert
+   * - ``res_inserted``
+     - out
+     - 1
+     - 1 when this lookup inserted its key, 0 for a hit or a null outcome
+   * - ``res_wnum``
+     - out
+     - 10
+     - write number that the patch waits for (Write numbers and patch release)
+   * - ``res_credit``
+     - in
+     - 1
+     - one-cycle pulse for each pop of the top's result FIFO of this bank
+   * - ``alc_req``
+     - out
+     - 1
+     - one-cycle pulse, one allocation request
+   * - ``alc_two``
+     - out
+     - 1
+     - with ``alc_req``, 1 for two granules (lengths 9 to 16)
+   * - ``alc_gnt``
+     - in
+     - 1
+     - one-cycle pulse, the grant of the oldest outstanding request
+   * - ``alc_handle``
+     - in
+     - 21
+     - with ``alc_gnt``, the handle, 0 for a refusal
+   * - ``wrq_valid``
+     - out
+     - 1
+     - one arena write, sent only while the bank holds a write credit
+   * - ``wrq_key``, ``wrq_len``, ``wrq_handle``
+     - out
+     - 128, 5, 21
+     - key, length and handle of the write
+   * - ``wrq_credit``
+     - in
+     - 1
+     - one-cycle pulse for each pop of the top's write buffer of this bank
+   * - ``ctl_clear``
+     - in
+     - 1
+     - one-cycle pulse, clear the tables, given only while the bank is idle
+   * - ``ctl_bist_start``
+     - in
+     - 1
+     - one-cycle pulse, run the memory BIST and then clear, given only while the bank is idle
+   * - ``ctl_busy``
+     - out
+     - 1
+     - 1 while clearing or running BIST, and from reset until the first clear has ended
+   * - ``ctl_idle``
+     - out
+     - 1
+     - 1 when no lookup, outcome, insert or write is held in the bank
+   * - ``ctl_bist_done``
+     - out
+     - 1
+     - the last BIST run has ended (0 from a start to its end, and after reset)
+   * - ``ctl_bist_fail``
+     - out
+     - 5
+     - valid with ``ctl_bist_done``, key ways 0 to 3 in bits 3:0 and meta in bit 4
+   * - ``ctl_parity_errors``
+     - out
+     - 3
+     - number of meta ways whose parity failed in the lookup compared in this cycle (0 to 4)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - scan test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - the bank's four scan chains (``scan_out`` is 0 in the RTL, before stitching)
+
+With ``WAYS`` below four only the macros ``u_key0`` up to the last way exist, and the fail bits of the missing ways read 0.
+
+The three credit loops across the boundary start at the values below after reset. The names are constants of ``ddu_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Credit
+     - Initial count
+     - Counted in
+     - Returned by
+   * - dispatch
+     - 8 (``BANK_FIFO_DEPTH``)
+     - top
+     - ``dsp_credit``
+   * - result
+     - 8 (``RESULT_CREDITS``)
+     - bank
+     - ``res_credit``
+   * - write
+     - 4 (``WRITE_CREDITS``)
+     - bank
+     - ``wrq_credit``
+
+Lookup
+^^^^^^
+
+A lookup reads its set from all five SRAMs in one cycle of the SRAM port. In the compare stage a way hits when it is valid, its parity is good, its length equals the lookup's and its key equals the lookup's masked key. Each way's compare sits beside its macro and sends one hit bit to the way select. Keys are unique within a set by construction, so at most one way hits. A hit returns the stored handle.
+
+The SRAM port of a bank does one read or one write a cycle. An insert writes the victim way's key SRAM and the meta SRAM in the same cycle, and the read issue waits in that cycle. Every cycle of the port is therefore either a read or a write, and every write is ordered against every read.
+
+The meta word of a set holds a 32-bit field for each way, way *w* in bits 32w+31 to 32w.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of a way's field
+     - Content
+   * - 31:27
+     - unused, written 0
+   * - 26
+     - valid
+   * - 25:22
+     - length less one
+   * - 21:1
+     - handle
+   * - 0
+     - parity, chosen so that the XOR of bits 26:0 is 0
+
+A way whose parity fails counts as invalid and is reported on ``ctl_parity_errors``. Its key is then inserted again by the next field that carries it.
+
+In-flight table
+^^^^^^^^^^^^^^^
+
+Each miss takes an entry of the in-flight table at its compare stage. The table has eight entries. An entry holds the set, key, length and way of its insert, its base meta word and its state (waiting for its grant, granted and not yet written, written, or refused), and once granted its handle and write number.
+
+When a lookup issues its SRAM read, it records which entries are not yet written. Those entries, and every entry allocated after the read, are visible to the lookup, because its read cannot show their writes. A lookup whose key and length match a visible entry of its set hits on that entry. Its handle is the entry's handle once the grant arrives, or null if the grant is refused, and its write number is the entry's.
+
+The record is taken at the read and travels with the lookup, so visibility follows the pipeline's advances and not a count of cycles. An entry is freed once it is written or refused and no lookup between read issue and compare still holds it in its record. A lookup held by a stall between its read and its compare therefore keeps every entry that it needs. A stall never drops or repeats a lookup, and a lookup whose read is issued again takes a new record.
+
+A lookup waits in the compare stage while it misses and every way of its set has an insert pending, while it misses and the table is full, and while the result queue is full. Lookups behind it wait in their stages and in the input FIFO.
+
+Victim choice
+^^^^^^^^^^^^^
+
+A miss chooses its victim among the ways of its set that have no insert pending, that is no entry of the set waiting for its grant or for its write. It takes the first way that is invalid in its base meta word, a way with failed parity counting as invalid. When every such way is valid it takes the bank's round-robin way, moved on past the pending ways. The round-robin pointer advances with every insert.
+
+Meta forwarding
+^^^^^^^^^^^^^^^
+
+An insert must write a meta word that keeps the other ways of its set as they stand at its write, not as its own read saw them. Each entry therefore keeps a base meta word. It starts as the newest committed meta word of the set, which is the lookup's own read, or the meta word written most recently to the set by a visible entry. Every later meta write to the set by an older entry replaces it. At its write the entry writes its base with its own way's field set. A refused entry writes nothing and changes no base, so a younger insert never carries the fields of an insert that did not happen.
+
+Inserts
+^^^^^^^
+
+A miss sends one allocation request as it takes its entry, for two granules when its length is 9 to 16. On a grant with a handle, the bank writes the key way and the meta word in one cycle of the SRAM port and pushes the key, length and handle into its write queue, which sends them on ``wrq_`` while it holds a write credit. The write queue has an entry for each in-flight entry, so it can take every grant as it arrives. On a refusal nothing is written and the outcome is null.
+
+Outcomes leave in the bank's lookup order. A miss, and a hit on an in-flight entry, wait in the result queue for the grant of their entry.
+
+Table clear
+^^^^^^^^^^^
+
+After every reset, every ``ctl_clear`` and every BIST run, the bank walks its 256 sets and writes meta 0 into each, which takes about 260 cycles. The in-flight table and the round-robin pointer return to their reset values. The top sends no lookup while ``ctl_busy`` is 1. The write count of the bank and the top's response count of the bank are changed only by ``rst_n``, so a clear, which is given only while both are equal, keeps them in step.
+
+Allocator
+---------
+
+The allocator stands at the centre of the band and keeps ``ALLOC_PTR`` (Interface, Arena allocation). Each bank's request is registered in the band over the bank and again at the allocator. In one cycle the allocator serves up to four requests in bank order as a chain. Each request is aligned, so a two-granule request starts on an even granule, and it is granted if it ends within ``ARENA_LIMIT``. A granted request moves the pointer for the next one, and a refused one leaves it. Grants return through the same band registers at a fixed latency, one ``alc_gnt`` pulse for each request, with handle 0 for a refusal. The bank matches grants to its requests in order and does not depend on the latency. If the chain does not meet the period it is split by a register, and the latency stays fixed. A clear sets the pointer to 1.
+
+AXI write engine
+----------------
+
+The arena writes of each bank enter a write buffer of four entries in the band over the bank, which returns ``wrq_credit`` on each pop. The buffers feed one registered chain along the band, with a stage over each bank, instead of four buses. A stage passes on the word that it holds or takes the head of its bank's buffer, and when both are ready the two take turns, so no bank waits behind the others indefinitely. Writes of one bank therefore leave in that bank's order, and the order between banks is free.
+
+The engine forms the address ``ARENA_BASE + 8h`` and puts the key on its byte lanes with their strobes (Interface, AXI4 write master). It offers the address and the data together from output registers at the north edge. It records the bank and handle of every write in a FIFO of 16 entries, which bounds the writes outstanding, and counts the OKAY and EXOKAY responses of each bank in a 10-bit counter. A response of SLVERR or DECERR sets the sticky error and records the handle. That bank's counter then stops, so the patch that waits for the failed write and every patch after it are held, and the field input closes.
+
+With the workload's responses 32 cycles after their writes, 16 outstanding writes carry 0.5 writes a cycle. At the throughput target a quarter of the fields miss, which calls for 0.225 writes a cycle.
+
+Slot FIFO
+---------
+
+The slot FIFO keeps the slot, the bank and the bad-length flag of every field in arrival order, in the ``fakeram7_64x256`` (``u_slot_ram``) with four 64-bit entries to a word. An entry holds the slot in bits 42:0, the bank in bits 44:43 and the bad-length flag in bit 45, and its other bits are 0.
+
+Entries gather in a staging register of one word, which is written into the macro when it is full, so a word is written every four fields. The read side holds two words ahead of the reassembler and issues a read when one of them is used up, so a word is read every four patches and the reassembler can take an entry every cycle despite the macro's read latency. At full rate the single port is busy in one cycle out of two, and a write goes first when both are due. When the macro holds no word, entries pass from the staging register to the read side directly, so a lone field does not wait for three more.
+
+A count of the fields in flight (accepted and not yet sent as patches) closes the input at 256, which is the capacity of the macro.
+
+Reassembler
+-----------
+
+The reassembler pops the slot FIFO in order. An entry with a bad length gives a null patch at once. Any other entry takes the head of its bank's result FIFO at the top, and waits while that FIFO is empty. Each pop of a result FIFO returns a result credit to its bank. The reassembler pulses the counters of hits, inserts, nulls and bad lengths as it takes each outcome.
+
+The patch (handle and slot) is written into the patch queue (``u_patch_ram``, the ``fakeregfile_128x64``, with one write and one read a cycle). A 64-bit patch fills the queue's word, so its release tag stands in a flip-flop FIFO of the same depth beside it. The tag holds whether the patch waits (its handle is not 0), its bank and its write number. When the queue is empty a patch passes it directly to the output stage.
+
+The head of the queue moves to the output register when its tag does not wait or its bank's response count has reached the tag's write number, in order and one a cycle at most. ``pat_valid`` and ``pat_data`` come from the output register and hold while ``pat_ready`` is 0.
+
+Under the workload a new key's patch waits about 50 cycles after its field, until the response to its write, and every later patch waits behind it. The queue then holds about 45 patches, within its 128 entries.
+
+Write numbers and patch release
+-------------------------------
+
+Each bank counts its arena writes modulo 1024, one for each write that it pushes into its write queue, and the AXI engine counts each bank's OKAY responses in the same way. A patch may leave once the response count of its bank has reached the write number that the bank sent with its outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - ``res_wnum``
+   * - insert
+     - the count after its own write
+   * - hit on a key in the SRAM
+     - the count at its compare
+   * - hit on an in-flight entry
+     - that entry's write number
+   * - null
+     - the count when the outcome is formed
+
+Responses of one bank return in the order of its writes, because every write uses one ID, so a count of *n* means that the bank's first *n* writes are in memory. The count is compared with the write number as ``count - res_wnum``, read as a signed 10-bit number, which is not negative once the write has been answered. The comparison is exact while the two lie less than 512 apart. A write number can run ahead of the count by the writes not yet answered, which are at most the eight in the bank's write queue, the four in its buffer, those in the chain and the 16 outstanding. It can fall behind by the writes of the fields in flight after it (at most 255) and of the older inserts still pending (at most eight).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Instances
+     - Kit macro
+     - Count
+     - Port use
+     - Power (estimate)
+   * - keys, one way a macro
+     - ``u_bank<k>.u_key0`` to ``u_key3``
+     - ``fakeram_256x128``
+     - 16
+     - one read or one write a cycle
+     - 3.0 mW each
+   * - meta, one word a set
+     - ``u_bank<k>.u_meta``
+     - ``fakeram_256x128``
+     - 4
+     - one read or one write a cycle
+     - 3.0 mW each
+   * - slot FIFO
+     - ``u_slot_ram``
+     - ``fakeram7_64x256``
+     - 1
+     - a word written every four fields and read every four patches
+     - 2.5 mW
+   * - patch queue
+     - ``u_patch_ram``
+     - ``fakeregfile_128x64``
+     - 1
+     - one write and one read a cycle
+     - 1.2 mW
+
+The 22 macros come to 63.7 mW. The kit's models are stubs, have the wrong ports or OR the written data, so the project has its own behavioural model of each. The kit gives a typical timing view only, so timing through a macro carries a derate of 10% and is an estimate.
+
+Every macro stands behind a wrapper (``ddu_sram_256x128``, ``ddu_sram_64x256``, ``ddu_rf_128x64``). The wrapper holds the input registers, with the BIST mux in front of them, and the capture register, fed straight from the read data pins. A command at a wrapper's inputs in cycle *t* gives its read data in cycle *t* + 3. No BIST or scan logic stands between read data and capture flip-flop, because the scan mux of an SDFH cell is inside the cell.
+
+Memory BIST
+-----------
+
+Each bank has a March C- controller (``ddu_mbist``, instance ``u_mbist``) for its five macros, and the top has two (``ddu_top_mbist``, instance ``u_mbist``), one for each of its macros. All six start together on one APB write, and only while the block is idle (Interface, Memory BIST). A controller drives the BIST side of its wrappers' muxes, all its macros in parallel, and compares each macro's capture register three cycles after each read with the expected word. A fail bit is sticky for a run. The select of the muxes is a register of the controller, which timing analysis sets by case analysis (Modes and case analysis). The top joins the 22 fail bits, done and busy into ``BIST_FAIL`` and ``STATUS``.
+
+March C- makes ten accesses to each word, so one background on a 256-word macro takes 2,560 cycles and the two backgrounds about 5,120, with the read latency added at each change of direction. The top's macros have fewer words and finish earlier. Each bank clears its tables after the run (Table clear). ``BIST_CYCLES`` counts from the start command to the end of the last controller, and the testbench prints it as ``FIGURE mbist_cycles``.
+
+Clocks
+------
+
+``clk`` is the packet clock and clocks everything but the APB slave. Its port is at the centre of the north edge. ``pclk`` clocks the APB slave and its half of the bridge, and is asynchronous to ``clk``.
+
+Clock gates are ICG cells of the kit behind the wrapper ``ddu_clock_gate``. The wrapper forces the gate open while the synchronized reset is active, so every gated register sees its reset, and it ties the cell's test enable to ``scan_en``. In scan test a clock mux behind the wrapper ``ddu_clock_mux`` clocks the ``pclk`` registers from ``clk``.
+
+Every transfer between the clocks goes through the bridge's four-phase request and acknowledge handshake. The request, the acknowledge and the reset state of the ``clk`` domain each cross through a two-flop synchronizer (``ddu_sync_bit``). Address, write data and read data are held by their sender while the handshake is up and are taken only under the synchronized handshake, so they cross without synchronizers. Paths between the clocks are bounded by a maximum delay of one ``clk`` period that ignores clock latency, with no hold check, because the handshake keeps the data stable for at least two cycles of the receiving clock before it is taken.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously by a ``ddu_reset_sync`` in their own domain. It has two flip-flops with an asynchronous clear, the only ones in the design, and two plain flip-flops after them, so that assertion too reaches the logic at a clock edge, and at the same edge for all of it. ``test_mode`` holds its output inactive. Every other register with a reset is reset synchronously, because the kit has no scan flip-flop with an asynchronous reset. The ``clk`` domain's reset is registered in the band over each bank before it enters the bank, because the bank's input budget leaves no room for its fan-out across the die. Inside the bank it fans out from the port within the cycle. The two payload stages have no reset.
+
+What each reset does alone is specified in Interface (Clocks and resets). Inside the block, ``rst_n`` returns every ``clk`` register, the banks included, to its reset value and sets ``ALLOC_PTR`` to 1. The ports reach their reset values at the third ``clk`` edge after ``rst_n`` falls, the two plain stages taking two edges and the port registers acting at the third. The SRAMs keep their contents, and the table clear after the release writes every meta word to 0, so the key SRAMs need no clear. ``ctl_busy`` is 1 from reset, so the top holds lookups until each bank's first clear has ended, although the banks leave reset a cycle after the top. The ``pclk`` side of the bridge learns of the reset through its synchronizer of the ``clk`` domain's reset state, completes the access in progress with ``PSLVERR`` and drops its request. After the reset the ``clk`` side takes no request until it has seen the request low once.
+
+``presetn`` resets the APB slave and the ``pclk`` side of the bridge. The ``clk`` side sees the request fall, drops its acknowledge and ends the access, so a write reaches its register whole or not at all.
+
+The minimum length of a reset must let its assertion reach every register of its domain and let the other domain see it through its synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``rst_n``
+     - ``presetn``
+   * - assertion reaches the farthest register
+     - four ``clk`` edges (two plain stages, the band register, the register's own edge), 3.8 ns
+     - three ``pclk`` edges (two plain stages, the register's own edge), up to 30 ns
+   * - the other domain sees it
+     - the ``clk`` reset state, low from the second ``clk`` edge, is sampled at two ``pclk`` edges, up to 22 ns from assertion
+     - the request falls at the third ``pclk`` edge and the acknowledge three ``clk`` edges later, 33 ns from assertion
+   * - needed
+     - about 22 ns
+     - about 33 ns
+
+The minimum of 50 ns covers the longer one, ``presetn``, with more than one ``pclk`` cycle to spare, which allows for an edge lost to metastability at a first synchronizer stage. Each release takes four more edges of its clock through the synchronizer, during which the domain is still in reset.
+
+Modes and case analysis
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk`` period
+     - ``test_mode``
+     - ``scan_en``
+     - BIST select
+     - What is timed
+   * - ``func``
+     - 0.941 ns
+     - 0
+     - 0
+     - 0 (functional)
+     - traffic at speed through the functional inputs of the SRAMs
+   * - ``mbist``
+     - 0.941 ns
+     - 0
+     - 0
+     - 1 (BIST)
+     - the march test at speed through the BIST inputs of the SRAMs
+   * - ``shift``
+     - 10 ns
+     - 1
+     - 1
+     - free
+     - scan shift on ``clk``
+
+``pclk`` has a period of 10 ns in every mode. In ``shift`` the test clock mux selects ``clk``, so the ``pclk`` registers are timed on ``clk``, and every port is held to 40% of the period. The BIST select is set on the output of the select register of each of the six controllers. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with derates of 5% on cells and nets and 10% on the SRAM macros. Each level has one constraint file for all modes, which takes the mode from ``SIGNOFF_MODE``.
+
+Scan
+----
+
+Flip-flops are mapped to DFFHQN cells in synthesis and swapped for SDFH cells (QN only) by a script after the floorplan. The chains are stitched by location after a first global placement, four in each bank and four at the top, and every chain at a level is held within 10% of the longest at that level (Targets). All scanned flip-flops shift on ``clk`` while ``scan_en`` is 1, the gated ones included.
+
+No chain crosses from one level to the other, so no lockup latch is needed between the banks' clock trees and the top's. The top's scan ports stand on the south edge, and their wires climb the channels to the band and drop to each bank's north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Chains
+     - Partition pins
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - top chains 0 to 3, with the payload stages
+     - none
+   * - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - chains 0 to 3 of bank 0
+     - ``u_bank0.scan_in[3:0]``, ``u_bank0.scan_out[3:0]``
+   * - ``scan_in[11:8]``, ``scan_out[11:8]``
+     - chains 0 to 3 of bank 1
+     - ``u_bank1.scan_in[3:0]``, ``u_bank1.scan_out[3:0]``
+   * - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - chains 0 to 3 of bank 2
+     - ``u_bank2.scan_in[3:0]``, ``u_bank2.scan_out[3:0]``
+   * - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - chains 0 to 3 of bank 3
+     - ``u_bank3.scan_in[3:0]``, ``u_bank3.scan_out[3:0]``
+
+Four flip-flops stay off the chains, the two asynchronous-clear stages of the ``clk`` reset synchronizer and the two of the ``pclk`` reset synchronizer. The kit's only flip-flop with an asynchronous clear (DFFASRHQNx1) has no scan form. The plain stages after them are scanned, and ``test_mode`` holds the synchronizers' outputs inactive while they shift. No chain ends on the first stage of a synchronizer, so no scan output comes straight from a flip-flop that samples an asynchronous signal.
+
+Floorplan
+---------
+
+The die is about 375 x 240 µm (1.56:1), with its long edges north and south. The banks stand in one row of four along the south edge, the top's logic in a band along the north edge and the top's two macros in a column at the east end of the bank row. The floorplan scripts compute every position from the kit's LEF sizes and the area of the synthesized netlist, and the figures below are the plan's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Position (µm from the south-west corner)
+     - Contents
+   * - banks 0 to 3, all R0
+     - x from 0, 86, 172 and 258, 74 wide, y 0 to 195
+     - one bank each, every port on its north edge
+   * - channels
+     - x 74 to 86, 160 to 172 and 246 to 258, y 0 to 195
+     - APB and test wires from the south edge, power, repeaters only
+   * - east column
+     - x 332 to 375, y 0 to 195
+     - slot FIFO and patch queue macros, reassembler, patch output registers
+   * - north band
+     - full width, y 195 to 240
+     - field ingest and hash (west end), payload stage 1 (near x 125), a register group over each bank, allocator, AXI engine, APB bridge and top BIST (centre), payload stage 2 (near x 319)
+
+The width is four banks, three channels of 12 µm and the column, 4 x 74 + 3 x 12 + 43 = 375 µm.
+
+Bank
+^^^^
+
+The five macros are 16.72 x 84 µm, with their pins on the west edge, and with a halo of 2 µm on every side each takes 20.72 x 88 µm, 9,117 µm² for the five. They stand in two rows. Key ways 1 to 3 fill the upper row, on the north side, each with a logic column of about 4 µm on its west side, where its pins are (3 x 20.72 + 3 x 3.95 = 74). Key way 0 and the meta macro stand in the lower row with the same columns, and between them lies the central region, about 25 µm wide, which holds the way select, the in-flight table and the outcome logic. The strip of 19 µm above the upper row holds the port registers, the input FIFO and the queues. Each column holds its way's input registers, capture registers and compare, so only one hit bit per way crosses to the way select.
+
+The placement area is the bank less the macros and their halos, and at the starting utilization of 54% it must hold the cell area *A* after scan substitution, taps included. The bank's area is therefore 9,117 µm² + *A* / 0.54. At 74 µm wide, the estimate of 24,000 cells gives a height of 195 µm if their mean area is 0.12 µm². The mean is set mostly by the share of flip-flops, since an SDFHx1 takes 0.36 µm² and a logic cell of the kit about 0.08 µm² on average, so 0.12 µm² allows about 3,400 flip-flops. The registers that this specification sets out (input FIFO, in-flight table, queues, SRAM wrapper and port registers) come to an estimated 7,500, which gives a mean of 0.17 µm² and a height of about 225 µm. Each 1,000 flip-flops beyond 3,400 adds about 7 µm. The planned 195 µm is therefore to be confirmed by the first synthesis. The floorplan script sizes the bank from the synthesized netlist, and the die's height follows as the bank's plus the band's.
+
+North band
+^^^^^^^^^^
+
+The band's height is set by the wires that run along it, not by its cells. About 1,000 long nets cross it at its centre: the payload bus (528), the dispatch bus to the eastern banks (146), the write chain (about 160), the result and allocation wires of the western banks (114) and the slot FIFO entries (47). They run on M4 and M6, which give 20.8 and 15.6 tracks per µm of height. Held to 70% of those tracks they need 39 µm. The band is 45 µm, which puts them at 61% and leaves room for the M6 straps and for the cells' own use of M4 in the logic regions. The west edge within the band carries the 706 pins of ``fld_`` and ``pay_in`` on 43% of its M4 and M6 tracks, since no horizontal layer of the top runs over bank 0.
+
+The payload stages divide the bus's path. From the west edge to stage 1 is about 125 µm within the input budget, stage 1 to stage 2 about 195 µm in a full cycle, and stage 2 to the east edge about 56 µm within the output budget.
+
+The top's logic regions are sized from the synthesized netlist at 46%. The band's area (16,875 µm²) is set by its wires and is several times what the top's cells need, so the rest of the band is a routing channel that holds only repeaters and the payload stages, and the top's utilization over the whole band stays far below 46% (Design review).
+
+East column
+^^^^^^^^^^^
+
+The column is 43 µm wide. Both macros stand R0 against the east edge of the die, the slot FIFO's (33.25 x 46.8 µm) at the top of the column below the band and the patch queue's (8.36 x 33.6 µm) below it, so their pins, on their west edges, face the column's logic. Their wrapper registers stand in the strip west of each macro, about 6 µm wide after the halos, and in the column below. The reassembler and the patch output registers fill the lower part of the column.
+
+Channels and pins
+^^^^^^^^^^^^^^^^^
+
+The south edge carries 125 signal pins (83 for APB and 42 for test). A channel of 12 µm holds 250 tracks on M5 and 187 on M7, so even if all of them climbed one channel they would take under a third of its tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Placement
+   * - west
+     - ``fld_valid``, ``fld_ready``, ``fld_data``, ``pay_in``
+     - within the band, on M4 and M6
+   * - east
+     - ``pay_out``
+     - within the band, on M4 and M6
+   * - east
+     - ``pat_valid``, ``pat_ready``, ``pat_data``
+     - beside the reassembler in the east column
+   * - north
+     - ``m_axi_*``, ``clk``, ``rst_n``
+     - at the centre
+   * - south
+     - ``pclk``, ``presetn``, ``apb_*``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - at the foot of the centre channel
+   * - south
+     - ``scan_in`` and ``scan_out`` of bank *k*
+     - at the foot of the channel east of bank *k*, and of the east column for bank 3
+
+The bank's 382 signal pins stand on its north edge on M5, one in every four tracks. They are grouped by prefix, with the scan and test pins at the east end, nearest the channel that carries their wires.
+
+Routing layers
+^^^^^^^^^^^^^^
+
+The banks route on M1 to M6 and the top on M1 to M7, with M8 and M9 for the top's power only. Over a bank the top has only M7, which is vertical, so every horizontal wire of the top runs in the band or in the east column, and the band reaches the banks' pins on M5 and M7.
+
+Power grid and IR drop
+^^^^^^^^^^^^^^^^^^^^^^
+
+The bank's grid has M1 and M2 rails under the cell rows and M5 and M6 straps, with its pins on M6. The macros' supply pins are on M4 and are joined to the M5 straps. The top has the same rails and straps in its logic regions and adds M7, M8 and M9 straps over the whole die, with its pins on M9. The top's M7 straps join each bank's M6 pins.
+
+The static IR-drop limit of 3% per rail is shared as 1% in the bank and 2% at the top, because a cell in a bank sees the top's drop at the bank's pins added to the bank's own. The top's drop analysis adds each bank's power from the bank's own sign-off run, which is to be confirmed at the first full pass. SRAM power is given in Memories, and the logic's power comes from the activity of the workload run and is to be measured.
+
+Clock latency budget
+--------------------
+
+The clock enters at the centre of the north edge. Its tree has an early branch for the port registers, a main branch for the banks and the registers at their edges, and a free part for the rest of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Branch
+     - Latency from the ``clk`` pin at SS
+     - Balance
+   * - every port register of the top (``fld_``, both payload stages, ``pat_``, ``m_axi_``)
+     - early
+     - at most about 200 ps
+     - within 30 ps of their mean
+   * - ``clk`` pins of the four banks
+     - main
+     - to be measured
+     - none of its own
+   * - registers inside a bank
+     - bank tree
+     - the bank's pin latency plus its insertion delay, which is stated in its abstract and is to be measured
+     - set by the bank's tree
+   * - band registers at the bank edges (dispatch, result, allocation, write buffer, reset)
+     - main
+     - the same as the registers inside their bank
+     - within 30 ps of that
+   * - other ``clk`` registers of the top
+     - free
+     - between the two
+     - set for timing by the tree builder
+
+The port budgets count from the mean arrival of the clock at the port registers, and the peers time the same interfaces against the chip's clock at the block's pins. A port with a budget of 0.4 to 0.5 ns leaves little room for latency, so every port register is kept on the early branch, close to the pin in time and alike for every port. The registers of ``fld_`` at the west edge and of ``pat_`` in the east column lie about 200 µm and 300 µm of wire from the clock pin, and these two set the branch's length.
+
+The band registers at the bank edges match the arrival inside their bank, so the paths across the boundary see no skew and the bank's port budgets hold as derived. No path runs between a register of the early branch and one of the main branch without a register of the free part in between (hash stages, result FIFO and patch queue, write chain and AXI engine), and those stages take up the difference between the two branches. ``pclk`` has its own small tree from its pin on the south edge.
+
+Timing budgets between the levels
+---------------------------------
+
+Every path across the boundary runs in one cycle between a band register over the bank and a register at the bank's port, and the two are clocked alike, so each budget follows from the wire between them. A band register stands within 20 µm above the bank's edge and the pins spread over the 74 µm edge, so the wire is at most about 60 µm, which with the pin comes to about 12 fF.
+
+By the kit's SS Liberty a DFFHQNx2 drives that load in 124 ps. The wire's own delay adds under 10 ps and the 5% derate about 7 ps, so a bank input is given 0.150 ns. An output must cross the same wire and meet the band register's setup of about 40 ps at SS, so it is given 0.100 ns, which leaves about 50 ps for hold buffers in the band. The minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank ports
+     - Direction
+     - Delay outside the bank
+     - Load or driver
+   * - ``rst_n``, ``dsp_*``, ``res_credit``, ``alc_gnt``, ``alc_handle``, ``wrq_credit``, ``ctl_clear``, ``ctl_bist_start``
+     - in
+     - 0 to 0.150 ns
+     - driven by ``BUFx2_ASAP7_75t_R``
+   * - ``dsp_credit``, ``res_*``, ``alc_req``, ``alc_two``, ``wrq_*``, ``ctl_busy``, ``ctl_idle``, ``ctl_bist_done``, ``ctl_bist_fail``, ``ctl_parity_errors``
+     - out
+     - 0 to 0.100 ns
+     - 12 fF
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, out
+     - 0 to 40% of the ``shift`` period
+     - the same driver and load
+
+These budgets are recorded in the bank's sign-off configuration. The top is timed with the bank's Liberty view, and the project's flat timing check over both levels with extracted parasitics confirms them in the assembled design. The top's own port budgets are given in Integration notes (Port budgets).
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Checked by
+     - Result
+   * - packet clock
+     - 1.0625 GHz, setup at SS, hold at SS and FF
+     - sign-off timing in every mode, flat timing check across both levels
+     - to be measured
+   * - clock uncertainty
+     - 28 ps for setup, 8 ps for hold
+     - sign-off timing
+     - to be measured
+   * - throughput
+     - 900 fields per 1,000 cycles with 25% of fields missing
+     - ``workload`` run, ``FIGURE fields_per_kcycle``
+     - to be measured
+   * - hit latency
+     - at most 20 cycles from field accepted to ``pat_valid``, without contention
+     - ``latency`` run, ``FIGURE hit_latency_cycles``
+     - to be measured
+   * - memory BIST
+     - March C- of all 22 macros over APB within 15,000 cycles, pass status for each macro
+     - ``mbist`` and ``mbist_fault`` runs, ``FIGURE mbist_cycles``
+     - to be measured
+   * - SRAM paths
+     - no BIST or scan logic between read data and capture flip-flop, 40 ps of setup slack on functional SRAM paths
+     - the project's SRAM slack script
+     - to be measured
+   * - threshold voltage
+     - at most 25% of cells SLVT
+     - sign-off cell figures
+     - to be measured
+   * - static IR drop
+     - 3% per rail, shared as in Power grid and IR drop
+     - sign-off of each level
+     - to be measured
+   * - scan
+     - four chains in each bank and four at the top, each within 10% of the longest at its level, payload flip-flops included
+     - chain stitching report, scan shift simulation
+     - to be measured
+   * - floorplan
+     - utilization, channels, pin sides, macro orientation and routing layers as in Floorplan
+     - the project's floorplan check
+     - to be measured
+   * - port budgets
+     - the top's in Integration notes, the bank's in Timing budgets between the levels
+     - sign-off timing of each level, flat timing check
+     - to be measured
+   * - size
+     - as in the table of levels
+     - synthesis
+     - to be measured
