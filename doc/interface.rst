@@ -263,7 +263,7 @@ Clocks and resets
 
 Both resets are asserted asynchronously and released synchronously, and their assertion reaches the logic synchronously too, through two further flip-flops after each synchronizer. Each reset must be held low for at least 50 ns, which covers 5 cycles of ``pclk`` and 53 cycles of ``clk``. The resets may be applied alone or together, in any order, and at any point of a transfer between the clocks.
 
-An APB access in the first ``pclk`` cycle after ``presetn`` rises is served normally. A field offered in the first ``clk`` cycle after ``rst_n`` rises is not accepted (``fld_ready`` is 0 until the table clear has ended and ``CTRL.ENABLE`` has been set).
+An APB access in the first ``pclk`` cycle after ``presetn`` rises is served normally, unless the ``clk`` domain is in reset. The end of ``rst_n`` reaches the APB slave through synchronizers, so an access that starts within 4 ``pclk`` cycles after ``rst_n`` rises can still complete with ``PSLVERR``. A field offered in the first ``clk`` cycle after ``rst_n`` rises is not accepted (``fld_ready`` is 0 until the table clear has ended and ``CTRL.ENABLE`` has been set).
 
 APB slave
 ---------

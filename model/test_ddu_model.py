@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ddu_model as model
+
+
+def text_key(text):
+    return int.from_bytes(text.encode(), "little")
+
+
+class HashTest(unittest.TestCase):
+    # products worked by hand from the fold; only the low 32 bits are kept
+    def test_one_byte(self):
+        # "a" is 0x61; the length 1 is XORed in: fold 0x60.
+        # 0x60 * 0x9E3779B1 = 0x3B_54CD_A260
+        key = text_key("a")
+        self.assertEqual(model.fold(key, 1), 0x60)
+        self.assertEqual(model.key_hash(key, 1), 0x54CDA260)
+        self.assertEqual(model.bank_and_set(key, 1), (1, 0x53))
+
+    def test_four_bytes(self):
+        # "abcd" is the word 0x64636261; with the length 4: fold 0x64636265.
+        # 0x64636265 * 0x9E3779B1 = 0x3E0B_17CC_DBEB_C4D5
+        key = text_key("abcd")
+        self.assertEqual(model.fold(key, 4), 0x64636265)
+        self.assertEqual(model.key_hash(key, 4), 0xDBEBC4D5)
+        self.assertEqual(model.bank_and_set(key, 4), (3, 0x6F))
+
+    def test_eleven_bytes(self):
+        # "hello world": words 0x6C6C6568, 0x6F77206F, 0x00646C72.
+        # Their XOR is 0x037F2975, and the length 11 gives 0x037F297E.
+        # 0x037F297E * 0x9E3779B1 = 0x0229_3D97_339A_3E1E
+        key = text_key("hello world")
+        self.assertEqual(model.fold(key, 11), 0x037F297E)
+        self.assertEqual(model.key_hash(key, 11), 0x339A3E1E)
+        self.assertEqual(model.bank_and_set(key, 11), (0, 0xCE))
+
+    def test_bytes_above_length_ignored(self):
+        key = text_key("abcd")
+        self.assertEqual(model.key_hash(key, 2), model.key_hash(key | (0xFF << 24), 2))
+        self.assertNotEqual(model.key_hash(key, 2), model.key_hash(key, 3))
+
+
+class AllocatorTest(unittest.TestCase):
+    def test_two_granules_start_even(self):
+        allocator = model.Allocator()
+        self.assertEqual(allocator.allocate(2), 2)
+        self.assertEqual(allocator.allocate(1), 4)
+        self.assertEqual(allocator.allocate(2), 6)
+        self.assertEqual(allocator.pointer, 8)
+
+    def test_refusal_keeps_pointer(self):
+        allocator = model.Allocator(limit=5)
+        self.assertEqual(allocator.allocate(1), 1)
+        self.assertEqual(allocator.allocate(2), 2)
+        self.assertEqual(allocator.allocate(2), 0)
+        self.assertEqual(allocator.pointer, 4)
+        self.assertEqual(allocator.allocate(1), 4)
+        self.assertEqual(allocator.allocate(1), 0)
+
+
+def keys_of_place(bank, set_index, count, length=6):
+    found = []
+    value = 1
+    while len(found) < count:
+        if model.bank_and_set(value, length) == (bank, set_index) and model.mask_key(value, length) == value:
+            found.append(value)
+        value += 1
+    return found
+
+
+class BlockTest(unittest.TestCase):
+    def test_same_key_one_insert(self):
+        block = model.Ddu()
+        first = block.field(text_key("key"), 3)
+        self.assertEqual(block.field(text_key("key") | (0x55 << 40), 3), first)
+        self.assertEqual(block.counters["inserts"], 1)
+        self.assertEqual(block.counters["hits"], 1)
+        self.assertEqual(block.memory[8 * first], ord("k"))
+
+    def test_bad_lengths(self):
+        block = model.Ddu()
+        self.assertEqual(block.field(1, 0), 0)
+        self.assertEqual(block.field(1, 17), 0)
+        self.assertEqual(block.counters["bad_length"], 2)
+        self.assertEqual(block.counters["inserts"], 0)
+
+    def test_four_ways_then_round_robin(self):
+        block = model.Ddu()
+        keys = keys_of_place(2, 9, 6)
+        handles = [block.field(key, 6) for key in keys[:4]]
+        self.assertEqual([block.field(key, 6) for key in keys[:4]], handles)
+        block.field(keys[4], 6)
+        block.field(keys[5], 6)
+        again = [block.field(key, 6) for key in keys[:2]]
+        self.assertNotEqual(again, handles[:2])
+        self.assertEqual(block.counters["inserts"], 8)
+
+    def test_arena_full(self):
+        block = model.Ddu(limit=3)
+        self.assertEqual(block.field(text_key("abcdefghij"), 10), 0)
+        self.assertEqual(block.field(text_key("abc"), 3), 1)
+        self.assertEqual(block.field(text_key("xyz"), 3), 2)
+        self.assertEqual(block.field(text_key("uvw"), 3), 0)
+        self.assertEqual(block.counters["nulls"], 2)
+
+    def test_clear_keeps_counters(self):
+        block = model.Ddu()
+        block.field(text_key("abc"), 3)
+        block.clear()
+        self.assertEqual(block.field(text_key("abc"), 3), 1)
+        self.assertEqual(block.counters["inserts"], 2)
+
+
+class TraceTest(unittest.TestCase):
+    def good_trace(self):
+        key = text_key("abcdef")
+        return [
+            f"FIELD 10 key={key:x} len=6 slot=1",
+            f"FIELD 11 key={key:x} len=6 slot=2",
+            f"WRITE 14 handle=1 len=6 key={key:x}",
+            "BRESP 40 handle=1 resp=0",
+            "PATCH 41 slot=1 handle=1",
+            "PATCH 42 slot=2 handle=1",
+            "IDLE 60",
+        ]
+
+    def test_good_trace_passes(self):
+        checker = model.TraceChecker()
+        self.assertEqual(model.parse_trace(self.good_trace(), checker), 2)
+        self.assertEqual(checker.errors, [])
+
+    def test_patch_before_response_fails(self):
+        lines = self.good_trace()
+        lines[3] = "BRESP 41 handle=1 resp=0"
+        checker = model.TraceChecker()
+        model.parse_trace(lines, checker)
+        self.assertTrue(any("before its write response" in line for line in checker.errors))
+
+    def test_second_handle_fails(self):
+        key = text_key("abcdef")
+        lines = self.good_trace()[:-1] + [
+            f"FIELD 50 key={key:x} len=6 slot=3",
+            f"WRITE 52 handle=2 len=6 key={key:x}",
+            "BRESP 60 handle=2 resp=0",
+            "PATCH 61 slot=3 handle=2",
+        ]
+        checker = model.TraceChecker()
+        model.parse_trace(lines, checker)
+        self.assertTrue(any("second handle" in line for line in checker.errors))
+
+    def test_order_fails(self):
+        lines = self.good_trace()
+        lines[4], lines[5] = "PATCH 41 slot=2 handle=1", "PATCH 42 slot=1 handle=1"
+        checker = model.TraceChecker()
+        model.parse_trace(lines, checker)
+        self.assertTrue(any("patch slot" in line for line in checker.errors))
+
+
+if __name__ == "__main__":
+    unittest.main()
