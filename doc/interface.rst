@@ -165,7 +165,7 @@ The same key twice, in any two fields at any distance, gives one insert and one 
 Bank and set of a key
 ^^^^^^^^^^^^^^^^^^^^^
 
-The bank and set of a key follow from its bytes, which decides which keys compete for the four ways of a set. The key is masked to its length (bytes at and above the length read as 0) and XOR-folded to 32 bits, ``fold = k[31:0] ^ k[63:32] ^ k[95:64] ^ k[127:96]``, and the length is XORed into bits 7:0 of the fold. The hash is the low 32 bits of ``fold * 0x9E3779B1``. Hash bits 31:30 give the bank and bits 29:22 the set. Each bank holds 256 sets of four ways. A new key takes the first free way of its set; in a full set it replaces a way chosen by a round-robin pointer of its bank, so any key of a full set can be displaced by the next insert into that set. While a set has held no more than four different keys since the last clear, none of them is displaced.
+The bank and set of a key follow from its bytes, which decides which keys compete for the four ways of a set. The key is masked to its length (bytes at and above the length read as 0) and XOR-folded to 32 bits, ``fold = k[31:0] ^ k[63:32] ^ k[95:64] ^ k[127:96]``, and the length is XORed into bits 7:0 of the fold. The hash is the low 32 bits of ``fold * 0x9E3779B1``. Hash bits 31:30 give the bank and bits 29:22 the set. Each bank holds 256 sets of four ways. A new key takes the first free way of its set. In a full set it replaces the way that the round-robin pointer of its bank names. That pointer is 0 after every reset and table clear and advances by one, modulo four, at every insert into any set of the bank. Where a way has an insert pending, the new key takes the next way after the pointer that has none. A set that has held no more than four different keys since the last clear displaces none of them, and without contention the victim in a full set is exactly the way that the pointer names. Ways are filled from way 0 upwards.
 
 Arena allocation
 ^^^^^^^^^^^^^^^^
@@ -416,4 +416,4 @@ Simultaneous requests
 Scan
 ----
 
-In scan test ``test_mode`` is 1. The ``pclk`` registers are then clocked from ``clk``, the synchronized resets are held inactive, and all flip-flops but the reset synchronizers' shift on ``clk`` while ``scan_en`` is 1, at up to 100 MHz. Chains 0 to 3 are the top's own, including the payload registers; chains 4k+4 to 4k+7 run through bank k. ``scan_in[i]`` enters chain ``i`` and ``scan_out[i]`` leaves it. The chains are stitched after placement, and their lengths and unscanned flip-flops are given in the integration notes. ``scan_out`` is 0 in the RTL, before stitching. With ``test_mode`` and ``scan_en`` at 0 the scan inputs have no effect.
+In scan test ``test_mode`` is 1. The ``pclk`` registers are then clocked from ``clk``, so the APB slave works on ``clk`` edges, and the synchronized resets are held inactive, so ``rst_n`` and ``presetn`` change no register, and all flip-flops but the reset synchronizers' shift on ``clk`` while ``scan_en`` is 1, at up to 100 MHz. Chains 0 to 3 are the top's own, including the payload registers; chains 4k+4 to 4k+7 run through bank k. ``scan_in[i]`` enters chain ``i`` and ``scan_out[i]`` leaves it. The chains are stitched after placement, and their lengths and unscanned flip-flops are given in the integration notes. ``scan_out`` is 0 in the RTL, before stitching. With ``test_mode`` and ``scan_en`` at 0 the scan inputs have no effect.
