@@ -112,7 +112,7 @@ module ddu_bank
     alc_handle_q <= alc_handle;
   end
 
-  // declarations shared by the stages below
+  // signals shared by the stages
   logic                              clear_active;
   logic [SET_BITS-1:0]               clear_address;
   logic                              clear_start;
@@ -261,7 +261,8 @@ module ddu_bank
     end
   end
 
-  // lookup stages; the visible set holds the entries not yet written at the read and every entry allocated since
+  // lookup stages
+  // The visible set of a lookup holds the entries not yet written at its read and every entry allocated since.
   assign capture_snoop = write_q & (write_set_q == capture_set);
 
   always_ff @(posedge clk) begin
@@ -483,7 +484,7 @@ module ddu_bank
   assign free_select     = first_onehot(free_vector);
   assign preload_vector  = free_select & {ENTRIES{compare}};
 
-  // committed meta: the sram word, or the newest meta written to the set since the read
+  // committed meta, the sram word or the newest meta written to the set since the read
   assign preload_meta  = compare_snoop ? write_word_q :
                          compare_forward_valid ? entry_base[compare_forward_entry] : meta_rdata;
   assign preload_good  = compare_snoop ? write_good_q :
@@ -599,10 +600,11 @@ module ddu_bank
   assign allocate_vector = outcome_select & {ENTRIES{allocate}};
   assign result_push     = outcome_valid & !outcome_stall;
 
+  // the round-robin pointer moves on at every insert that is granted space, in any set
   always_ff @(posedge clk) begin
     if (!rst_n || clear_start) begin
       round_robin <= '0;
-    end else if (allocate) begin
+    end else if (grant_store) begin
       round_robin <= (round_robin == WAY_BITS'(WAYS - 1)) ? '0 : round_robin + 1'b1;
     end
   end
@@ -617,7 +619,8 @@ module ddu_bank
     end
   end
 
-  // outcome into the result queue; a hit on an insert still waiting takes its grant later
+  // outcome into the result queue
+  // A hit on an insert that still waits for its grant takes the handle when the grant arrives.
   assign target_grant_now = alc_gnt_q & |(grant_select & outcome_select);
 
   always_comb begin
@@ -663,7 +666,7 @@ module ddu_bank
     .res_wnum      (res_wnum)
   );
 
-  // reservations: every issued lookup holds an entry and a result slot until its outcome
+  // each issued lookup reserves an entry and a result slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_tokens  <= TOKEN_BITS'(ENTRIES);
@@ -677,7 +680,8 @@ module ddu_bank
     end
   end
 
-  // grants return in request order; each insert notes whether the one granted before it writes the same set
+  // grants in request order
+  // Each insert notes whether the insert granted before it has the same set, for the meta word below.
   logic [SET_BITS-1:0] last_set;
   logic                outcome_follows;
 
@@ -952,7 +956,7 @@ module ddu_bank
     .rdata     (bist_rdata)
   );
 
-  // status outputs; fail bits of missing key ways read 0
+  // status outputs, fail bits of missing key ways at 0
   logic [BANK_RAMS-1:0] fail_bits;
 
   always_comb begin

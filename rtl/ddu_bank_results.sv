@@ -76,8 +76,9 @@ module ddu_bank_results
     end
   end
 
-  // slot contents; a waiting slot takes the grant of its entry. The slot at the write pointer is written on
-  // every push, also when the outcome goes past the queue, to keep the late bypass term off its enables.
+  // slot contents
+  // The slot at the write pointer is written on every push, also when the outcome goes past the queue, to keep
+  // the late bypass term off its enables. A waiting slot takes the grant of its entry.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (push && (write_pointer == INDEX_BITS'(i))) begin

@@ -25,19 +25,26 @@ module ddu_bank_victim
     end
   end
 
+  logic [(2**WAY_BITS)-1:0] blocked;
+
+  // ways past WAYS count as pending
+  always_comb begin
+    blocked           = '1;
+    blocked[WAYS-1:0] = pending;
+  end
+
   // round-robin way, moved on past the pending ones
   always_comb begin
-    int candidate;
+    logic [WAY_BITS:0]   sum;
+    logic [WAY_BITS-1:0] candidate;
     turn_found = 1'b0;
     turn_way   = '0;
     for (int k = WAYS - 1; k >= 0; k--) begin
-      candidate = int'(pointer) + k;
-      if (candidate >= WAYS) begin
-        candidate = candidate - WAYS;
-      end
-      if (!pending[candidate]) begin
+      sum       = {1'b0, pointer} + (WAY_BITS+1)'(k);
+      candidate = (sum >= (WAY_BITS+1)'(WAYS)) ? WAY_BITS'(sum - (WAY_BITS+1)'(WAYS)) : WAY_BITS'(sum);
+      if (!blocked[candidate]) begin
         turn_found = 1'b1;
-        turn_way   = WAY_BITS'(candidate);
+        turn_way   = candidate;
       end
     end
   end
