@@ -24,7 +24,7 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": false
+    "sync": true
   },
   "more_resets": [],
   "spec": "doc/specification.rst",

@@ -1,0 +1,10 @@
+source flow/common/open.tcl
+unset_dont_use [dict values $scan_flop_map]
+
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+report_worst_slack -max > $reports/${stage}_slack.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $reports/${stage}_check_setup.rpt
+
+source flow/common/save.tcl

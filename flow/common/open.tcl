@@ -1,0 +1,28 @@
+source $::env(FLOW_SETTINGS)
+
+foreach lib $::env(FLOW_LIBS) {
+  read_liberty $lib
+}
+
+if {[info exists ::env(STAGE_IN)] && $::env(STAGE_IN) ne ""} {
+  read_db $::env(STAGE_IN)
+  set routing_layers_pending 0
+} else {
+  foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $design
+  set routing_layers_pending 1
+}
+
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_RC)
+set_dont_use $::env(FLOW_DONT_USE)
+if {!$routing_layers_pending} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+}
+
+set block [ord::get_db_block]
+set reports $::env(STAGE_REPORTS)
+set stage [file tail $::env(STAGE_OUT)]

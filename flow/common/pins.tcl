@@ -1,0 +1,3 @@
+source flow/common/open.tcl
+source $::env(PINS_TCL)
+source flow/common/save.tcl

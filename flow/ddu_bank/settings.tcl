@@ -1,0 +1,51 @@
+# design
+set design ddu_bank
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# floorplan
+set die_width 80.0
+set core_margin 1.08
+set target_utilization 0.54
+set north_strip 6.48
+set macro_halo 2.0
+set macro_orientation R0
+set macro_master fakeram_256x128
+set upper_row {*u_key0.u_macro *u_key1.u_macro *u_key2.u_macro}
+set lower_row {*u_key3.u_macro *u_meta.u_macro}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5_width 0.12
+set strap_m5_spacing 0.072
+set strap_m5_pitch 5.4
+set strap_m5_offset 0.3
+set strap_m6_width 0.288
+set strap_m6_spacing 0.096
+set strap_m6_pitch 5.4
+set strap_m6_offset 0.513
+set grid_pin_layer M6
+
+# pins
+set pin_layer M5
+set pin_width 0.024
+set pin_length 0.192
+set pin_strap_clearance 0.1
+set pin_order {dsp_valid dsp_set* dsp_len* dsp_key* dsp_credit res_credit res_* alc_* clk rst_n ctl_* test_mode scan_en scan_in* scan_out* wrq_credit wrq_valid wrq_len* wrq_handle* wrq_key*}
+
+# routing layers
+set min_routing_layer M2
+set max_routing_layer M6
+
+# scan
+set scan_chains 4
+set scan_flop_map {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# placement
+set port_buffer BUFx2_ASAP7_75t_R
+set place_density 0.62
