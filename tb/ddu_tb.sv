@@ -18,13 +18,19 @@ module ddu_tb;
   // clocks and resets
   logic   clk = 1'b0;
   logic   pclk = 1'b0;
+  bit     pclk_stopped = 1'b0;
+  logic   apb_clock;
   logic   rst_n = 1'b0;
   logic   presetn = 1'b0;
+  logic   rst_n_pin;
+  logic   presetn_pin;
+  logic   test_mode_pin;
   longint cycle = 0;
   bit     reset_settled = 1'b0;
   int     rst_low_edges = 0;
   int     rst_high_edges = 0;
   int     preset_low_edges = 0;
+  bit     apb_reset_acted = 1'b0;
 
   // design ports
   logic         fld_valid;
@@ -70,7 +76,7 @@ module ddu_tb;
 
   ddu_top dut (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n_pin),
     .fld_valid     (fld_valid),
     .fld_ready     (fld_ready),
     .fld_data      (fld_data),
@@ -100,7 +106,7 @@ module ddu_tb;
     .m_axi_bid     (m_axi_bid),
     .m_axi_bresp   (m_axi_bresp),
     .pclk          (pclk),
-    .presetn       (presetn),
+    .presetn       (presetn_pin),
     .apb_psel      (apb_psel),
     .apb_penable   (apb_penable),
     .apb_pwrite    (apb_pwrite),
@@ -109,11 +115,20 @@ module ddu_tb;
     .apb_prdata    (apb_prdata),
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
-    .test_mode     (test_mode),
+    .test_mode     (test_mode_pin),
     .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
+
+  // the runs drive these inputs from class tasks, and the simulator does not carry such writes into combinational
+  // logic at once. A process passes them on to the pins and to the peers.
+  initial forever begin
+    rst_n_pin = rst_n;
+    presetn_pin = presetn;
+    test_mode_pin = test_mode;
+    @(rst_n or presetn or test_mode);
+  end
 
   function automatic void fail(string message);
     errors++;
@@ -160,7 +175,7 @@ module ddu_tb;
     phase_ns = 1.0 + real'(seed % 97) * 0.0737;
     #(phase_ns);
     forever begin
-      pclk = 1'b1;
+      pclk = !pclk_stopped;
       #(5.0);
       pclk = 1'b0;
       #(5.0);
@@ -187,12 +202,16 @@ module ddu_tb;
   always @(posedge pclk) begin
     if (!presetn) preset_low_edges <= preset_low_edges + 1;
     else preset_low_edges <= 0;
+    if (!presetn && preset_low_edges >= 4) apb_reset_acted <= 1'b1;
   end
 
+  // in scan test the APB slave and the bench's master run on clk
+  assign apb_clock = test_mode_pin ? clk : pclk;
+
   // ports held in reset. Reset reaches the logic through a synchronizer and two further flops, so outputs are
-  // judged from the fifth edge.
+  // judged from the fifth edge. Scan test holds the resets inactive.
   always @(posedge clk) begin
-    if (!rst_n && rst_low_edges >= 4) begin
+    if (!rst_n && rst_low_edges >= 4 && test_mode === 1'b0) begin
       if (fld_ready !== 1'b0) fail("fld_ready is not 0 while rst_n is low");
       if (pat_valid !== 1'b0) fail("pat_valid is not 0 while rst_n is low");
       if (m_axi_awvalid !== 1'b0) fail("m_axi_awvalid is not 0 while rst_n is low");
@@ -204,10 +223,12 @@ module ddu_tb;
     end
   end
 
-  always @(posedge pclk) begin
-    if (!presetn && preset_low_edges >= 4) begin
-      if (apb_pready !== 1'b0) fail("apb_pready is not 0 while presetn is low");
-      if (apb_pslverr !== 1'b0) fail("apb_pslverr is not 0 while presetn is low");
+  // unlike the other outputs, PREADY and PSLVERR follow presetn at once, so they are judged at every edge of
+  // either clock once the power-on reset has acted
+  always @(posedge pclk or posedge clk) begin
+    if (!presetn && (apb_reset_acted || preset_low_edges >= 4)) begin
+      if (apb_pready !== 1'b0) fail($sformatf("apb_pready is %b while presetn is low (%0.3f ns)", apb_pready, $realtime));
+      if (apb_pslverr !== 1'b0) fail($sformatf("apb_pslverr is %b while presetn is low (%0.3f ns)", apb_pslverr, $realtime));
     end
   end
 
@@ -484,7 +505,7 @@ module ddu_tb;
   bit         used_keys[key_id_t];
   longint     slot_count = 0;
 
-  assign fld_valid = source_valid & rst_n;
+  assign fld_valid = source_valid & rst_n_pin;
   assign fld_data = source_field;
 
   // fld_ready follows CTRL.ENABLE, clears and write errors
@@ -503,7 +524,7 @@ module ddu_tb;
   logic       patch_waiting = 1'b0;
   logic [63:0] patch_held = '0;
 
-  assign pat_ready = sink_ready & rst_n;
+  assign pat_ready = sink_ready & rst_n_pin;
 
   always @(posedge clk) begin
     if (rst_n && reset_settled) begin
@@ -559,9 +580,9 @@ module ddu_tb;
   logic [76:0]   aw_held = '0;
   logic [144:0]  w_held = '0;
 
-  assign m_axi_awready = axi_awready & rst_n;
-  assign m_axi_wready = axi_wready & rst_n;
-  assign m_axi_bvalid = axi_bvalid & rst_n;
+  assign m_axi_awready = axi_awready & rst_n_pin;
+  assign m_axi_wready = axi_wready & rst_n_pin;
+  assign m_axi_bvalid = axi_bvalid & rst_n_pin;
   assign m_axi_bresp = axi_bresp;
   assign m_axi_bid = 4'd0;
 
@@ -793,7 +814,7 @@ module ddu_tb;
     end
   endfunction
 
-  always @(posedge pclk or negedge presetn) begin
+  always @(posedge apb_clock or negedge presetn) begin
     if (!presetn) begin
       if (apb_state != 0) apb_finish(1'b1);
       apb_state = 0;
@@ -812,7 +833,7 @@ module ddu_tb;
           apb_penable <= 1'b0;
         end else begin
           apb_wait_edges++;
-          if (apb_wait_edges == 1000) fail($sformatf("APB access to %h not completed after 1000 pclk cycles", apb_current.addr));
+          if (apb_wait_edges == 1000) fail($sformatf("APB access to %h not completed after 1000 cycles", apb_current.addr));
         end
       end
       if (apb_state == 0 && apb_requests.size() > 0) begin
@@ -934,14 +955,14 @@ module ddu_tb;
     endtask
 
     static task automatic apb_wait(input int id, output apb_result_t result);
-      while (apb_completed <= id) @(negedge pclk);
+      while (apb_completed <= id) @(negedge apb_clock);
       result = apb_results[id];
       apb_results.delete(id);
     endtask
 
     static task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] data, output apb_result_t result);
       int id;
-      @(negedge pclk);
+      @(negedge apb_clock);
       apb_queue(write, addr, data, id);
       apb_wait(id, result);
     endtask
@@ -1270,6 +1291,14 @@ module ddu_tb;
       run_fields(300);
       drain("mbist after BIST");
       check_idle("mbist after BIST");
+
+      // new keys and repeats, no parity failure
+      traffic_new_pct = 40;
+      run_fields(300);
+      drain("mbist new keys after BIST");
+      check_idle("mbist new keys after BIST");
+      reg_expect(REG_PARITY_ERRORS, 32'd0, 32'hFFFF_FFFF, "PARITY_ERRORS after traffic that follows BIST");
+      reg_expect(REG_STATUS, 32'h00, 32'h40, "STATUS.PARITY_ERROR after traffic that follows BIST");
     endtask
 
     static task automatic run_mbist_fault();
@@ -1327,7 +1356,7 @@ module ddu_tb;
     static task automatic run_forwarding();
       field_t stored[4][$];
       field_t burst[$];
-      watchdog_cycles = 30000;
+      watchdog_cycles = 60000;
       traffic_defaults();
       power_on();
       start_block("forwarding");
@@ -1529,6 +1558,72 @@ module ddu_tb;
       end
       drain("forwarding pool");
       check_idle("forwarding pool");
+
+      // exact victims, each pointer start
+      for (int start = 0; start < 4; start++) victim_round(start, start);
+    endtask
+
+    // five keys of one set after a clear, one field at a time, so no insert is pending: the pointer of the bank is 0
+    // after the clear and moves on by one at every insert, and a full set gives up the way that it names.
+    static task automatic victim_round(input int bank, input int start);
+      field_t keys[5];
+      logic [31:0] handles[5];
+      int ways[4];
+      int order[$];
+      int pointer;
+      int set;
+      string what;
+      what = $sformatf("victim round in bank %0d from pointer %0d", bank, start);
+      clear_tables(what);
+      reg_write(REG_CTRL, CTRL_ENABLE);
+      set = rand_range(255, 0);
+      for (int i = 0; i < start; i++) begin
+        send(make_field(new_key(bank, (set + 1 + i) % 256, 6), 6));
+        drain(what);
+      end
+      pointer = start;
+      for (int i = 0; i < 5; i++) begin
+        int len;
+        len = rand_range(16, 4);
+        keys[i] = make_field(new_key(bank, set, len), len);
+        handles[i] = 0;
+      end
+      foreach (ways[w]) ways[w] = -1;
+
+      // inserts, then lookups back and forth
+      order = '{0, 1, 2, 3, 4, 4, 3, 2, 1, 0, 0, 1, 2, 3, 4};
+      foreach (order[n]) begin
+        int k;
+        int way;
+        longint writes_before;
+        logic [31:0] handle;
+        k = order[n];
+        way = -1;
+        foreach (ways[w]) if (ways[w] == k) way = w;
+        writes_before = total_writes;
+        send_key(keys[k].key, int'(keys[k].len));
+        drain(what);
+        handle = current_handle(keys[k].key, int'(keys[k].len));
+        if (way >= 0) begin
+          if (total_writes != writes_before || handle != handles[k]) begin
+            fail($sformatf("%s, field %0d: K%0d should hit in way %0d with handle %0d, got handle %0d%s", what, n, k + 1,
+                           way, handles[k], handle, (total_writes != writes_before) ? " and an insert" : ""));
+            return;
+          end
+        end else begin
+          foreach (ways[w]) if (ways[w] < 0 && way < 0) way = w;
+          if (way < 0) way = pointer;
+          if (total_writes != writes_before + 1 || handle == 0 || handle == handles[k]) begin
+            fail($sformatf("%s, field %0d: K%0d should be inserted into way %0d%s, got handle %0d (before %0d) and %0d writes",
+                           what, n, k + 1, way, (ways[way] < 0) ? "" : $sformatf(" in place of K%0d", ways[way] + 1),
+                           handle, handles[k], total_writes - writes_before));
+            return;
+          end
+          ways[way] = k;
+          handles[k] = handle;
+          pointer = (pointer + 1) % 4;
+        end
+      end
     endtask
 
     // every key to one bank
@@ -2068,6 +2163,49 @@ module ddu_tb;
       run_fields(200);
       drain("registers end");
       check_idle("registers end");
+      scan_test_mode();
+    endtask
+
+    // scan test with scan_en at 0
+    static task automatic scan_test_mode();
+      logic [31:0] limit;
+      longint accepted;
+      limit = 32'h000A_5A5B;
+      reg_write(REG_CTRL, 32'd0);
+      @(negedge pclk);
+      pclk_stopped = 1'b1;
+      @(negedge clk);
+      test_mode = 1'b1;
+      scan_en = 1'b0;
+      wait_cycles(20);
+      reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in scan test");
+      reg_write(REG_ARENA_LIMIT, limit);
+      reg_expect(REG_ARENA_LIMIT, limit, 32'hFFFF_FFFF, "ARENA_LIMIT written in scan test");
+      wait_cycles(20);
+      pulse_reset(1'b1, 1'b0, 50.0);
+      wait_cycles(20);
+      pulse_reset(1'b0, 1'b1, 50.0);
+      wait_cycles(20);
+      reg_expect(REG_ARENA_LIMIT, limit, 32'hFFFF_FFFF, "ARENA_LIMIT after rst_n and presetn in scan test");
+      reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after rst_n and presetn in scan test");
+
+      // functional again, shortest resets
+      @(negedge clk);
+      test_mode = 1'b0;
+      pclk_stopped = 1'b0;
+      wait_cycles(40);
+      pulse_reset(1'b1, 1'b1, 50.0);
+      access_after_clock_reset("after scan test");
+      wait_clear_done("after scan test");
+      expect_reset_values("after scan test", 1'b1);
+      start_block("after scan test");
+      traffic_new_pct = 50;
+      accepted = total_accepted;
+      source_auto = 1'b1;
+      wait_cycles(1500);
+      if (total_accepted == accepted) fail("no field accepted after scan test and both resets");
+      drain("after scan test");
+      check_idle("after scan test");
     endtask
 
     // each reset alone, both together, in mid-traffic and mid-write
@@ -2202,6 +2340,7 @@ module ddu_tb;
       int read_id;
       int taken;
       int kept;
+      int completions;
       watchdog_cycles = 110000;
       traffic_defaults();
       power_on();
@@ -2217,9 +2356,10 @@ module ddu_tb;
       cfg_limit = 64'h10_0000;
       $display("crossings: a register write takes %0.1f ns", duration_ns);
 
-      // presetn during the write, with traffic running
+      // presetn during the write, with traffic running; some falls meet the completion cycle, with PREADY high
       taken = 0;
       kept = 0;
+      completions = 0;
       for (offset_ns = 0.37; offset_ns < duration_ns + 12.0; offset_ns = offset_ns + 3.1) begin
         longint accepted;
         new_value = (old_value == 32'h001A_AAAA) ? 32'h0015_5555 : 32'h001A_AAAA;
@@ -2228,6 +2368,7 @@ module ddu_tb;
         apb_queue(1'b1, REG_ARENA_LIMIT, new_value, id);
         @(posedge pclk);
         #(offset_ns);
+        if (apb_pready === 1'b1) completions++;
         presetn = 1'b0;
         #(50.0);
         presetn = 1'b1;
@@ -2248,18 +2389,22 @@ module ddu_tb;
         reg_expect(REG_CTRL, CTRL_ENABLE, 32'hFFFF_FFFF, "CTRL after presetn");
         if (total_accepted == accepted) fail("traffic stopped during presetn");
       end
-      $display("crossings: presetn sweep, %0d writes applied, %0d dropped", taken, kept);
+      $display("crossings: presetn sweep, %0d writes applied, %0d dropped, %0d in the completion cycle", taken, kept,
+               completions);
+      if (completions == 0) fail("crossings: no presetn of the write sweep fell while PREADY was high");
       drain("presetn sweep");
       reg_write(REG_ARENA_LIMIT, ARENA_LIMIT_RESET);
       check_idle("presetn sweep");
 
       // presetn during a read: the next access is served
       source_auto = 1'b1;
+      completions = 0;
       for (offset_ns = 0.37; offset_ns < duration_ns + 12.0; offset_ns = offset_ns + 6.3) begin
         @(negedge pclk);
         apb_queue(1'b0, REG_ID, '0, id);
         @(posedge pclk);
         #(offset_ns);
+        if (apb_pready === 1'b1) completions++;
         presetn = 1'b0;
         #(50.0);
         presetn = 1'b1;
@@ -2269,6 +2414,7 @@ module ddu_tb;
         if (!written.abandoned && (written.error || written.data !== ID_VALUE)) fail("read completed before presetn is wrong");
         if (result.error || result.abandoned || result.data !== 32'd0) fail("read after presetn during a read not served");
       end
+      if (completions == 0) fail("crossings: no presetn of the read sweep fell while PREADY was high");
 
       // rst_n during the write: PSLVERR, and the register reset either way. An acknowledge that left the clk side just
     // before the reset can still complete the access, up to its two-flop synchronizer and the PREADY cycle later.
