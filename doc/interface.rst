@@ -165,7 +165,7 @@ The same key twice, in any two fields at any distance, gives one insert and one 
 Bank and set of a key
 ^^^^^^^^^^^^^^^^^^^^^
 
-The bank and set of a key follow from its bytes, which decides which keys compete for the four ways of a set. The key is masked to its length (bytes at and above the length read as 0) and XOR-folded to 32 bits, ``fold = k[31:0] ^ k[63:32] ^ k[95:64] ^ k[127:96]``, and the length is XORed into bits 7:0 of the fold. The hash is the low 32 bits of ``fold * 0x9E3779B1``. Hash bits 31:30 give the bank and bits 29:22 the set. Each bank holds 256 sets of four ways. A new key takes the first free way of its set. In a full set it replaces the way that the round-robin pointer of its bank names. That pointer is 0 after every reset and table clear and advances by one, modulo four, at every insert into any set of the bank. Where a way has an insert pending, the new key takes the next way after the pointer that has none. A set that has held no more than four different keys since the last clear displaces none of them, and without contention the victim in a full set is exactly the way that the pointer names. Ways are filled from way 0 upwards.
+The bank and set of a key follow from its bytes, which decides which keys compete for the four ways of a set. The key is masked to its length (bytes at and above the length read as 0) and XOR-folded to 32 bits, ``fold = k[31:0] ^ k[63:32] ^ k[95:64] ^ k[127:96]``, and the length is XORed into bits 7:0 of the fold. The hash is the low 32 bits of ``fold * 0x9E3779B1``. Hash bits 31:30 give the bank and bits 29:22 the set. Each bank holds 256 sets of four ways. A new key takes the first free way of its set. In a full set it replaces the way that the round-robin pointer of its bank names. That pointer is 0 after every reset and table clear and advances by one, modulo four, at every insert into any set of the bank. Where a way has an insert pending, the new key takes the next way after the pointer that has none. A set that has been offered no more than four different new keys since the last clear, counting keys whose insert was refused for lack of arena space, displaces none of them, and without contention the victim in a full set is exactly the way that the pointer names. Ways are filled from way 0 upwards.
 
 Arena allocation
 ^^^^^^^^^^^^^^^^
