@@ -160,7 +160,7 @@ Outcome of each field:
      - a new handle
      - the key replaces the set's round-robin victim; the victim's key is forgotten and a later field with it is inserted again with a new handle
 
-The same key twice, in any two fields at any distance, gives one insert and one handle. Two different keys of one set in consecutive fields are inserted into two different ways. Fields to different banks are processed side by side, but their patches still leave in arrival order.
+The same key twice, in any two fields at any distance, gives one insert and one handle. Two different keys of one set in consecutive fields are inserted into two different ways. Fields to different banks are processed side by side, but their patches still leave in arrival order. Each bank takes one lookup a cycle, so a run of fields that all hit in one bank is still accepted at one field a cycle, apart from the occasional cycle that a write to that bank's SRAMs takes.
 
 Bank and set of a key
 ^^^^^^^^^^^^^^^^^^^^^
