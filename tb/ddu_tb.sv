@@ -281,6 +281,7 @@ module ddu_tb;
   bit            handle_used[int];
   int            null_sizes[$];
   logic [7:0]    memory[logic [47:0]];
+  int            patch_handles[logic [42:0]];
   bit            relaxed_bank[4] = '{default: 1'b0};
   longint        arena_pointer = 1;
   bit            bist_epoch_pending = 1'b0;
@@ -472,6 +473,7 @@ module ddu_tb;
       return;
     end
     p = expected.pop_front();
+    patch_handles[slot] = handle;
     last_latency = cycle - p.accept_cycle;
     if (last_latency > largest_latency) largest_latency = last_latency;
     if (slot !== p.f.slot) begin
@@ -1169,6 +1171,81 @@ module ddu_tb;
       else if (pinned.exists(id)) pinned.delete(id);
     endfunction
 
+    static function automatic int patch_handle(field_t f);
+      if (!patch_handles.exists(f.slot)) return -1;
+      return patch_handles[f.slot];
+    endfunction
+
+    // the arena write of a handle since the last clear carries the bytes of the field's key
+    static function automatic bit arena_holds(int handle, field_t f);
+      if (!writes.exists(handle) || writes[handle].id !== key_id(f.key, f.len)) return 1'b0;
+      for (int i = 0; i < int'(f.len); i++) begin
+        logic [47:0] address;
+        address = cfg_base + 48'(8 * handle + i);
+        if (!memory.exists(address) || memory[address] !== f.key[8*i +: 8]) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // every field of a key carries the handle of the key's first field, and that handle holds the key
+    static function automatic void expect_own_handles(field_t fields[$], string labels[$], string what);
+      int first_handle[key_id_t];
+      int failures;
+      failures = 0;
+      foreach (fields[i]) begin
+        key_id_t id;
+        int handle;
+        string message;
+        id = key_id(fields[i].key, fields[i].len);
+        handle = patch_handle(fields[i]);
+        message = "";
+        if (!first_handle.exists(id)) begin
+          first_handle[id] = handle;
+          if (handle <= 0) message = $sformatf("got handle %0d", handle);
+          else if (!arena_holds(handle, fields[i])) message = $sformatf("got handle %0d, which does not hold its bytes", handle);
+        end else if (handle != first_handle[id]) begin
+          message = $sformatf("got handle %0d, expected %0d as in its first field", handle, first_handle[id]);
+        end
+        if (message != "") begin
+          failures++;
+          if (failures <= 8) fail($sformatf("%s: %s %s", what, labels[i], message));
+        end
+      end
+      if (failures > 8) fail($sformatf("%s: %0d fields in all with a wrong handle", what, failures));
+    endfunction
+
+    // fields back to back with the sink always ready: at least 900 taken a thousand cycles, from the first
+    // acceptance to the last
+    static task automatic send_at_rate(input field_t fields[$], input string what);
+      longint accepted;
+      longint first;
+      longint span;
+      longint rate;
+      int count;
+      wait_sent();
+      accepted = total_accepted;
+      first = -1;
+      count = 0;
+      send_burst(fields);
+      while (total_accepted < accepted + fields.size() && count < 20 * fields.size() + 1000) begin
+        @(negedge clk);
+        count++;
+        if (first < 0 && total_accepted > accepted) first = last_accept_cycle;
+      end
+      if (total_accepted < accepted + fields.size()) begin
+        fail($sformatf("%s: %0d of %0d fields taken after %0d cycles", what, total_accepted - accepted, fields.size(), count));
+        return;
+      end
+      span = last_accept_cycle - first + 1;
+      rate = longint'(fields.size()) * 1000 / span;
+      $display("%s: %0d fields in %0d cycles from cycle %0d, %0d a thousand cycles", what, fields.size(), span, first,
+               rate);
+      if (rate < 900) begin
+        fail($sformatf("%s: %0d fields taken in %0d cycles from cycle %0d, %0d a thousand cycles, expected at least 900",
+                       what, fields.size(), span, first, rate));
+      end
+    endtask
+
     static task automatic run_workload();
       longint first_cycle;
       longint first_count;
@@ -1356,7 +1433,7 @@ module ddu_tb;
     static task automatic run_forwarding();
       field_t stored[4][$];
       field_t burst[$];
-      watchdog_cycles = 60000;
+      watchdog_cycles = 120000;
       traffic_defaults();
       power_on();
       start_block("forwarding");
@@ -1402,6 +1479,136 @@ module ddu_tb;
       end
       drain("forwarding distances");
       check_idle("forwarding distances");
+
+      // a key again after 1 to 12 fields, with new keys of its own set in between and at most four keys a set
+      begin
+        field_t checked[$];
+        field_t lookups[$];
+        string labels[$];
+        string lookup_labels[$];
+        bit taken[int];
+        longint writes_before;
+        for (int distance = 1; distance <= 12; distance++) begin
+          for (int variant = 0; variant < 3; variant++) begin
+            field_t first;
+            field_t others[$];
+            int bank;
+            int set;
+            int most;
+            int count;
+            int held;
+            int placed;
+            string name;
+            bank = (distance + variant) % 4;
+            set = rand_range(255, 0);
+            while (taken.exists(256 * bank + set) || place_keys.exists(256 * bank + set)) set = rand_range(255, 0);
+            taken[256 * bank + set] = 1'b1;
+            most = (distance > 3) ? 3 : distance - 1;
+            held = 0;
+            count = most;
+            if (variant == 1 && most > 1) count = rand_range(most - 1, 1);
+            if (variant == 2) begin
+              held = rand_range(3, 1);
+              count = (most > 3 - held) ? 3 - held : most;
+            end
+            name = $sformatf("distance %0d, variant %0d, bank %0d set %0d", distance, variant, bank, set);
+
+            // keys the set holds already
+            burst.delete();
+            for (int i = 0; i < held; i++) begin
+              int len;
+              len = rand_range(16, 4);
+              burst.push_back(make_field(new_key(bank, set, len), len));
+              checked.push_back(burst[i]);
+              labels.push_back($sformatf("%s: held key %0d", name, i));
+              lookups.push_back(burst[i]);
+              lookup_labels.push_back($sformatf("%s: held key %0d looked up", name, i));
+            end
+            if (held > 0) begin
+              send_burst(burst);
+              drain(name);
+            end
+
+            for (int i = 0; i < count; i++) begin
+              int len;
+              len = rand_range(16, 4);
+              others.push_back(make_field(new_key(bank, set, len), len));
+            end
+            begin
+              int len;
+              len = rand_range(16, 4);
+              first = make_field(new_key(bank, set, len), len);
+            end
+            burst.delete();
+            burst.push_back(first);
+            checked.push_back(first);
+            labels.push_back($sformatf("%s: first field of the key", name));
+
+            // new keys of the set at random places, the other places repeats of them or hits elsewhere
+            placed = 0;
+            for (int place = 1; place < distance; place++) begin
+              if (placed < count && (count - placed >= distance - place || percent() < 50)) begin
+                burst.push_back(others[placed]);
+                checked.push_back(others[placed]);
+                labels.push_back($sformatf("%s: new key %0d at place %0d", name, placed, place));
+                placed++;
+              end else if (placed > 0 && percent() < 50) begin
+                int index;
+                index = rand_range(placed - 1, 0);
+                burst.push_back(make_field(others[index].key, int'(others[index].len)));
+                checked.push_back(burst[burst.size() - 1]);
+                labels.push_back($sformatf("%s: new key %0d again at place %0d", name, index, place));
+              end else if (percent() < 80) begin
+                int index;
+                index = rand_range(15, 0);
+                burst.push_back(make_field(stored[bank][index].key, int'(stored[bank][index].len)));
+              end else begin
+                field_t bad;
+                bad.key = random_bytes();
+                bad.len = 5'd0;
+                bad.slot = next_slot();
+                burst.push_back(bad);
+              end
+            end
+            burst.push_back(make_field(first.key, int'(first.len)));
+            checked.push_back(burst[burst.size() - 1]);
+            labels.push_back($sformatf("%s: the key again at distance %0d", name, distance));
+            burst.push_back(make_field(first.key, int'(first.len)));
+            checked.push_back(burst[burst.size() - 1]);
+            labels.push_back($sformatf("%s: the key a third time", name));
+            foreach (others[i]) begin
+              burst.push_back(make_field(others[i].key, int'(others[i].len)));
+              checked.push_back(burst[burst.size() - 1]);
+              labels.push_back($sformatf("%s: new key %0d after the repeat", name, i));
+            end
+            send_burst(burst);
+            lookups.push_back(first);
+            lookup_labels.push_back($sformatf("%s: the key looked up", name));
+            foreach (others[i]) begin
+              lookups.push_back(others[i]);
+              lookup_labels.push_back($sformatf("%s: new key %0d looked up", name, i));
+            end
+          end
+        end
+        drain("repeats in one set");
+
+        // every key of those sets is still stored under its own handle
+        writes_before = total_writes;
+        burst.delete();
+        foreach (lookups[i]) begin
+          burst.push_back(make_field(lookups[i].key, int'(lookups[i].len)));
+          checked.push_back(burst[i]);
+          labels.push_back(lookup_labels[i]);
+        end
+        send_burst(burst);
+        drain("repeats in one set looked up");
+        if (total_writes != writes_before) begin
+          fail($sformatf("forwarding: %0d inserts when the keys of sets with repeats were looked up again",
+                         total_writes - writes_before));
+        end
+        expect_own_handles(checked, labels, "forwarding, repeats in one set");
+      end
+      check_idle("forwarding repeats in one set");
 
       // different keys of one set back to back
       for (int trial = 0; trial < 8; trial++) begin
@@ -1561,6 +1768,147 @@ module ddu_tb;
 
       // exact victims, each pointer start
       for (int start = 0; start < 4; start++) victim_round(start, start);
+
+      // new keys of one set back to back, in three orders of the groups
+      for (int order = 0; order < 3; order++) set_bursts(order);
+      check_idle("forwarding set bursts");
+    endtask
+
+    // after a clear, 64 sets a bank hold 0, 1, 2 or 3 keys; each then takes new keys up to four in consecutive
+    // fields, and none of its keys may be displaced. Groups of one bank follow each other closely, so that the
+    // bank has inserts pending in every entry of its in-flight table.
+    static task automatic set_bursts(input int order);
+      field_t checked[$];
+      string labels[$];
+      field_t burst[$];
+      field_t group_keys[256][$];
+      int group_bank[256];
+      int group_set[256];
+      int group_held[256];
+      field_t filler_keys[4][$];
+      int filler_sets[4][$];
+      int groups[$];
+      longint writes_before;
+      string what;
+      what = $sformatf("set bursts in order %0d", order);
+      clear_tables(what);
+      reg_write(REG_CTRL, CTRL_ENABLE);
+
+      // keys held before, and eight other sets a bank for the fields between groups
+      burst.delete();
+      for (int bank = 0; bank < 4; bank++) begin
+        int sets[$];
+        shuffled_sets(sets);
+        for (int i = 0; i < 64; i++) begin
+          int g;
+          g = 64 * bank + i;
+          group_bank[g] = bank;
+          group_set[g] = sets[i];
+          group_held[g] = i % 4;
+          for (int k = 0; k < group_held[g]; k++) begin
+            int len;
+            len = rand_range(16, 4);
+            group_keys[g].push_back(make_field(new_key(bank, sets[i], len), len));
+            burst.push_back(group_keys[g][k]);
+            checked.push_back(group_keys[g][k]);
+            labels.push_back($sformatf("bank %0d set %0d: key %0d, held before", bank, sets[i], k));
+          end
+        end
+        for (int i = 64; i < 72; i++) begin
+          filler_sets[bank].push_back(sets[i]);
+          for (int k = 0; k < 2; k++) begin
+            int len;
+            len = rand_range(16, 4);
+            filler_keys[bank].push_back(make_field(new_key(bank, sets[i], len), len));
+            burst.push_back(filler_keys[bank][filler_keys[bank].size() - 1]);
+          end
+        end
+      end
+      send_burst(burst);
+      drain(what);
+
+      // groups by bank, banks in turn, or at random
+      for (int g = 0; g < 256; g++) groups.push_back((order == 1) ? 64 * (g % 4) + g / 4 : g);
+      if (order == 2) shuffle_ints(groups);
+      burst.delete();
+      foreach (groups[n]) begin
+        int g;
+        int pattern;
+        g = groups[n];
+        repeat (rand_range(3, 0)) begin
+          int bank;
+          int index;
+          int len;
+          field_t bad;
+          bank = rand_range(3, 0);
+          case (rand_range(2, 0))
+            0: begin
+              index = rand_range(filler_keys[bank].size() - 1, 0);
+              burst.push_back(make_field(filler_keys[bank][index].key, int'(filler_keys[bank][index].len)));
+            end
+            1: begin
+              len = rand_range(16, 4);
+              burst.push_back(make_field(new_key(bank, filler_sets[bank][rand_range(7, 0)], len), len));
+            end
+            default: begin
+              bad.key = random_bytes();
+              bad.len = (rand_range(1, 0) == 0) ? 5'd0 : 5'(rand_range(31, 17));
+              bad.slot = next_slot();
+              burst.push_back(bad);
+            end
+          endcase
+        end
+
+        // short and long keys in several orders
+        pattern = rand_range(3, 0);
+        for (int k = group_held[g]; k < 4; k++) begin
+          int len;
+          case (pattern)
+            0: len = rand_range(8, 4);
+            1: len = rand_range(16, 9);
+            2: len = (k % 2 == 0) ? rand_range(8, 4) : rand_range(16, 9);
+            default: len = rand_range(16, 4);
+          endcase
+          group_keys[g].push_back(make_field(new_key(group_bank[g], group_set[g], len), len));
+          burst.push_back(group_keys[g][k]);
+          checked.push_back(group_keys[g][k]);
+          labels.push_back($sformatf("bank %0d set %0d: key %0d, new in a group of %0d after %0d held", group_bank[g],
+                                     group_set[g], k, 4 - group_held[g], group_held[g]));
+        end
+      end
+
+      // every key looked up right behind the groups, and again once all writes are done
+      for (int round = 0; round < 2; round++) begin
+        int keys[$];
+        string when;
+        when = "behind the groups";
+        if (round == 1) when = "after the writes";
+        for (int i = 0; i < 1024; i++) keys.push_back(i);
+        shuffle_ints(keys);
+        if (round == 1) begin
+          send_burst(burst);
+          drain(what);
+          writes_before = total_writes;
+          burst.delete();
+        end
+        foreach (keys[i]) begin
+          int g;
+          int k;
+          g = keys[i] / 4;
+          k = keys[i] % 4;
+          burst.push_back(make_field(group_keys[g][k].key, int'(group_keys[g][k].len)));
+          checked.push_back(burst[burst.size() - 1]);
+          labels.push_back($sformatf("bank %0d set %0d: key %0d looked up %s", group_bank[g], group_set[g], k, when));
+        end
+      end
+      send_burst(burst);
+      drain(what);
+      if (total_writes != writes_before) begin
+        fail($sformatf("%s: %0d inserts when every key of the groups was looked up again", what,
+                       total_writes - writes_before));
+      end
+      expect_own_handles(checked, labels, what);
+      check_idle(what);
     endtask
 
     // five keys of one set after a clear, one field at a time, so no insert is pending: the pointer of the bank is 0
@@ -1691,7 +2039,80 @@ module ddu_tb;
       run_fields(1500);
       drain("one bank, all hits");
       check_idle("one bank, all hits");
+
+      // hits in one bank at one field a cycle, after a few keys warm it
+      clear_tables("one bank rate");
+      reg_write(REG_CTRL, CTRL_ENABLE);
+      source_valid_pct = 100;
+      sink_ready_pct = 100;
+      for (int bank = 0; bank < 4; bank++) begin
+        field_t warm[$];
+        field_t mix[4];
+        int sets[$];
+        longint writes_before;
+        shuffled_sets(sets);
+        burst.delete();
+        for (int i = 0; i < 8; i++) begin
+          int len;
+          len = rand_range(16, 4);
+          warm.push_back(make_field(new_key(bank, sets[i], len), len));
+          burst.push_back(warm[i]);
+        end
+        for (int i = 0; i < 4; i++) begin
+          int len;
+          len = rand_range(16, 4);
+          mix[i] = make_field(new_key(bank, sets[8 + i], len), len);
+          burst.push_back(mix[i]);
+        end
+        send_burst(burst);
+        drain("one bank rate warm-up");
+        writes_before = total_writes;
+        burst.delete();
+        for (int i = 0; i < ((bank == 2) ? 2000 : 600); i++) begin
+          int index;
+          index = rand_range(7, 0);
+          burst.push_back(make_field(warm[index].key, int'(warm[index].len)));
+        end
+        send_at_rate(burst, $sformatf("one_bank: hits in bank %0d", bank));
+
+        // four keys of four sets: in turn, at random and in runs
+        burst.delete();
+        for (int i = 0; i < 200; i++) burst.push_back(make_field(mix[i % 4].key, int'(mix[i % 4].len)));
+        for (int i = 0; i < 200; i++) begin
+          int index;
+          index = rand_range(3, 0);
+          burst.push_back(make_field(mix[index].key, int'(mix[index].len)));
+        end
+        while (burst.size() < 800) begin
+          int index;
+          index = rand_range(3, 0);
+          repeat (rand_range(8, 1)) burst.push_back(make_field(mix[index].key, int'(mix[index].len)));
+        end
+        send_at_rate(burst, $sformatf("one_bank: four keys of four sets in bank %0d", bank));
+        drain("one bank rate");
+        if (total_writes != writes_before) begin
+          fail($sformatf("one_bank: hits in bank %0d gave %0d inserts", bank, total_writes - writes_before));
+        end
+      end
+      check_idle("one bank rate");
     endtask
+
+    static function automatic void shuffle_ints(ref int values[$]);
+      for (int i = values.size() - 1; i > 0; i--) begin
+        int j;
+        int value;
+        j = rand_range(i, 0);
+        value = values[i];
+        values[i] = values[j];
+        values[j] = value;
+      end
+    endfunction
+
+    static function automatic void shuffled_sets(output int sets[$]);
+      sets.delete();
+      for (int i = 0; i < 256; i++) sets.push_back(i);
+      shuffle_ints(sets);
+    endfunction
 
     static function automatic field_t key_outside(int place, int len);
       logic [127:0] key;
