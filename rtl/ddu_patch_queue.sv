@@ -102,13 +102,17 @@ module ddu_patch_queue
     logic                  tag_clk;
     logic                  patch_clk;
     logic                  take_tag;
+    logic                  take_bypass;
+    logic                  take_land;
     logic                  take_patch;
     logic [TAG_BITS-1:0]   tag_q;
     logic [PATCH_BITS-1:0] patch_q;
     logic                  present_q;
 
-    assign take_tag   = (bypass || read_issue) && (issue_slot == SLOT_INDEX'(s));
-    assign take_patch = (bypass && (issue_slot == SLOT_INDEX'(s))) || (land && (land_slot == SLOT_INDEX'(s)));
+    assign take_tag    = (bypass || read_issue) && (issue_slot == SLOT_INDEX'(s));
+    assign take_bypass = bypass && (issue_slot == SLOT_INDEX'(s));
+    assign take_land   = land && (land_slot == SLOT_INDEX'(s));
+    assign take_patch  = take_bypass || take_land;
 
     ddu_clock_gate u_tag_gate (
       .clk     (clk),
@@ -130,14 +134,15 @@ module ddu_patch_queue
       tag_q <= bypass ? {in_bank, in_wnum} : tags[issue_q[INDEX_BITS-1:0]];
     end
 
+    // a read can land in one slot while a bypass fills another
     always_ff @(posedge patch_clk) begin
-      patch_q <= bypass ? in_patch : ram_rdata;
+      patch_q <= take_land ? ram_rdata : in_patch;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         present_q <= 1'b0;
-      end else if ((bypass && (issue_slot == SLOT_INDEX'(s))) || (land && (land_slot == SLOT_INDEX'(s)))) begin
+      end else if (take_patch) begin
         present_q <= 1'b1;
       end else if (release_head && (head_slot == SLOT_INDEX'(s))) begin
         present_q <= 1'b0;
