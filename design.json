@@ -85,11 +85,11 @@
       "+test=latency",
       "+test=mbist",
       "+test=mbist_fault",
-      "+test=forwarding",
+      "+test=forwarding +gap=3",
       "+test=one_bank",
       "+test=arena_full",
       "+test=axi",
-      "+test=stalls",
+      "+test=stalls +gap=2",
       "+test=registers",
       "+test=resets",
       "+test=crossings"

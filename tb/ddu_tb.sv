@@ -507,7 +507,12 @@ module ddu_tb;
   bit         used_keys[key_id_t];
   longint     slot_count = 0;
 
-  assign fld_valid = source_valid & rst_n_pin;
+  // an optional hole in the source, one cycle in every gap_period, independent of fld_ready
+  bit gap_now = 1'b0;
+  int gap_period = 0;
+  initial void'($value$plusargs("gap=%d", gap_period));
+  always @(negedge clk) gap_now <= gap_period > 0 && cycle % gap_period == 0;
+  assign fld_valid = source_valid & rst_n_pin & !gap_now;
   assign fld_data = source_field;
 
   // fld_ready follows CTRL.ENABLE, clears and write errors
@@ -2908,7 +2913,7 @@ module ddu_tb;
       source_queue.delete();
     end else begin
       bit take;
-      take = source_valid && fld_ready;
+      take = source_valid && !gap_now && fld_ready;
       if (take) scoreboard_accept(source_field);
       if (!source_valid || take) begin
         if ((source_queue.size() > 0 || source_auto) && percent() < source_valid_pct) begin
