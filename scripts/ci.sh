@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# runs each CI step in turn and counts the outcomes; any failure fails the run
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+step "reference model" python3 model/test_ddu_model.py
+step "documents" python3 scripts/check_docs.py doc/*.rst README.rst
+step "document check on a bad input" python3 scripts/check_docs.py --expect-fail tests/cases/docs/bad.rst
+step "bench, coverage and mutants of ddu_top" make bench-top
+step "bench, coverage and mutants of ddu_bank" make bench-bank
+step "flow of ddu_bank through placement, equivalence, early sign-off, floorplan check" make ci-bank
+step "flow of ddu_top, early sign-off" make ci-top
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
