@@ -1,0 +1,115 @@
+TOP_BUILD ?= build/ddu_top
+TOP_FLOW := flow/ddu_top
+TOP_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+TOP_SDC := constraints/ddu_top.sdc
+TOP_SETTINGS := $(TOP_FLOW)/settings.tcl
+
+# the banks are hardened: the top reads their abstract and timing views, never their rtl
+TOP_RTL ?= rtl/ddu_pkg.sv $(filter-out rtl/ddu_pkg.sv rtl/ddu_bank%.sv rtl/ddu_sram_256x128.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_BANK_LEF ?= build/ddu_bank/views/ddu_bank.lef
+TOP_BANK_LIB ?= build/ddu_bank/views/ddu_bank_SS.lib
+
+# libraries at the slow corner; synthesis maps to the first two flavours
+TOP_SYNTH_VT ?= RVT LVT
+TOP_LIB_DIR := $(TOP_PLATFORM)/lib/NLDM
+top_libs = $(foreach vt,$(1),$(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(TOP_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(TOP_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+TOP_MACRO_LIBS := $(TOP_LIB_DIR)/fakeram7_64x256.lib $(TOP_LIB_DIR)/fakeregfile_128x64.lib
+TOP_DONT_USE := $(shell sed -n 's/^set dont_use {\(.*\)}/\1/p' $(TOP_SETTINGS))
+TOP_LEFS := $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(TOP_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_PLATFORM)/lef/fakeram7_64x256.lef \
+  $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef
+TOP_TECH_LEF := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef
+
+TOP_NETLIST := $(TOP_BUILD)/synth/ddu_top.v
+TOP_GEOMETRY := $(TOP_BUILD)/floorplan/geometry.tcl
+TOP_GROUPS := $(TOP_BUILD)/floorplan/groups.tcl
+TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_STAGES := 1_floorplan 2_pdn 3_pins 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
+
+# a stage runs again only when the content of its inputs or settings changes
+.PHONY: top-force
+top-force:
+
+define top_stamp
+$(TOP_BUILD)/stamps/$(1).sha: top-force
+	@mkdir -p $$(@D)
+	@{ cat $$(filter-out top-force,$$^) | sha256sum; echo '$(3)' | sha256sum; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$(TOP_BUILD)/stamps/$(1).sha: $(2)
+endef
+
+top_env = TOP_FLOW=$(TOP_FLOW) PLATFORM_DIR=$(TOP_PLATFORM) TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB) \
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_GEOMETRY=$(TOP_GEOMETRY) TOP_GROUPS=$(TOP_GROUPS) \
+  TOP_REPORTS=$(TOP_REPORTS)
+
+# a layout stage: its script on the database of the stage before
+define top_stage
+$(eval $(call top_stamp,$(1),$(TOP_FLOW)/$(2).tcl $(TOP_FLOW)/load.tcl $(TOP_SETTINGS) $(TOP_SDC) $(3),$(TOP_BANK_LEF) $(TOP_BANK_LIB)))
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1).sha
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_REPORTS)
+	@echo "top: $(1)"
+	@$(top_env) STAGE_IN=$(if $(4),$(TOP_BUILD)/$(4).odb) STAGE_OUT=$(TOP_BUILD)/$(1) \
+	  $(PNR_RUN) $(TOP_FLOW)/$(2).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -40 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+# synthesis
+$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_BANK_LIB) $(TOP_BANK_LEF) $(TOP_SETTINGS),$(TOP_SYNTH_VT)))
+$(TOP_NETLIST): $(TOP_BUILD)/stamps/synth.sha
+	@mkdir -p $(@D)/stages $(TOP_BUILD)/logs
+	@echo "top: synthesis"
+	@SYNTH_LIBS="$(call top_libs,$(TOP_SYNTH_VT)) $(TOP_BANK_LIB) $(TOP_MACRO_LIBS)" SYNTH_DONT_USE="$(TOP_DONT_USE)" \
+	  SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_LEFS) $(TOP_BANK_LEF)" SYNTH_TOP=ddu_top SYNTH_RESETS="rst_n presetn" \
+	  SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_SDC=$(TOP_SDC) \
+	  SYNTH_STAGES=$(@D)/stages SYNTH_REPORTS=$(@D) SYNTH_NETLIST=$@ SIGNOFF_MODE=func \
+	  $(SYNTH_RUN) > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -40 $(TOP_BUILD)/logs/synth.log; exit 1; }
+	@python3 flow/scripts/check_reports.py log $(TOP_BUILD)/logs/synth.log $(SYNTH_LOG_FAILS)
+
+# floorplan geometry from the netlist and the abstracts
+$(eval $(call top_stamp,geometry,$(TOP_NETLIST) $(TOP_SETTINGS) flow/scripts/top_floorplan.py $(TOP_BANK_LEF),))
+$(TOP_GEOMETRY): $(TOP_BUILD)/stamps/geometry.sha
+	@mkdir -p $(@D)
+	@python3 flow/scripts/top_floorplan.py --settings $(TOP_SETTINGS) --netlist $(TOP_NETLIST) \
+	  --tech-lef $(TOP_TECH_LEF) $(addprefix --lef ,$(TOP_LEFS)) --bank-lef $(TOP_BANK_LEF) \
+	  --out-tcl $@ --out-groups $(TOP_GROUPS) --out-report $(@D)/derivation.txt > $(@D)/floorplan.log
+
+$(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_GEOMETRY),))
+$(eval $(call top_stage,2_pdn,pdn,$(TOP_BUILD)/1_floorplan.odb,1_floorplan))
+$(eval $(call top_stage,3_pins,pins,$(TOP_BUILD)/2_pdn.odb $(TOP_GEOMETRY),2_pdn))
+$(eval $(call top_stage,4_scan_swap,scan_swap,$(TOP_BUILD)/3_pins.odb,3_pins))
+$(eval $(call top_stage,5_global_place,global_place,$(TOP_BUILD)/4_scan_swap.odb,4_scan_swap))
+$(eval $(call top_stage,6_scan_stitch,scan_stitch,$(TOP_BUILD)/5_global_place.odb,5_global_place))
+$(eval $(call top_stage,7_detail_place,detail_place,$(TOP_BUILD)/6_scan_stitch.odb,6_scan_stitch))
+$(eval $(call top_stage,8_report,report,$(TOP_BUILD)/7_detail_place.odb,7_detail_place))
+
+# checks of the placed design for ci: constraints, macros and supplies, after the cells are legal on their rails
+$(eval $(call top_stamp,ci_checks,$(TOP_FLOW)/checks.tcl $(TOP_FLOW)/load.tcl $(TOP_BUILD)/7_detail_place.odb,))
+$(TOP_BUILD)/ci_checks.ok: $(TOP_BUILD)/stamps/ci_checks.sha
+	@echo "top: checks"
+	@$(top_env) STAGE_IN=$(TOP_BUILD)/7_detail_place.odb STAGE_LOG=$(TOP_BUILD)/logs/7_detail_place.log \
+	  STAGE_CHECKS=$(TOP_REPORTS)/ci \
+	  $(PNR_RUN) $(TOP_FLOW)/checks.tcl > $(TOP_BUILD)/logs/ci_checks.log 2>&1 \
+	  || { tail -40 $(TOP_BUILD)/logs/ci_checks.log; exit 1; }
+	@touch $@
+
+# pictures, by the open tools from the placed def
+$(TOP_REPORTS)/layout.png: $(TOP_BUILD)/8_report.odb $(TOP_FLOW)/pictures.tcl $(TOP_FLOW)/picture_views.tcl
+	@echo "top: pictures"
+	@$(top_env) STAGE_DEF=$(TOP_BUILD)/7_detail_place.def QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -threads $(NUM_THREADS) $(TOP_FLOW)/pictures.tcl < /dev/null > $(TOP_BUILD)/logs/pictures.log 2>&1 \
+	  || { tail -40 $(TOP_BUILD)/logs/pictures.log; exit 1; }
+
+.PHONY: top-synth top-floorplan top-place top-pictures top-early ci-top
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_BUILD)/3_pins.odb
+top-place: $(TOP_BUILD)/8_report.odb $(TOP_REPORTS)/layout.png
+	@cat $(TOP_REPORTS)/summary.rpt
+top-pictures: $(TOP_REPORTS)/layout.png
+
+top-early: $(TOP_BUILD)/7_detail_place.odb
+	$(SIGNOFF) run signoff/ddu_top.toml --early $(TOP_BUILD)/7_detail_place.def
+
+ci-top: $(TOP_BUILD)/ci_checks.ok
+	$(SIGNOFF) run signoff/ddu_top.toml --early $(TOP_BUILD)/7_detail_place.def --out build/signoff/ci_top_early
