@@ -4,19 +4,21 @@ export NUM_THREADS
 include tools/tools.mk
 -include flow/bank.mk
 -include flow/top.mk
+-include flow/ci.mk
 
 SIGNOFF ?= signoff
 
 .PHONY: ci bench-top bench-bank model signoff clean-signoff
 
 # the test command of CI
-ci: bench-top bench-bank ci-bank ci-top
+ci:
+	bash scripts/ci.sh
 
 bench-top:
-	$(SIGNOFF) run signoff/ddu_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/ddu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 
 bench-bank:
-	$(SIGNOFF) run signoff/ddu_bank.toml --only lock,design,bench,mutants --out build/signoff/ci_bank
+	$(SIGNOFF) run signoff/ddu_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bank
 
 # protocol models, outside CI
 model:

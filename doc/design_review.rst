@@ -131,3 +131,28 @@ Second review
      - Two plain flip-flops follow each synchronizer, so assertion reaches the synchronously reset logic at a clock edge, and at the same edge for all of it.
      - fixed in the plan
      - ``crossings`` run (``presetn`` in every ``pclk`` cycle of a register write while traffic runs), ``resets`` run, four-state reset simulation
+
+Found by the protocol models
+----------------------------
+
+The protocol models were run on the plan as fixed above. They found one more fault and one sentence of the interface that held only with a qualification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - A miss waits at compare while the in-flight table is full. The waiting miss and the lookups behind it then hold every entry in their records, so no entry can be freed and the bank stops. Three new keys of one set back to back reach it with two entries.
+     - serious
+     - Each lookup reserves an entry and a result slot when it issues its read, and a read waits while the entries in use and the lookups between read and compare fill the table. A miss waits at compare only while all ways of its set are pending.
+     - bank pipeline model with the plan's rule as its fault case, ``forwarding`` run (bursts of four new keys into one set back to back, over many sets), ``one_bank`` run
+   * - 21
+     - The interface said that a set that has held no more than four different keys displaces none of them. A key whose insert is refused for lack of arena space has still kept another insert of the set away from its way while it was pending, so that insert can displace a stored key.
+     - minor
+     - The interface now counts refused keys among the keys offered to the set.
+     - bank pipeline model, ``arena_full`` run

@@ -112,4 +112,4 @@ top-early: $(TOP_BUILD)/7_detail_place.odb
 	$(SIGNOFF) run signoff/ddu_top.toml --early $(TOP_BUILD)/7_detail_place.def
 
 ci-top: $(TOP_BUILD)/ci_checks.ok
-	$(SIGNOFF) run signoff/ddu_top.toml --early $(TOP_BUILD)/7_detail_place.def --out build/signoff/ci_top_early
+	$(SIGNOFF) run signoff/ddu_top.toml --early $(TOP_BUILD)/7_detail_place.def $(TOP_SIGNOFF_VARS) --out build/signoff/ci_top_early

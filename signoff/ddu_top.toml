@@ -1,6 +1,9 @@
 include = "signoff/ddu_top.limits.toml"
 design = "design.json"
 
+[vars]
+bank_views = "build/ddu_bank/views"
+
 [files]
 synth = "build/ddu_top/synth/ddu_top.v"
 def = "build/ddu_top/7_detail_place.def"
@@ -28,9 +31,9 @@ output_pct = [0, 40]
 
 [[macro]]
 name = "ddu_bank"
-lef = "build/ddu_bank/views/ddu_bank.lef"
+lef = "$bank_views/ddu_bank.lef"
 gds = "build/ddu_bank/final.gds"
-lib = { slow = "build/ddu_bank/views/ddu_bank_SS.lib", typical = "build/ddu_bank/views/ddu_bank_TT.lib", fast = "build/ddu_bank/views/ddu_bank_FF.lib" }
+lib = { slow = "$bank_views/ddu_bank_SS.lib", typical = "$bank_views/ddu_bank_TT.lib", fast = "$bank_views/ddu_bank_FF.lib" }
 report = "build/signoff/ddu_bank/report.json"
 
 [[macro]]
