@@ -97,6 +97,7 @@
     "timescale": "1ns/1ps"
   },
   "macros": [
+    "ddu_bank",
     "fakeram_256x128",
     "fakeram7_64x256",
     "fakeregfile_128x64"

@@ -57,7 +57,7 @@ module ddu_ingest
   end
 
   // window of fields in flight, accepted and not yet sent as patches
-  // acceptances and sent patches count a cycle late, and the window assumes a field at every ready edge,
+  // acceptances count a cycle late and sent patches two, and the window assumes a field at every ready edge,
   // to keep fld_valid and pat_ready off the counter
   assign in_flight_after = {1'b0, in_flight_q} + {9'd0, accepted_q} + {9'd0, ready_q};
   assign window_open     = in_flight_after < 10'(WINDOW);

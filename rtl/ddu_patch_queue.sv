@@ -41,6 +41,7 @@ module ddu_patch_queue
   logic [READ_DELAY-1:0]               fetch_valid_q;
   logic [READ_DELAY-1:0][SLOT_INDEX-1:0] fetch_slot_q;
   logic                                room_q;
+  logic                                patch_sent_q;
   logic                                pat_valid_q;
   logic [PATCH_BITS-1:0]               pat_data_q;
 
@@ -194,6 +195,15 @@ module ddu_patch_queue
     fetch_slot_q <= {fetch_slot_q[READ_DELAY-2:0], issue_slot};
   end
 
+  // a sent patch is told to the ingest window from a register, since pat_ready arrives late at the east edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      patch_sent_q <= 1'b0;
+    end else begin
+      patch_sent_q <= pat_valid_q && pat_ready;
+    end
+  end
+
   // output register, held while pat_ready is 0
   always_ff @(posedge clk) begin
     if (release_head) begin
@@ -204,7 +214,7 @@ module ddu_patch_queue
   assign room       = room_q;
   assign pat_valid  = pat_valid_q;
   assign pat_data   = pat_data_q;
-  assign patch_sent = pat_valid_q && pat_ready;
+  assign patch_sent = patch_sent_q;
   assign empty      = (write_q == release_q) && !pat_valid_q;
 
 endmodule

@@ -47,6 +47,9 @@ module ddu_reassembler
   logic                   hit_q;
   logic                   insert_q;
   logic                   null_q;
+  logic                   merge_bad_q;
+  logic                   merge_inserted_q;
+  logic                   merge_null;
   logic                   bad_length_q;
 
   // band register and result FIFO of each bank
@@ -131,10 +134,15 @@ module ddu_reassembler
   );
 
   always_ff @(posedge merge_clk) begin
-    merge_patch_q <= {handle, slot_entry[SLOT_BITS-1:0]};
-    merge_bank_q  <= head_bank;
-    merge_wnum_q  <= result[WNUM_BITS-1:0];
+    merge_patch_q    <= {handle, slot_entry[SLOT_BITS-1:0]};
+    merge_bank_q     <= head_bank;
+    merge_wnum_q     <= result[WNUM_BITS-1:0];
+    merge_bad_q      <= head_bad;
+    merge_inserted_q <= inserted;
   end
+
+  // the counters' events come from the merge register, a cycle late, to keep the handle compare off the take path
+  assign merge_null = merge_patch_q[PATCH_BITS-1 -: HANDLE_BITS] == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,10 +155,10 @@ module ddu_reassembler
     end else begin
       merge_valid_q <= take;
       credit_q      <= pop;
-      hit_q         <= take && !head_bad && (handle != '0) && !inserted;
-      insert_q      <= take && !head_bad && (handle != '0) && inserted;
-      null_q        <= take && !head_bad && (handle == '0);
-      bad_length_q  <= take && head_bad;
+      hit_q         <= merge_valid_q && !merge_bad_q && !merge_null && !merge_inserted_q;
+      insert_q      <= merge_valid_q && !merge_bad_q && !merge_null && merge_inserted_q;
+      null_q        <= merge_valid_q && !merge_bad_q && merge_null;
+      bad_length_q  <= merge_valid_q && merge_bad_q;
     end
   end
 
