@@ -6,7 +6,7 @@ Geirrod-DDU is delivered to chip integration as one hard block, ``ddu_top``, int
 Hand-off views
 --------------
 
-Every view is built by make from a clean checkout of the repository and the installed tools. None has been built yet.
+Every view is built by make from a clean checkout of the repository and the installed tools. None has been built yet. The bank partition has been routed but not yet signed off, and the top has been placed only on stand-in bank views.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ Every view is built by make from a clean checkout of the repository and the inst
      - these notes, with Interface (Memory BIST and Scan)
      - written
 
-The outline is planned at about 375 x 240 µm and is fixed by the floorplan from the synthesized netlist (Specification, Floorplan). The pin sides are given in Specification, Channels and pins.
+The outline follows from the bank's size and the band's height, which the floorplan derives from the synthesized netlists (Specification, Floorplan). It is to be fixed by the top's placement on the bank's own views. The pin sides are given in Specification, Channels and pins.
 
 Clocks and resets
 -----------------
@@ -142,7 +142,8 @@ The following figures are estimates or are not measured yet.
 
 * Timing through every SRAM macro rests on the kit's typical view with a 10% derate, so every path that starts or ends at a macro is an estimate.
 * SRAM power is the figure per macro in Specification, Memories, and the macros' behaviour in simulation is the project's own model of each.
-* The outline and the bank size are planned from cell estimates until the floorplan sizes them from the synthesized netlist.
-* The bank's insertion delay, the chain lengths, the logic's power and the IR drop are to be measured.
+* The outline has been derived only on stand-in bank views and is to be derived again on the bank's own views.
+* The bank's insertion delay is that of the routed bank before its sign-off (Specification, Clock latency budget).
+* The chain lengths, the logic's power and the IR drop are to be measured.
 * Throughput, hit latency and BIST duration are to be measured by the testbench on the RTL and on the netlists.
 * Flat timing across both levels with extracted parasitics is to be run.

@@ -214,7 +214,7 @@ The specification leaves these points open, and the models fix them as follows.
 * A compare in the cycle of an SRAM write sees that entry as written, and an entry allocated in that cycle starts from the meta word just written.
 * A snapshot holds only the entries of the lookup's own set that wait for a grant. A lookup that sees two entries of its key (a refused one and a later retry) takes the youngest.
 * A lookup whose read data shows a key that an insert written after the read has displaced still hits on it, with the displaced key's handle. The bytes at that handle are still that key's, and every field read after the displacing write misses it.
-* The round-robin pointer moves to the way after the victim when a valid way is replaced, and stays when an invalid way is taken.
+* The model's round-robin pointer moves to the way after the victim when a valid way is replaced, and stays when an invalid way is taken. The design instead advances its pointer by one at every granted insert of the bank, as Interface (Bank and set of a key) states. Both choose only among ways with no insert pending, which is all that the invariants depend on, so the model's results hold for the design's rule too.
 * A patch with the null handle waits for no write response.
 * After a failed response, the bank's OKAY counter stops until ``rst_n``. This holds the patch of the field that inserted the key and every later patch, while earlier patches still leave.
 

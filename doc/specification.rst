@@ -12,22 +12,25 @@ What is seen at the ports and in the registers is specified in Interface. This s
      - Module
      - Instances
      - Planned cells
+     - Cells after synthesis
      - Macros
      - Top routing layer
    * - bank partition
      - ``ddu_bank``
      - ``u_bank0`` to ``u_bank3``
      - 24,000
+     - 19,102, with ``WAYS`` = 4
      - five ``fakeram_256x128``
      - M6
    * - top
      - ``ddu_top``
      - one
      - 18,000, banks excluded
+     - 28,461 (12,403 flip-flops), banks excluded
      - ``fakeram7_64x256``, ``fakeregfile_128x64``
      - M7
 
-The planned cell counts are estimates. The size limits in the sign-off configuration are twice these, 48,000 cells for the bank and 36,000 for the top. The number of ways is ``WAYS`` in the package ``ddu_pkg``. Four are planned and two to four are accepted, and the value is fixed once, from the first synthesis, as the one whose cell count lies nearest the planned size. ``ddu_bank`` is instantiated without parameter overrides.
+The planned cell counts were the plan's estimates. The size limits in the sign-off configuration are twice these, 48,000 cells for the bank and 36,000 for the top, and both levels lie within them after synthesis, although the top came out well above its plan. The number of ways is ``WAYS`` in the package ``ddu_pkg``. Two to four are accepted, and the value was fixed from the first synthesis as the one whose cell count lies nearest the planned size, which is four. ``ddu_bank`` is instantiated without parameter overrides.
 
 Function
 --------
@@ -64,7 +67,7 @@ Stages are counted in cycles from the acceptance of a field. The table gives the
      - port register, input FIFO (passed through when empty)
    * - 5
      - bank
-     - read issue into the SRAM input registers, with the BIST mux in front of them
+     - read issue into the SRAM input registers, with the BIST mux in front of them, which reserves an in-flight entry and a result slot
    * - 6
      - bank
      - SRAM read
@@ -73,10 +76,10 @@ Stages are counted in cycles from the acceptance of a field. The table gives the
      - capture flip-flops fed straight from the SRAM read data pins
    * - 8
      - bank
-     - key, length and parity compares, in-flight check, way select, outcome register
+     - key, length and parity compares, in-flight check, way select, entry loaded, outcome register
    * - 9
      - bank
-     - result queue and ``res_`` port register
+     - victim choice, entry live and allocation request for a miss, result queue and ``res_`` port register
    * - 10
      - top
      - band register over the bank
@@ -100,7 +103,7 @@ The dispatcher holds a credit counter for each bank, which starts at the depth o
 Bank partition
 --------------
 
-``ddu_bank`` holds four ways of 256 sets. Each key way is one ``fakeram_256x128`` (``u_key0`` to ``u_key3``) and the meta words of the sets are one more (``u_meta``). Every port is on the north edge, and every port but ``rst_n`` is registered inside the bank, so no path runs through the bank combinationally.
+``ddu_bank`` holds four ways of 256 sets. Each key way is one ``fakeram_256x128`` (``u_key0`` to ``u_key3``) and the meta words of the sets are one more (``u_meta``). Every port is on the north edge, and every port but ``rst_n`` and the scan controls is registered inside the bank, so no path runs through the bank combinationally.
 
 Ports
 ^^^^^
@@ -279,18 +282,25 @@ A way whose parity fails counts as invalid and is reported on ``ctl_parity_error
 In-flight table
 ^^^^^^^^^^^^^^^
 
-Each miss takes an entry of the in-flight table at its compare stage. The table has eight entries. An entry holds the set, key, length and way of its insert, its base meta word and its state (waiting for its grant, granted and not yet written, written, or refused), and once granted its handle and write number.
+The in-flight table has eight entries and the result queue eight slots. Every lookup reserves an entry and a result slot when its SRAM read is issued, and a read is issued only while one of each is free. A full table or a full result queue therefore makes lookups wait in the input FIFO, never at compare. The plan let a miss wait at compare while the table was full, which deadlocks (Protocol models, Findings).
 
-When a lookup issues its SRAM read, it records which entries are not yet written. Those entries, and every entry allocated after the read, are visible to the lookup, because its read cannot show their writes. A lookup whose key and length match a visible entry of its set hits on that entry. Its handle is the entry's handle once the grant arrives, or null if the grant is refused, and its write number is the entry's.
+At its compare the lookup's key, length, set and base meta word are loaded into its reserved entry. A miss makes the entry live one stage later, with its victim way, and a hit gives the entry back in that stage. The result slot is given back when the outcome leaves the result queue for the ``res_`` port register. A live entry holds the set, key, length and way of its insert, its base meta word and its state (waiting for its grant, granted and not yet written, written, or refused), and once granted its handle and write number.
 
-The record is taken at the read and travels with the lookup, so visibility follows the pipeline's advances and not a count of cycles. An entry is freed once it is written or refused and no lookup between read issue and compare still holds it in its record. A lookup held by a stall between its read and its compare therefore keeps every entry that it needs. A stall never drops or repeats a lookup, and a lookup whose read is issued again takes a new record.
+When a lookup issues its SRAM read, it records which entries are not yet written. Those entries, and every entry made live after the read, are visible to the lookup, because its read cannot show their writes. A lookup whose key and length match a visible entry of its set hits on that entry. Its handle is the entry's handle once the grant arrives, or null if the grant is refused, and its write number is the entry's. The entry of a miss is not yet live when the lookup directly behind it compares, so that lookup is also compared with the miss one stage ahead and hits on it in the same way.
 
-A lookup waits in the compare stage while it misses and every way of its set has an insert pending, while it misses and the table is full, and while the result queue is full. Lookups behind it wait in their stages and in the input FIFO.
+The record is taken at the read and travels with the lookup, so visibility follows the pipeline's advances and not a count of cycles. An entry is freed once it is written or refused, its arena write has been sent and no lookup between read issue and compare still holds it in its record. A lookup whose read is issued again takes a new record.
+
+Full set and replay
+^^^^^^^^^^^^^^^^^^^
+
+A miss that finds every way of its set pending, counting a miss of the same set one stage ahead, waits one stage after compare until one of those inserts is written or refused. No other lookup waits between its read and the result queue. The lookups behind it are sent round a replay ring, from the compare stage back to the read issue, and read the SRAM again in their order, each with a fresh record. A lookup that reaches the compare stage while the miss still waits, or in a cycle of an SRAM write, goes round once more without a read. While the ring runs no lookup compares and no new read is issued. The ring is back in order every third cycle, and normal issue resumes at such a cycle once the miss has gone on and every lookup in the ring has been read again. No lookup is dropped or answered twice.
+
+The bank pipeline model holds the lookups behind a waiting miss in their stages instead, so the ring is covered by the testbench alone (Protocol models, Bank pipeline model).
 
 Victim choice
 ^^^^^^^^^^^^^
 
-A miss chooses its victim among the ways of its set that have no insert pending, that is no entry of the set waiting for its grant or for its write. It takes the first way that is invalid in its base meta word, a way with failed parity counting as invalid. When every such way is valid it takes the bank's round-robin way, moved on past the pending ways. The round-robin pointer advances with every insert.
+A miss chooses its victim one stage after compare, among the ways of its set that have no insert pending, that is no entry of the set waiting for its grant or for its write. It takes the first way that is invalid in its base meta word, a way with failed parity counting as invalid. When every such way is valid it takes the bank's round-robin way, moved on past the pending ways. The round-robin pointer moves on by one way only at an insert that is granted space, in any set, and a refused insert leaves it.
 
 Meta forwarding
 ^^^^^^^^^^^^^^^
@@ -300,14 +310,14 @@ An insert must write a meta word that keeps the other ways of its set as they st
 Inserts
 ^^^^^^^
 
-A miss sends one allocation request as it takes its entry, for two granules when its length is 9 to 16. On a grant with a handle, the bank writes the key way and the meta word in one cycle of the SRAM port and pushes the key, length and handle into its write queue, which sends them on ``wrq_`` while it holds a write credit. The write queue has an entry for each in-flight entry, so it can take every grant as it arrives. On a refusal nothing is written and the outcome is null.
+A miss sends one allocation request as its entry becomes live, for two granules when its length is 9 to 16. On a grant with a handle, the bank writes the key way and the meta word in one cycle of the SRAM port and puts the index of the entry into its write queue. The queue holds at most eight indices, one for each entry, so it takes every grant as it arrives. It sends the key, length and handle of its head entry on ``wrq_`` while the bank holds a write credit, and the entry keeps them until then. On a refusal nothing is written and the outcome is null.
 
 Outcomes leave in the bank's lookup order. A miss, and a hit on an in-flight entry, wait in the result queue for the grant of their entry.
 
 Table clear
 ^^^^^^^^^^^
 
-After every reset, every ``ctl_clear`` and every BIST run, the bank walks its 256 sets and writes meta 0 into each, which takes about 260 cycles. The in-flight table and the round-robin pointer return to their reset values. The top sends no lookup while ``ctl_busy`` is 1. The write count of the bank and the top's response count of the bank are changed only by ``rst_n``, so a clear, which is given only while both are equal, keeps them in step.
+After every reset, every ``ctl_clear`` and every BIST run, the bank walks its 256 sets and writes meta 0 into each, which takes about 260 cycles. The round-robin pointer returns to its reset value, and the in-flight table is empty, since a clear is given only while the bank is idle. The top sends no lookup while ``ctl_busy`` is 1. The bank's write count is reset by ``rst_n`` only, not by a clear, and so is the top's response count of the bank. A clear, which is given only while both are equal, therefore keeps them in step.
 
 Allocator
 ---------
@@ -417,7 +427,7 @@ Clocks
 
 ``clk`` is the packet clock and clocks everything but the APB slave. Its port is at the centre of the north edge. ``pclk`` clocks the APB slave and its half of the bridge, and is asynchronous to ``clk``.
 
-Clock gates are ICG cells of the kit behind the wrapper ``ddu_clock_gate``. The wrapper forces the gate open while the synchronized reset is active, so every gated register sees its reset, and it ties the cell's test enable to ``scan_en``. In scan test a clock mux behind the wrapper ``ddu_clock_mux`` clocks the ``pclk`` registers from ``clk``.
+Clock gates are ICG cells of the kit behind the wrapper ``ddu_clock_gate``. The wrapper forces the gate open while the synchronized reset is active, so every gated register sees its reset, and it ties the cell's test enable to ``scan_en``. In scan test a clock mux behind the wrapper ``ddu_clock_mux`` clocks the ``pclk`` registers from ``clk``. The mux is plain logic, not a mux cell of the kit, and case analysis on ``test_mode`` does not cut the clock that it does not select. The top's constraints therefore stop that clock with ``set_sense -stop_propagation`` at the clock pins of the registers behind the mux, ``pclk`` in ``shift`` and ``clk`` in ``func`` and ``mbist``.
 
 Every transfer between the clocks goes through the bridge's four-phase request and acknowledge handshake. The request, the acknowledge and the reset state of the ``clk`` domain each cross through a two-flop synchronizer (``ddu_sync_bit``). Address, write data and read data are held by their sender while the handshake is up and are taken only under the synchronized handshake, so they cross without synchronizers. Paths between the clocks are bounded by a maximum delay of one ``clk`` period that ignores clock latency, with no hold check, because the handshake keeps the data stable for at least two cycles of the receiving clock before it is taken.
 
@@ -517,54 +527,115 @@ Four flip-flops stay off the chains, the two asynchronous-clear stages of the ``
 Floorplan
 ---------
 
-The die is about 375 x 240 µm (1.56:1), with its long edges north and south. The banks stand in one row of four along the south edge, the top's logic in a band along the north edge and the top's two macros in a column at the east end of the bank row. The floorplan scripts compute every position from the kit's LEF sizes and the area of the synthesized netlist, and the figures below are the plan's.
+The die has its long edges north and south. The banks stand in one row of four along the south edge, all R0, with a channel between each two. The top's two macros stand in a column at the east end of the bank row, and the top's logic in a band along the north edge. The floorplan script computes every position from the LEF sizes of the bank and the macros and from the synthesized netlist. The die's width is four banks, three channels and the column, and its height is the bank's plus the band's, so the die follows from the bank's size.
+
+The top has so far been placed only on stand-in bank views of 74.0 x 195.2 µm (run top-place-stub), which gave a die of 376.7 x 249.2 µm (1.51:1) and the positions below. The bank as built is wider and taller (Bank), so the die grows with it and every region east of bank 0 moves east. The positions are to be taken again from the placement on the bank's own views.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Position (µm from the south-west corner)
+     - Position in run top-place-stub (µm from the south-west corner)
      - Contents
    * - banks 0 to 3, all R0
-     - x from 0, 86, 172 and 258, 74 wide, y 0 to 195
+     - x from 0, 86.0, 171.9 and 257.9, y 0 to 195.2
      - one bank each, every port on its north edge
    * - channels
-     - x 74 to 86, 160 to 172 and 246 to 258, y 0 to 195
+     - 11.9 wide between the banks, y 0 to 195.2
      - APB and test wires from the south edge, power, repeaters only
    * - east column
-     - x 332 to 375, y 0 to 195
-     - slot FIFO and patch queue macros, reassembler, patch output registers
+     - x 332.5 to 376.7, logic in y 38.1 to 195.2
+     - slot FIFO and patch queue macros and their logic, result FIFOs, reassembler, patch output registers, top BIST
    * - north band
-     - full width, y 195 to 240
-     - field ingest and hash (west end), payload stage 1 (near x 125), a register group over each bank, allocator, AXI engine, APB bridge and top BIST (centre), payload stage 2 (near x 319)
+     - full width, y 195.2 to 249.2
+     - the regions below, the rest a routing channel
+   * - band over each bank
+     - the width of the bank, y 196.3 to 209.0
+     - the band registers at the bank's edge, the bank's stage of the write chain and its write buffer
+   * - ingest
+     - x 0 to 9.8, y 209.5 to 248.7
+     - field input registers
+   * - payload stage 1
+     - x 120.1 to 130.8, y 209.5 to 248.7
+     - first payload stage, at about 0.32 of the width
+   * - centre
+     - x 141.7 to 235.0, y 209.5 to 248.7
+     - hash, dispatch, allocator, AXI engine, APB slave, bridge and registers
+   * - payload stage 2
+     - x 313.5 to 326.8, y 209.5 to 248.7
+     - second payload stage
 
-The width is four banks, three channels of 12 µm and the column, 4 x 74 + 3 x 12 + 43 = 375 µm.
+The top's BIST controller stands in the east column beside its two macros, so that its 256-bit data and compare buses stay off the band. The result FIFOs stand with the reassembler, whose pop and head would otherwise cross the band and back within one cycle.
 
 Bank
 ^^^^
 
-The five macros are 16.72 x 84 µm, with their pins on the west edge, and with a halo of 2 µm on every side each takes 20.72 x 88 µm, 9,117 µm² for the five. They stand in two rows. Key ways 1 to 3 fill the upper row, on the north side, each with a logic column of about 4 µm on its west side, where its pins are (3 x 20.72 + 3 x 3.95 = 74). Key way 0 and the meta macro stand in the lower row with the same columns, and between them lies the central region, about 25 µm wide, which holds the way select, the in-flight table and the outcome logic. The strip of 19 µm above the upper row holds the port registers, the input FIFO and the queues. Each column holds its way's input registers, capture registers and compare, so only one hit bit per way crosses to the way select.
+The five macros are 16.72 x 84 µm with their pins on the west edge, and each has a halo of 2 µm. They stand in two rows. Key ways 0 to 2 fill the upper row, on the north side, and key way 3 and the meta macro stand in the lower row. Each macro has a logic column on its west side, where its pins are, and its wrapper's registers stand there. The placer is given no regions inside the bank and spreads the rest of its logic over the columns and the centre strip between the rows.
 
-The placement area is the bank less the macros and their halos, and at the starting utilization of 54% it must hold the cell area *A* after scan substitution, taps included. The bank's area is therefore 9,117 µm² + *A* / 0.54. At 74 µm wide, the estimate of 24,000 cells gives a height of 195 µm if their mean area is 0.12 µm². The mean is set mostly by the share of flip-flops, since an SDFHx1 takes 0.36 µm² and a logic cell of the kit about 0.08 µm² on average, so 0.12 µm² allows about 3,400 flip-flops. The registers that this specification sets out (input FIFO, in-flight table, queues, SRAM wrapper and port registers) come to an estimated 7,500, which gives a mean of 0.17 µm² and a height of about 225 µm. Each 1,000 flip-flops beyond 3,400 adds about 7 µm. The planned 195 µm is therefore to be confirmed by the first synthesis. The floorplan script sizes the bank from the synthesized netlist, and the die's height follows as the bank's plus the band's.
+The floorplan script fixes the bank's width and derives its height. The placement area, which is the core less the macros and their halos, must hold the cell area after scan substitution, taps included, at a starting utilization of 54%. From the synthesized netlist (table of levels) the script derives the figures below (run bank-place-80). The columns are measured from macro to macro, halos included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - flip-flops, all swapped for scan flip-flops
+     - 6,572
+   * - cell area after synthesis
+     - 3,239.2 µm²
+   * - growth by scan substitution
+     - 479.1 µm²
+   * - taps
+     - 103.6 µm²
+   * - area to place
+     - 3,821.9 µm²
+   * - macros with their halos
+     - 8,690.3 µm²
+   * - die
+     - 79.97 x 204.93 µm
+   * - start utilization
+     - 53.9%
+   * - logic column beside each macro of the upper row
+     - 9.2 µm
+   * - logic column beside each macro of the lower row
+     - 22.2 µm
+   * - centre strip between the macro rows
+     - 28.3 µm
+
+The plan's bank was 74 µm wide. With this netlist it would be 222 µm tall, and its upper logic columns would keep only 3.2 µm between the halos of neighbouring macros, so the bank was widened to 80 µm.
 
 North band
 ^^^^^^^^^^
 
-The band's height is set by the wires that run along it, not by its cells. About 1,000 long nets cross it at its centre: the payload bus (528), the dispatch bus to the eastern banks (146), the write chain (about 160), the result and allocation wires of the western banks (114) and the slot FIFO entries (47). They run on M4 and M6, which give 20.8 and 15.6 tracks per µm of height. Held to 70% of those tracks they need 39 µm. The band is 45 µm, which puts them at 61% and leaves room for the M6 straps and for the cells' own use of M4 in the logic regions. The west edge within the band carries the 706 pins of ``fld_`` and ``pay_in`` on 43% of its M4 and M6 tracks, since no horizontal layer of the top runs over bank 0.
+The band's height is set by the wires that run along it, not by its cells. The floorplan script places each cell of the netlist at the anchor of its region, counts the nets that cross each channel between the banks and sizes the band for the worst of them. The nets run on M4 and M6, which give 35.35 tracks per µm of height once the M6 straps are taken off, and they are held to 70% of those tracks. The plan's count of about 1,000 nets was too low.
 
-The payload stages divide the bus's path. From the west edge to stage 1 is about 125 µm within the input budget, stage 1 to stage 2 about 195 µm in a full cycle, and stage 2 to the east edge about 56 µm within the output budget.
+.. list-table::
+   :header-rows: 1
 
-The top's logic regions are sized from the synthesized netlist at 46%. The band's area (16,875 µm²) is set by its wires and is several times what the top's cells need, so the rest of the band is a routing channel that holds only repeaters and the payload stages, and the top's utilization over the whole band stays far below 46% (Design review).
+   * - Channel (run top-place-stub)
+     - Long nets across it
+   * - between bank 0 and bank 1
+     - 1,265
+   * - between bank 1 and bank 2
+     - 1,307
+   * - between bank 2 and bank 3
+     - 1,227
+
+The worst channel needs 52.8 µm, and with a margin of 1.08 µm the band is 54.0 µm. The west edge within the band carries the 706 pins of ``fld_`` and ``pay_in`` on M4 and M6, since no horizontal layer of the top runs over bank 0.
+
+The payload stages divide the bus's path into a stretch within the input budget from the west edge to stage 1, a full cycle from stage 1 to stage 2, and a stretch within the output budget from stage 2 to the east edge.
+
+The top's logic regions are sized from the synthesized netlist at 46%. The band's area is set by its wires and is several times what the top's cells need, so the rest of the band is a routing channel that holds only repeaters, and the top's utilization over the whole band stays far below 46% (Design review).
 
 East column
 ^^^^^^^^^^^
 
-The column is 43 µm wide. Both macros stand R0 against the east edge of the die, the slot FIFO's (33.25 x 46.8 µm) at the top of the column below the band and the patch queue's (8.36 x 33.6 µm) below it, so their pins, on their west edges, face the column's logic. Their wrapper registers stand in the strip west of each macro, about 6 µm wide after the halos, and in the column below. The reassembler and the patch output registers fill the lower part of the column.
+The column holds the two macros, 33.25 µm wide, and a logic strip of 8.0 µm on their west side. Both macros stand R0 with their west edges, where their pins are, on the strip, the slot FIFO's (33.25 x 46.8 µm) at the top of the column below the band and the patch queue's (8.36 x 33.6 µm) below it. Their wrapper registers stand in the strip, about 6 µm wide after the halos, and in the column below. The reassembler, the result FIFOs, the patch output registers and the top's BIST fill the rest of the column.
 
 Channels and pins
 ^^^^^^^^^^^^^^^^^
 
-The south edge carries 125 signal pins (83 for APB and 42 for test). A channel of 12 µm holds 250 tracks on M5 and 187 on M7, so even if all of them climbed one channel they would take under a third of its tracks.
+The south edge carries 125 signal pins (83 for APB and 42 for test). A channel holds about 250 tracks on M5 and 187 on M7, so even if all of them climbed one channel they would take under a third of its tracks.
 
 .. list-table::
    :header-rows: 1
@@ -585,13 +656,16 @@ The south edge carries 125 signal pins (83 for APB and 42 for test). A channel o
      - ``m_axi_*``, ``clk``, ``rst_n``
      - at the centre
    * - south
-     - ``pclk``, ``presetn``, ``apb_*``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
-     - at the foot of the centre channel
+     - ``pclk``, ``presetn``, ``apb_*``, ``test_mode``, ``scan_en``
+     - at the foot of the channel between banks 1 and 2
    * - south
-     - ``scan_in`` and ``scan_out`` of bank *k*
-     - at the foot of the channel east of bank *k*, and of the east column for bank 3
+     - ``scan_in`` and ``scan_out`` of top chains 0 and 1 and of banks 0 and 1
+     - at the foot of the channel between banks 0 and 1
+   * - south
+     - ``scan_in`` and ``scan_out`` of top chains 2 and 3 and of banks 2 and 3
+     - at the foot of the channel between banks 2 and 3
 
-The bank's 382 signal pins stand on its north edge on M5, one in every four tracks. They are grouped by prefix, with the scan and test pins at the east end, nearest the channel that carries their wires.
+The bank's 382 signal pins stand on its north edge on M5, one in every four tracks. They are grouped by prefix, from west to east ``dsp_``, ``res_``, ``alc_``, the clock, reset and ``ctl_`` pins, the test and scan pins, and ``wrq_``.
 
 Routing layers
 ^^^^^^^^^^^^^^
@@ -627,11 +701,11 @@ The clock enters at the centre of the north edge. Its tree has an early branch f
      - none of its own
    * - registers inside a bank
      - bank tree
-     - the bank's pin latency plus its insertion delay, which is stated in its abstract and is to be measured
+     - the bank's pin latency plus its insertion delay, which is stated in its abstract
      - set by the bank's tree
    * - band registers at the bank edges (dispatch, result, allocation, write buffer, reset)
      - main
-     - the same as the registers inside their bank
+     - the same as the port registers inside their bank
      - within 30 ps of that
    * - other ``clk`` registers of the top
      - free
@@ -640,34 +714,31 @@ The clock enters at the centre of the north edge. Its tree has an early branch f
 
 The port budgets count from the mean arrival of the clock at the port registers, and the peers time the same interfaces against the chip's clock at the block's pins. A port with a budget of 0.4 to 0.5 ns leaves little room for latency, so every port register is kept on the early branch, close to the pin in time and alike for every port. The registers of ``fld_`` at the west edge and of ``pat_`` in the east column lie about 200 µm and 300 µm of wire from the clock pin, and these two set the branch's length.
 
-The band registers at the bank edges match the arrival inside their bank, so the paths across the boundary see no skew and the bank's port budgets hold as derived. No path runs between a register of the early branch and one of the main branch without a register of the free part in between (hash stages, result FIFO and patch queue, write chain and AXI engine), and those stages take up the difference between the two branches. ``pclk`` has its own small tree from its pin on the south edge.
+The routed bank's tree (run bank-route, not yet signed off) gives a mean insertion delay of about 307 ps at SS and 172 ps at FF, with a skew of 27 ps at SS, and a mean of 308 ps at SS at the bank's port registers. These are the current figures of the bank, and the band registers at the bank edges are to be balanced to them. Once they match the arrival inside their bank, the paths across the boundary see no skew and the bank's port budgets hold as derived. No path runs between a register of the early branch and one of the main branch without a register of the free part in between (hash stages, result FIFO and patch queue, write chain and AXI engine), and those stages take up the difference between the two branches. ``pclk`` has its own small tree from its pin on the south edge.
 
 Timing budgets between the levels
 ---------------------------------
 
-Every path across the boundary runs in one cycle between a band register over the bank and a register at the bank's port, and the two are clocked alike, so each budget follows from the wire between them. A band register stands within 20 µm above the bank's edge and the pins spread over the 74 µm edge, so the wire is at most about 60 µm, which with the pin comes to about 12 fF.
-
-By the kit's SS Liberty a DFFHQNx2 drives that load in 124 ps. The wire's own delay adds under 10 ps and the 5% derate about 7 ps, so a bank input is given 0.150 ns. An output must cross the same wire and meet the band register's setup of about 40 ps at SS, so it is given 0.100 ns, which leaves about 50 ps for hold buffers in the band. The minimum delays are 0.
+Every path across the boundary runs in one cycle between a band register over the bank and a register at the bank's port, and the two are clocked alike (Clock latency budget). The band register over each bank is at most about 60 µm of wire from the bank's pins, and at SS a register and that wire take well under 300 ps. Each side of the boundary is therefore given 0.30 ns. That leaves the bank's own port paths 613 ps of the period after the setup uncertainty, which is ample because a register stands at every port. The minimum delays are 0.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bank ports
-     - Direction
-     - Delay outside the bank
-     - Load or driver
-   * - ``rst_n``, ``dsp_*``, ``res_credit``, ``alc_gnt``, ``alc_handle``, ``wrq_credit``, ``ctl_clear``, ``ctl_bist_start``
-     - in
-     - 0 to 0.150 ns
-     - driven by ``BUFx2_ASAP7_75t_R``
-   * - ``dsp_credit``, ``res_*``, ``alc_req``, ``alc_two``, ``wrq_*``, ``ctl_busy``, ``ctl_idle``, ``ctl_bist_done``, ``ctl_bist_fail``, ``ctl_parity_errors``
-     - out
-     - 0 to 0.100 ns
-     - 12 fF
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - in, out
-     - 0 to 40% of the ``shift`` period
-     - the same driver and load
+   * - Modes
+     - Bank ports
+     - Input and output delay outside the bank
+     - Input driver
+     - Output load
+   * - ``func``, ``mbist``
+     - every port but ``clk``
+     - 0 to 0.30 ns
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - ``shift``
+     - every port but ``clk``
+     - 0 to 4.0 ns
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
 
 These budgets are recorded in the bank's sign-off configuration. The top is timed with the bank's Liberty view, and the project's flat timing check over both levels with extracted parasitics confirms them in the assembled design. The top's own port budgets are given in Integration notes (Port budgets).
 
@@ -728,4 +799,4 @@ Targets
    * - size
      - as in the table of levels
      - synthesis
-     - to be measured
+     - within the limits after synthesis (table of levels)
