@@ -204,10 +204,9 @@ module ddu_patch_queue
     end
   end
 
-  // output register, held while pat_ready is 0. It loads the head whenever it is free, so that the
-  // release compare stays off the data enable; pat_data is only defined while pat_valid is 1.
+  // output register, held while pat_ready is 0
   always_ff @(posedge clk) begin
-    if (out_free) begin
+    if (release_head) begin
       pat_data_q <= head_patch;
     end
   end
