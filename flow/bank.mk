@@ -19,6 +19,8 @@ BANK_SIGNOFF ?= signoff/ddu_bank.toml
 BANK_DESIGN ?= designs/ddu_bank.json
 
 BANK_LIBS := $(call bank_libs,SS) $(BANK_NLDM)/fakeram_256x128.lib
+BANK_LIBS_FAST := $(call bank_libs,FF) $(BANK_NLDM)/fakeram_256x128.lib
+BANK_LIBS_TYPICAL := $(call bank_libs,TT) $(BANK_NLDM)/fakeram_256x128.lib
 BANK_LEFS := $(BANK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(BANK_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(BANK_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -37,17 +39,23 @@ BANK_OUT := $(BANK_BUILD)
 BANK_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 BANK_STAMP = $(BANK_PYTHON) flow/scripts/stamp.py
 BANK_CHECK = $(BANK_PYTHON) flow/scripts/check_reports.py
-BANK_COMMON := flow/common/open.tcl flow/common/save.tcl $(BANK_SETTINGS) $(BANK_SDC)
-BANK_KIT := $(BANK_LIBS) $(BANK_LEFS) $(BANK_DONT_USE) $(NUM_THREADS)
+BANK_COMMON := flow/common/open.tcl flow/common/modes.tcl flow/common/save.tcl $(BANK_SETTINGS) $(BANK_SDC)
+BANK_KIT := $(BANK_LIBS) $(BANK_LIBS_FAST) $(BANK_LEFS) $(BANK_DONT_USE) $(NUM_THREADS)
 BANK_ENV = FLOW_SETTINGS=$(BANK_SETTINGS) FLOW_SDC=$(BANK_SDC) FLOW_LIBS="$(BANK_LIBS)" FLOW_LEFS="$(BANK_LEFS)" \
-  FLOW_DONT_USE="$(BANK_DONT_USE)" FLOW_RC=$(BANK_PLATFORM)/setRC.tcl FLOW_TRACKS=$(BANK_PLATFORM)/openRoad/make_tracks.tcl \
+  FLOW_DONT_USE="$(BANK_DONT_USE)" FLOW_RC=$(BANK_PLATFORM)/setRC.tcl FLOW_RCX=$(BANK_PLATFORM)/rcx_patterns.rules FLOW_TRACKS=$(BANK_PLATFORM)/openRoad/make_tracks.tcl \
   STAGE_REPORTS=$(BANK_OUT)/reports SIGNOFF_MODE=func
+# from the clock tree on, every mode is timed and repaired at the slow and the fast corner
+BANK_MODES := func mbist shift
+BANK_SCENE_ENV = FLOW_MODES="$(BANK_MODES)" FLOW_CORNERS="slow fast" FLOW_LIBS_slow="$(BANK_LIBS)" FLOW_LIBS_fast="$(BANK_LIBS_FAST)"
+BANK_REPORTING := flow/common/stage_report.tcl flow/common/cell_report.tcl flow/common/clock_report.tcl \
+  flow/common/supply_report.tcl
 
-.PHONY: synth floorplan place ci-bank bank-checks bank-equivalence bank-early bank-floorplan-check bank-floorplan-selftest bank-pictures bank-force
+.PHONY: synth floorplan place route views bank-signoff bank-route-checks ci-bank bank-checks bank-equivalence bank-early bank-floorplan-check bank-floorplan-selftest bank-pictures bank-force
 
 synth: $(BANK_OUT)/1_synth.v
 floorplan: $(BANK_OUT)/2_4_scan_swap.odb
 place: $(BANK_OUT)/reports/3_4_report_summary.rpt bank-pictures
+route: $(BANK_OUT)/6_final.gds
 
 # synthesis
 $(BANK_OUT)/1_synth.stamp: bank-force
@@ -99,9 +107,84 @@ $(eval $(call bank_stage,3_2_scan_stitch,flow/common/scan_stitch.tcl,$(BANK_OUT)
 $(eval $(call bank_stage,3_3_detail_place,flow/common/detail_place.tcl,$(BANK_OUT)/3_2_scan_stitch.odb,flow/common/supply_report.tcl,,\
   $(BANK_CHECK) supply $(BANK_OUT)/reports/3_3_detail_place_supply.rpt))
 
+# a global route this far off the period is not taken on to detailed routing
+BANK_ROUTE_FLOORS := --setup-floor -25 --hold-floor -5
+
+$(eval $(call bank_stage,4_1_cts,flow/common/cts.tcl,$(BANK_OUT)/3_3_detail_place.odb,$(BANK_REPORTING),\
+  $(BANK_SCENE_ENV) CLOCK_TREE_BUILT=0,$(BANK_CHECK) supply $(BANK_OUT)/reports/4_1_cts_supply.rpt))
+$(eval $(call bank_stage,5_1_grt,flow/common/global_route.tcl,$(BANK_OUT)/4_1_cts.odb,$(BANK_REPORTING),\
+  $(BANK_SCENE_ENV) CLOCK_TREE_BUILT=1,$(BANK_CHECK) supply $(BANK_OUT)/reports/5_1_grt_supply.rpt && \
+  $(BANK_CHECK) overflow $(BANK_OUT)/reports/5_1_grt_route.rpt && \
+  $(BANK_CHECK) slack $(BANK_OUT)/reports/5_1_grt_summary.rpt $(BANK_ROUTE_FLOORS)))
+$(eval $(call bank_stage,5_2_route,flow/common/detail_route.tcl,$(BANK_OUT)/5_1_grt.odb,,\
+  $(BANK_SCENE_ENV) CLOCK_TREE_BUILT=1,$(BANK_CHECK) drc $(BANK_OUT)/reports/5_2_route_drc.rpt))
+$(eval $(call bank_stage,6_1_fill,flow/common/fill.tcl,$(BANK_OUT)/5_2_route.odb,flow/common/supply_report.tcl,\
+  $(BANK_SCENE_ENV) CLOCK_TREE_BUILT=1,$(BANK_CHECK) supply $(BANK_OUT)/reports/6_1_fill_supply.rpt))
+$(eval $(call bank_stage,6_final,flow/common/final.tcl,$(BANK_OUT)/6_1_fill.odb,$(BANK_REPORTING),\
+  $(BANK_SCENE_ENV) CLOCK_TREE_BUILT=1,$(BANK_CHECK) drc $(BANK_OUT)/reports/6_final_drc.rpt))
+
+# the layout streamed with the cells' own layouts, which stay instances
+BANK_GDS := $(foreach vt,R L SL,$(BANK_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BANK_OUT)/6_final.gds: $(BANK_OUT)/6_final.odb flow/scripts/stream.py
+	$(BANK_PYTHON) flow/scripts/stream.py --def $(BANK_OUT)/6_final.def --top $(BANK) --tech $(BANK_PLATFORM)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(BANK_LEFS)) $(addprefix --gds ,$(BANK_GDS)) --allow-empty 'fakeram_.*' --out $@ \
+	  > $(BANK_OUT)/logs/6_gds.log 2>&1 || { tail -20 $(BANK_OUT)/logs/6_gds.log; exit 1; }
+	@tail -3 $(BANK_OUT)/logs/6_gds.log
+
+# abstract views for the top: the LEF, and a Liberty view of each corner, each
+# written in a session of its own with that corner alone, from constraints
+# without the port drivers, whose delay the views would else count into every arc
+BANK_VIEWS := $(BANK_OUT)/views
+BANK_VIEW_CORNERS := SS TT FF
+BANK_VIEW_LIBS_SS := $(BANK_LIBS)
+BANK_VIEW_LIBS_TT := $(BANK_LIBS_TYPICAL)
+BANK_VIEW_LIBS_FF := $(BANK_LIBS_FAST)
+
+views: $(BANK_OUT)/reports/insertion.rpt
+
+$(BANK_VIEWS)/$(BANK)_views.sdc: $(BANK_SDC)
+	@mkdir -p $(BANK_VIEWS)
+	grep -v '^ *set_driving_cell' $< > $@
+
+define bank_view
+$(BANK_VIEWS)/$(BANK)_$(1).lib: $(BANK_OUT)/6_final.odb $(BANK_VIEWS)/$(BANK)_views.sdc flow/common/views.tcl flow/common/clock_report.tcl
+	env $(BANK_ENV) FLOW_SDC=$(BANK_VIEWS)/$(BANK)_views.sdc FLOW_LIBS="$(BANK_VIEW_LIBS_$(1))" CLOCK_TREE_BUILT=1 \
+	  STAGE_IN=$(BANK_OUT)/6_final.odb STAGE_OUT=$(BANK_OUT)/7_views_$(1) VIEW_SPEF=$(BANK_OUT)/6_final.spef \
+	  VIEW_LIBRARY=$(BANK)_$(1) VIEW_LIB=$$@ $(if $(filter SS,$(1)),VIEW_LEF=$(BANK_VIEWS)/$(BANK).lef) \
+	  $(PNR_RUN) -log $(BANK_OUT)/logs/7_views_$(1).log flow/common/views.tcl > /dev/null \
+	  || { tail -20 $(BANK_OUT)/logs/7_views_$(1).log; exit 1; }
+	$(BANK_CHECK) log $(BANK_OUT)/logs/7_views_$(1).log
+endef
+$(foreach corner,$(BANK_VIEW_CORNERS),$(eval $(call bank_view,$(corner))))
+
+$(BANK_VIEWS)/$(BANK).lef: $(BANK_VIEWS)/$(BANK)_SS.lib
+
+$(BANK_OUT)/reports/insertion.rpt: $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/$(BANK)_$(corner).lib) $(BANK_VIEWS)/$(BANK).lef \
+  flow/scripts/insertion.py
+	$(BANK_PYTHON) flow/scripts/insertion.py --design $(BANK) \
+	  $(foreach corner,$(BANK_VIEW_CORNERS),--corner $(corner) $(BANK_OUT)/reports/7_views_$(corner)_clock.rpt) > $@
+	@cat $@
+
+# targets of the routed bank: slack met everywhere, 40 ps on functional sram
+# paths, at most a quarter of the cells SLVT
+BANK_ROUTE_TARGETS := --setup-floor 0 --hold-floor 0 --least 40 --key slvt_share --most 0.25
+bank-route-checks: $(BANK_OUT)/6_final.gds
+	$(BANK_CHECK) slack $(BANK_OUT)/reports/6_final_summary.rpt $(BANK_ROUTE_TARGETS)
+	$(BANK_CHECK) sram $(BANK_OUT)/reports/6_final_sram.rpt $(BANK_ROUTE_TARGETS)
+	$(BANK_CHECK) limit $(BANK_OUT)/reports/6_final_summary.rpt $(BANK_ROUTE_TARGETS)
+	$(BANK_CHECK) drc $(BANK_OUT)/reports/5_2_route_drc.rpt $(BANK_OUT)/reports/6_final_drc.rpt
+	$(BANK_CHECK) electrical $(BANK_OUT)/reports/6_final_electrical.rpt
+	$(BANK_CHECK) log $(BANK_OUT)/logs/4_*.log $(BANK_OUT)/logs/5_*.log $(BANK_OUT)/logs/6_*.log $(BANK_OUT)/logs/7_*.log
+
+# sign-off of the routed bank; BANK_SIGNOFF_ARGS may narrow it (--only slack,electrical,clocks)
+BANK_SIGNOFF_OUT ?= build/signoff/$(BANK)
+BANK_SIGNOFF_ARGS ?=
+bank-signoff: $(BANK_OUT)/6_final.gds $(BANK_OUT)/reports/insertion.rpt
+	$(SIGNOFF) run $(BANK_SIGNOFF) -j $(NUM_THREADS) --out $(BANK_SIGNOFF_OUT) $(BANK_SIGNOFF_ARGS)
+
 # reports of the placed design
 $(BANK_OUT)/3_4_report.stamp: bank-force $(BANK_OUT)/3_3_detail_place.odb
-	@$(BANK_STAMP) $@ flow/common/report.tcl $(BANK_COMMON) $(BANK_OUT)/3_3_detail_place.odb --text "$(BANK_KIT)"
+	@$(BANK_STAMP) $@ flow/common/report.tcl flow/common/cell_report.tcl $(BANK_COMMON) $(BANK_OUT)/3_3_detail_place.odb --text "$(BANK_KIT)"
 
 $(BANK_OUT)/reports/3_4_report_summary.rpt: $(BANK_OUT)/3_4_report.stamp
 	env $(BANK_ENV) STAGE_IN=$(BANK_OUT)/3_3_detail_place.odb STAGE_OUT=$(BANK_OUT)/3_4_report \
@@ -151,8 +234,9 @@ bank-floorplan-selftest:
 	  status=$$?; cat $(BANK_OUT)/floorplan_selftest.log; test $$status -eq 1 && \
 	  grep -qx 'floorplan check FAILED: start utilization, macro places, macro keep-outs, pin edge, routing layers, scan chains' \
 	  $(BANK_OUT)/floorplan_selftest.log
-	for case in macros:macros.rpt supply:supply.rpt log:stage.log unconstrained:check_setup.rpt scan:scan.rpt; do \
-	  $(BANK_CHECK) $${case%%:*} tests/cases/check_reports/$${case#*:} 2> $(BANK_OUT)/reports_selftest.log; \
+	for case in macros:macros.rpt supply:supply.rpt log:stage.log unconstrained:check_setup.rpt scan:scan.rpt \
+	  slack:slack.rpt sram:sram.rpt drc:drc.rpt limit:summary.rpt electrical:electrical.rpt overflow:route.rpt; do \
+	  $(BANK_CHECK) $${case%%:*} tests/cases/check_reports/$${case#*:} $(BANK_ROUTE_TARGETS) 2> $(BANK_OUT)/reports_selftest.log; \
 	  status=$$?; cat $(BANK_OUT)/reports_selftest.log; \
 	  test $$status -eq 1 && grep -q '^CHECK FAILED' $(BANK_OUT)/reports_selftest.log || exit 1; \
 	done

@@ -3,7 +3,8 @@ design = "designs/ddu_bank.json"
 
 [files]
 synth = "build/ddu_bank/1_synth.v"
-def = "build/ddu_bank/3_3_detail_place.def"
+def = "build/ddu_bank/6_final.def"
+gds = "build/ddu_bank/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -46,3 +47,8 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/macros/fakeram_256x128.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank's scan control port, part of its interface; the bank has no reset synchronizer or test clock mux of its own, and its clock gates take scan_en, so nothing inside reads it"

@@ -1,7 +1,8 @@
 source flow/common/open.tcl
 unset_dont_use [dict values $scan_flop_map]
 
-global_placement -timing_driven -density $place_density
+# without the routability pass the corners of the sram pin columns overflow at global route
+global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement
 report_worst_slack -max > $reports/${stage}_slack.rpt

@@ -1,7 +1,16 @@
 source $::env(FLOW_SETTINGS)
 
-foreach lib $::env(FLOW_LIBS) {
-  read_liberty $lib
+# one set of libraries, or one for each corner of a multi-mode session
+if {[info exists ::env(FLOW_CORNERS)]} {
+  foreach corner $::env(FLOW_CORNERS) {
+    foreach lib $::env(FLOW_LIBS_$corner) {
+      read_liberty $lib
+    }
+  }
+} else {
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 if {[info exists ::env(STAGE_IN)] && $::env(STAGE_IN) ne ""} {
@@ -16,7 +25,12 @@ if {[info exists ::env(STAGE_IN)] && $::env(STAGE_IN) ne ""} {
   set routing_layers_pending 1
 }
 
-read_sdc $::env(FLOW_SDC)
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+if {[info exists ::env(FLOW_MODES)]} {
+  source flow/common/modes.tcl
+} else {
+  read_sdc $::env(FLOW_SDC)
+}
 source $::env(FLOW_RC)
 set_dont_use $::env(FLOW_DONT_USE)
 if {!$routing_layers_pending} {

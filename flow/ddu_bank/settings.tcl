@@ -11,6 +11,9 @@ set target_utilization 0.54
 set north_strip 6.48
 set macro_halo 2.0
 set macro_orientation R0
+# the sram pins are 24 nm squares on M4, which the router reaches only where
+# an M4 track crosses them: that needs each macro's y on a multiple of the pitch
+set macro_y_grid 0.048
 set macro_master fakeram_256x128
 set upper_row {*u_key0.u_macro *u_key1.u_macro *u_key2.u_macro}
 set lower_row {*u_key3.u_macro *u_meta.u_macro}
@@ -49,3 +52,28 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 # placement
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.62
+
+# timing
+set test_controls {scan_en test_mode}
+
+# clock tree
+set macro_clock_pin clk
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_leaf_fanout 32
+set setup_margin 15
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# global route
+set min_clock_routing_layer M4
+set routing_adjustment 0.25
+set route_slew_margin 10
+set route_cap_margin 10
+set route_setup_margin 10
+set route_hold_margin 3
+
+# fill and final
+# each threshold flavour has its own implant, and a gap takes fill of its neighbours' flavour
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

@@ -110,21 +110,115 @@ def check_scan(paths):
         print(f"scan: {swapped[0]} flops swapped in {path}")
 
 
+def check_slack(paths, setup_floor, hold_floor):
+    for path in paths:
+        scenes = []
+        problems = []
+        for line in read(path):
+            words = line.split()
+            if words[:1] != ["scene"]:
+                continue
+            values = dict(zip(words[2::2], words[3::2]))
+            setup, hold = float(values["setup_wns_ps"]), float(values["hold_wns_ps"])
+            scenes.append(words[1])
+            if setup < setup_floor:
+                problems.append(f"{words[1]}: setup {setup} ps, under {setup_floor} ps")
+            if hold < hold_floor:
+                problems.append(f"{words[1]}: hold {hold} ps, under {hold_floor} ps")
+        if not scenes:
+            fail(f"{path} gives no slack of any scene", [])
+        if problems:
+            fail(f"slack under its floor in {path}", problems)
+        print(f"slack: {len(scenes)} scenes at setup {setup_floor} ps and hold {hold_floor} ps or better in {path}")
+
+
+def check_sram(paths, least):
+    for path in paths:
+        paths_seen = 0
+        problems = []
+        for line in read(path):
+            words = line.split()
+            if not words or not words[0].startswith("sram_"):
+                continue
+            paths_seen += 1
+            kind, macro, scene, slack = words
+            if slack == "none":
+                problems.append(f"{kind} {macro}: no path was timed at {scene}")
+            elif float(slack) < least:
+                problems.append(f"{kind} {macro}: {slack} ps at {scene}, under {least} ps")
+        if not paths_seen:
+            fail(f"{path} gives no sram path", [])
+        if problems:
+            fail(f"sram paths short of their slack in {path}", problems)
+        print(f"sram: {paths_seen} sram path groups with {least} ps of setup slack or more in {path}")
+
+
+def check_drc(paths):
+    for path in paths:
+        violations = [line.strip() for line in read(path) if line.startswith("violation type")]
+        if violations:
+            fail(f"{len(violations)} routing rule violations in {path}", violations)
+        print(f"drc: no routing rule violation in {path}")
+
+
+def check_electrical(paths):
+    for path in paths:
+        violations = [line.strip() for line in read(path) if "VIOLATED" in line]
+        if violations:
+            fail(f"{len(violations)} slew, capacitance or fanout violations in {path}", violations)
+        print(f"electrical: no slew, capacitance or fanout violation in {path}")
+
+
+def check_overflow(paths):
+    for path in paths:
+        totals = [line.split() for line in read(path) if line.startswith("Total ")]
+        if not totals:
+            fail(f"{path} holds no congestion report of a global route", [])
+        overflow = int(totals[-1][-1])
+        if overflow:
+            fail(f"the last global route in {path} ends with overflow", [" ".join(totals[-1])])
+        print(f"overflow: the last of {len(totals)} global routes in {path} ends without overflow")
+
+
+def check_limit(paths, key, most):
+    for path in paths:
+        values = [line.split()[1] for line in read(path) if line.split()[:1] == [key]]
+        if not values:
+            fail(f"{path} gives no {key}", [])
+        if float(values[0]) > most:
+            fail(f"{key} over its limit in {path}", [f"{key} {values[0]}, more than {most}"])
+        print(f"limit: {key} {values[0]}, at most {most}, in {path}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["macros", "supply", "log", "unconstrained", "scan"])
+    parser.add_argument("kind", choices=["macros", "supply", "log", "unconstrained", "scan", "slack", "sram", "drc", "limit", "electrical", "overflow"])
     parser.add_argument("files", nargs="+")
     parser.add_argument("--allow", action="append", default=[],
                         help="endpoint pattern that may stay unconstrained at this stage")
     parser.add_argument("--pattern", action="append", default=[],
                         help="a further message, as a regular expression, that fails a log")
+    parser.add_argument("--setup-floor", type=float, default=0.0, help="least setup slack of any scene, in ps")
+    parser.add_argument("--hold-floor", type=float, default=0.0, help="least hold slack of any scene, in ps")
+    parser.add_argument("--least", type=float, default=0.0, help="least setup slack of an sram path, in ps")
+    parser.add_argument("--key", help="the figure that a limit holds, as a report names it")
+    parser.add_argument("--most", type=float, help="the largest value of that figure")
     args = parser.parse_args()
-    if args.kind == "unconstrained":
+    if args.kind == "slack":
+        check_slack(args.files, args.setup_floor, args.hold_floor)
+    elif args.kind == "sram":
+        check_sram(args.files, args.least)
+    elif args.kind == "limit":
+        if args.key is None or args.most is None:
+            parser.error("limit needs --key and --most")
+        check_limit(args.files, args.key, args.most)
+    elif args.kind == "unconstrained":
         check_unconstrained(args.files, args.allow)
     elif args.kind == "log":
         check_log(args.files, args.pattern)
     else:
-        {"macros": check_macros, "supply": check_supply, "scan": check_scan}[args.kind](args.files)
+        {"macros": check_macros, "supply": check_supply, "scan": check_scan, "drc": check_drc,
+         "electrical": check_electrical, "overflow": check_overflow}[args.kind](args.files)
 
 
 if __name__ == "__main__":

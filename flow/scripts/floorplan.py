@@ -61,6 +61,7 @@ def main():
     row = number(settings, "row_height")
     margin = number(settings, "core_margin")
     halo = number(settings, "macro_halo")
+    macro_grid = number(settings, "macro_y_grid")
     utilization = number(settings, "target_utilization")
     north_strip = number(settings, "north_strip")
     tap_distance = number(settings, "tap_distance")
@@ -109,9 +110,9 @@ def main():
     core_height = 2 * macro_height + north_strip + 4 * halo
     for _ in range(4):
         core = (core_x0, margin, core_x1, margin + core_height)
-        upper_y = snap_down(core[3] - north_strip - macro_height, row)
+        upper_y = snap_down(core[3] - north_strip - macro_height, macro_grid)
         upper, upper_column = row_places(upper_names, macro_width, core_x0, core_x1, upper_y, site)
-        lower, lower_column = row_places(lower_names, macro_width, core_x0, core_x1, margin, site)
+        lower, lower_column = row_places(lower_names, macro_width, core_x0, core_x1, snap_up(margin, macro_grid), site)
         places = upper + lower
         blocked = sum(expanded_area((x, y, x + macro_width, y + macro_height), halo, core) for _, x, y in places)
         tap_area = tap_count(places, macro_width, macro_height, halo, core, row, tap_distance) * tap_width * tap_height

@@ -1,0 +1,16 @@
+source flow/common/open.tcl
+
+# written ahead of the extraction, which drops the router's patches
+source flow/common/save.tcl
+write_verilog $::env(STAGE_OUT).v
+write_sdc -mode [lindex $::env(FLOW_MODES) 0] $::env(STAGE_OUT).sdc
+
+# routing rules on the filled layout
+drt::check_drc -output_file $reports/${stage}_drc.rpt
+
+# ASAP7 has one set of extraction rules for every corner
+extract_parasitics -ext_model_file $::env(FLOW_RCX)
+write_spef $::env(STAGE_OUT).spef
+read_spef $::env(STAGE_OUT).spef
+
+source flow/common/stage_report.tcl
