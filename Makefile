@@ -5,6 +5,8 @@ include tools/tools.mk
 -include flow/bank.mk
 -include flow/top.mk
 -include flow/ci.mk
+-include flow/checks.mk
+-include flow/scan.mk
 
 SIGNOFF ?= signoff
 

@@ -989,21 +989,21 @@ module ddu_bank
   assign scan_out = '0;
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_fire && write_q));
-  assert property (@(posedge clk) disable iff (!rst_n) !(clear_active && (read_fire || write_q)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(compare && (free_vector == '0)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(allocate && !victim_found));
-  assert property (@(posedge clk) disable iff (!rst_n) !(alc_gnt_q && !order_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(alc_gnt_q && (grant_select != (ENTRIES'(1) << grant_entry))));
-  assert property (@(posedge clk) disable iff (!rst_n) !(alc_gnt_q && (grant_chain != (write_q & grant_follows))));
-  assert property (@(posedge clk) disable iff (!rst_n) !(wrq_pending && (wrq_select != (ENTRIES'(1) << wrq_head))));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_fire && write_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(clear_active && (read_fire || write_q)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(compare && (free_vector == '0)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(allocate && !victim_found));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(alc_gnt_q && !order_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(alc_gnt_q && (grant_select != (ENTRIES'(1) << grant_entry))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(alc_gnt_q && (grant_chain != (write_q & grant_follows))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wrq_pending && (wrq_select != (ENTRIES'(1) << wrq_head))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(outcome_valid && (outcome_miss || outcome_entry_hit) && (outcome_select != (ENTRIES'(1) << outcome_entry))));
-  assert property (@(posedge clk) disable iff (!rst_n) write_credits <= 3'(WRITE_CREDITS));
-  assert property (@(posedge clk) disable iff (!rst_n) !(outcome_stall && !outcome_valid));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_credits <= 3'(WRITE_CREDITS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(outcome_stall && !outcome_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     stale_q == ((read_valid & read_stale) | (capture_valid & capture_stale) | (compare_valid & compare_stale)));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     entry_tokens == count_entries(~entry_live)
       - {{ENTRY_BITS{1'b0}}, read_valid} - {{ENTRY_BITS{1'b0}}, capture_valid}
       - {{ENTRY_BITS{1'b0}}, compare_valid} - {{ENTRY_BITS{1'b0}}, outcome_valid});

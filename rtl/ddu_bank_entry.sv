@@ -141,10 +141,10 @@ module ddu_bank_entry
     wnum   <= grant_wnum;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(allocate && live));
-  assert property (@(posedge clk) disable iff (!rst_n) !(preload && (live || reserved)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(grant && !(live && (state == WAITING))));
-  assert property (@(posedge clk) disable iff (!rst_n) !(written && !(live && (state == GRANTED))));
-  assert property (@(posedge clk) disable iff (!rst_n) !(sent && !(live && queued)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(allocate && live));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(preload && (live || reserved)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(grant && !(live && (state == WAITING))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(written && !(live && (state == GRANTED))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sent && !(live && queued)));
 
 endmodule

@@ -65,7 +65,7 @@ module ddu_bank_fifo #(
   end
 
   // a push into a full fifo means the dispatcher sent without a credit
-  assert property (@(posedge clk) disable iff (!rst_n) !(write && !take && (count == (INDEX_BITS+1)'(DEPTH))));
-  assert property (@(posedge clk) disable iff (!rst_n) count <= (INDEX_BITS+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write && !take && (count == (INDEX_BITS+1)'(DEPTH))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count <= (INDEX_BITS+1)'(DEPTH));
 
 endmodule

@@ -47,7 +47,7 @@ module ddu_bank_index_fifo #(
     head <= head_next;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && (count == (INDEX_BITS+1)'(DEPTH))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && (count == (INDEX_BITS+1)'(DEPTH))));
 
 endmodule

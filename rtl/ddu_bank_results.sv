@@ -120,7 +120,7 @@ module ddu_bank_results
     res_wnum     <= bypass ? push_wnum : wnum[read_pointer];
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(store && used[write_pointer]));
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_BITS'(RESULT_CREDITS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(store && used[write_pointer]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= CREDIT_BITS'(RESULT_CREDITS));
 
 endmodule

@@ -29,6 +29,10 @@ step "bench, coverage and mutants of ddu_top" make bench-top
 step "bench, coverage and mutants of ddu_bank" make bench-bank
 step "flow of ddu_bank through placement, equivalence, early sign-off, floorplan check" make ci-bank
 step "flow of ddu_top through placement on the placed bank views, checks, early sign-off" make ci-top-placed
+step "four-state reset simulation" make fourstate
+step "four-state check on a bad input" make fourstate-selftest
+step "scan shift simulation of the placed bank" make scan-sim
+step "scan shift check on crossed chains" make scan-sim-selftest
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -1,0 +1,192 @@
+`timescale 1ns/1ps
+
+// a wrapper listed before this file may define another module in place of ddu_top
+`ifndef FOURSTATE_DUT
+`define FOURSTATE_DUT ddu_top
+`endif
+
+module fourstate_tb;
+  import ddu_pkg::*;
+
+  localparam realtime CLK_HIGH = 0.470;
+  localparam realtime CLK_LOW = 0.471;
+  localparam realtime PCLK_HALF = 5.0;
+  localparam realtime RESET_TIME = 50.0;
+  localparam int RUN_CYCLES = 600;
+  localparam int CLK_RESET_DELAY = 6;
+  localparam int PCLK_RESET_DELAY = 4;
+  localparam int APB_WAIT_LIMIT = 200;
+  localparam logic [31:0] ID_VALUE = 32'h4444_5501;
+
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_PORTS-1:0] scan_in = '0;
+  logic [SCAN_PORTS-1:0] scan_out;
+
+  logic fld_valid = 1'b0;
+  logic fld_ready;
+  logic [FIELD_BITS-1:0] fld_data = '0;
+  logic pat_valid;
+  logic pat_ready = 1'b1;
+  logic [PATCH_BITS-1:0] pat_data;
+  logic [PAYLOAD_BITS-1:0] pay_in = '0;
+  logic [PAYLOAD_BITS-1:0] pay_out;
+
+  logic m_axi_awvalid;
+  logic m_axi_awready = 1'b1;
+  logic [AXI_ID_BITS-1:0] m_axi_awid;
+  logic [AXI_ADDR_BITS-1:0] m_axi_awaddr;
+  logic [7:0] m_axi_awlen;
+  logic [2:0] m_axi_awsize;
+  logic [1:0] m_axi_awburst;
+  logic m_axi_awlock;
+  logic [3:0] m_axi_awcache;
+  logic [2:0] m_axi_awprot;
+  logic [3:0] m_axi_awqos;
+  logic m_axi_wvalid;
+  logic m_axi_wready = 1'b1;
+  logic [AXI_DATA_BITS-1:0] m_axi_wdata;
+  logic [AXI_STRB_BITS-1:0] m_axi_wstrb;
+  logic m_axi_wlast;
+  logic m_axi_bvalid = 1'b0;
+  logic m_axi_bready;
+  logic [AXI_ID_BITS-1:0] m_axi_bid = '0;
+  logic [1:0] m_axi_bresp = '0;
+
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [APB_ADDR_BITS-1:0] apb_paddr = '0;
+  logic [APB_DATA_BITS-1:0] apb_pwdata = '0;
+  logic [APB_DATA_BITS-1:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  `FOURSTATE_DUT u_dut (.*);
+
+  always begin
+    #CLK_LOW clk = 1'b1;
+    #CLK_HIGH clk = 1'b0;
+  end
+
+  always #PCLK_HALF pclk = ~pclk;
+
+  int errors = 0;
+  int clk_checks = 0;
+  int pclk_checks = 0;
+  int clk_low_edges = 0;
+  int pclk_low_edges = 0;
+  bit checking = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 10) $error("%0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void check_known(string name, logic value);
+    if ($isunknown(value)) fail($sformatf("%s is %b", name, value));
+  endfunction
+
+  function automatic void check_low(string name, logic value);
+    if (value !== 1'b0) fail($sformatf("%s is %b while its reset is low", name, value));
+  endfunction
+
+  // checks of the clk domain
+  always @(posedge clk or negedge clk) begin
+    if (!rst_n) clk_low_edges++;
+    else clk_low_edges = 0;
+    if (!rst_n && clk_low_edges >= 2 * CLK_RESET_DELAY) begin
+      check_low("fld_ready", fld_ready);
+      check_low("pat_valid", pat_valid);
+      check_low("m_axi_awvalid", m_axi_awvalid);
+      check_low("m_axi_wvalid", m_axi_wvalid);
+      check_low("m_axi_bready", m_axi_bready);
+      checking = 1'b1;
+    end
+    if (checking) begin
+      check_known("fld_ready", fld_ready);
+      check_known("pat_valid", pat_valid);
+      check_known("m_axi_awvalid", m_axi_awvalid);
+      check_known("m_axi_wvalid", m_axi_wvalid);
+      check_known("m_axi_bready", m_axi_bready);
+      clk_checks++;
+    end
+  end
+
+  // checks of the pclk domain
+  always @(posedge pclk or negedge pclk) begin
+    if (!presetn) pclk_low_edges++;
+    else pclk_low_edges = 0;
+    if (!presetn && pclk_low_edges >= 2 * PCLK_RESET_DELAY) begin
+      check_low("apb_pready", apb_pready);
+      check_low("apb_pslverr", apb_pslverr);
+    end
+    if (checking) begin
+      check_known("apb_pready", apb_pready);
+      check_known("apb_pslverr", apb_pslverr);
+      pclk_checks++;
+    end
+  end
+
+  task automatic apb_read(input logic [APB_ADDR_BITS-1:0] address, output logic [APB_DATA_BITS-1:0] data,
+                          output logic error);
+    int waited = 0;
+    @(negedge pclk);
+    apb_paddr = address;
+    apb_pwrite = 1'b0;
+    apb_psel = 1'b1;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (apb_pready !== 1'b1 && waited < APB_WAIT_LIMIT);
+    data = apb_prdata;
+    error = apb_pslverr;
+    if (apb_pready !== 1'b1) fail($sformatf("no apb_pready within %0d pclk cycles", APB_WAIT_LIMIT));
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // the design's assertions are disabled by a reset that is 0, not by one that is still unknown,
+  // so they stay off until the synchronized reset has reached the logic
+  initial begin
+    $assertoff(0, u_dut);
+    wait (checking);
+    $asserton(0, u_dut);
+    $display("design assertions on at %0.3f ns", $realtime);
+  end
+
+  initial begin
+    logic [APB_DATA_BITS-1:0] id;
+    logic id_error;
+    #RESET_TIME;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (RUN_CYCLES) @(posedge clk);
+    apb_read(12'h000, id, id_error);
+    if ($isunknown(id)) fail($sformatf("apb_prdata is %h at the end of the ID read", id));
+    else if (id !== ID_VALUE) fail($sformatf("ID reads %h, expected %h", id, ID_VALUE));
+    if (id_error !== 1'b0) fail($sformatf("apb_pslverr is %b on the ID read", id_error));
+    repeat (20) @(posedge pclk);
+    $display("clk edges checked %0d, pclk edges checked %0d, ID %h", clk_checks, pclk_checks, id);
+    if (errors == 0 && clk_checks > 0 && pclk_checks > 0) begin
+      $display("FOURSTATE PASS");
+      $finish;
+    end
+    $display("FOURSTATE FAIL");
+    $fatal(1, "%0d errors", errors);
+  end
+
+  initial begin
+    #5us;
+    $display("FOURSTATE FAIL");
+    $fatal(1, "bench did not end");
+  end
+
+endmodule
