@@ -127,6 +127,50 @@ Each row is one run of the flow or of the sign-off checks that decided something
      - n/a
      - n/a
      - `bench-gap`_
+   * - bank-route-1
+     - 779a802 (scratch settings)
+     - ``ddu_bank``
+     - clock tree
+     - -824.3
+     - n/a
+     - -942.7
+     - n/a
+     - not routed
+     - n/a
+     - `bank-route-1`_
+   * - bank-route-2
+     - 779a802 (before the macro grid)
+     - ``ddu_bank``
+     - global route
+     - +76.8
+     - 0
+     - +12.5
+     - 0
+     - detailed route refused
+     - n/a
+     - `bank-route-2`_
+   * - bank-signoff-1
+     - 779a802 (before the SRAM clock fix)
+     - ``ddu_bank``
+     - whole sign-off
+     - +137.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,315 cells
+     - `bank-signoff-1`_
+   * - bank-signoff-2
+     - 779a802
+     - ``ddu_bank``
+     - whole sign-off
+     - +96.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,262 cells, 72.2% of the core
+     - `bank-signoff-2`_
 
 bank-place-74
 -------------
@@ -202,3 +246,73 @@ bench-gap
 ---------
 
 A variant of the bench whose source drops ``fld_valid`` for one cycle in every N cycles, whatever ``fld_ready`` does, found patches carrying the slot of the field three later, and then slots given twice. The cause was in the patch queue: each prefetch slot loaded the bypassed patch whenever any slot was bypassed in that cycle, so a read landing from the register file in the same cycle was replaced by the new patch. Each slot now decodes its own source (495e506), and the forwarding and stalls runs keep holes every third and second cycle.
+
+bank-route-1
+------------
+
+The first clock tree put the SRAM clock pins, taken off the net for the build, back on the ``clk`` port net. Five 25 fF pins behind the port's driver gave the root a slow edge, and every register came late (793 ps of skew, setup -824 ps). Each SRAM clock pin now has a buffer of its own beside the nearest leaf of the register tree, which brought the skew to 26 ps and the port registers to 13.7 ps from the mean. Hold repair of the SRAM inputs (about 700 pins that need 50 ps) and of the direct scan links took 4,165 buffers with the platform's cells and 2,590 once the delay cells were freed for hold repair alone.
+
+bank-route-2
+------------
+
+Global route had no overflow (setup +76.8 ps, hold +12.5 ps), but the detailed router refused at once:
+
+.. code-block:: text
+
+   No access point for u_meta.u_macro/rd_out[0] (fakeram_256x128). 1335 pins have none
+
+The SRAM pins are 24 nm squares on M4, and the macros stood on the row grid, which left each pin 21 or 24 nm off the nearest M4 track. The floorplan now puts each macro's y on a multiple of 0.048 um, and global placement became routability driven, which also removed 2 tracks of overflow at the corner of a pin column. Placed WNS with ideal clocks moved from +16.9 to -8.8 ps, which the tree's repair recovers. The first GDS stream then lost every signal via with only a warning, because the layer map named the LEFs by relative paths, and the stream script now fails when no via of the technology LEF reaches the layout.
+
+bank-signoff-1
+--------------
+
+The first whole sign-off of the routed bank passed drc, lvs, routing, placement, grid, macros, crossings, sdc, constrained, exceptions, slack and clocks, and failed equivalence, the RTL check and gate simulation:
+
+.. code-block:: text
+
+   FAIL equiv   macros: 3 of 695 macro inputs differ: u_key1.u_macro/clk, u_key0.u_macro/clk, g_key2.u_key2.u_macro/clk
+   FAIL gatesim every final-netlist run: "second handle 8 (first 2) for a key of place 205"
+
+The nearest leaf to three SRAM clock pins lay behind a clock gate, so those macros ran on a gated clock. A leaf now qualifies only if the plain ``clk`` net feeds it through buffers alone. An earlier timing run had also failed one slew by 0.1 ps on the buffer tree of ``scan_en`` and ``test_mode``, which the flow's timer saw as constant, and repair now frees those controls while it runs.
+
+bank-signoff-2
+--------------
+
+The whole sign-off of the routed bank (``signoff run signoff/ddu_bank.toml``, 18 minutes with -j 4) passed 25 checks, timing among them in every mode and corner, and failed on three items that the layout does not cause: ``test_mode`` as an input that the bank never reads (now listed under ``[[allow]]`` with its reason), no row in ``runs/signoff.csv`` yet, and the mutant score that ``signoff/pending`` lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Limit
+   * - setup at SS, TT, FF (func and mbist)
+     - +96.6, +279.2, +351.2 ps
+     - 0
+   * - hold at SS, TT, FF (func and mbist)
+     - +26.2, +18.8, +8.1 ps
+     - 0
+   * - shift
+     - setup +5,517.7 ps, hold +8.1 ps
+     - 0
+   * - functional SRAM paths (the flow's own report)
+     - +488.9 ps or more
+     - 40 ps
+   * - SLVT
+     - 1.9% (500 of 26,250 cells)
+     - 25%
+   * - static IR drop
+     - 0.635% (4.4 mV)
+     - 1%
+   * - clock slew at TT
+     - 26.4 ps
+     - 60 ps
+   * - clock latency, skew, port skew at SS
+     - 305.7, 25.5, 10.5 ps
+     - clocks check
+   * - router violations, DRC, overflow
+     - 0, 0, 0
+     - 0
+   * - power of the workload
+     - 36.9 mW, 30 mW of it in the SRAMs
+     -
