@@ -7,6 +7,7 @@ include tools/tools.mk
 -include flow/ci.mk
 -include flow/checks.mk
 -include flow/scan.mk
+-include flow/targets.mk
 
 SIGNOFF ?= signoff
 

@@ -33,6 +33,7 @@ step "four-state reset simulation" make fourstate
 step "four-state check on a bad input" make fourstate-selftest
 step "scan shift simulation of the placed bank" make scan-sim
 step "scan shift check on crossed chains" make scan-sim-selftest
+step "target checks on bad inputs" make targets-selftest
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -1,0 +1,553 @@
+#!/usr/bin/env python3
+"""Targets of the specification that sign-off does not measure, read from the
+flow's reports and netlists of the bank and the top."""
+import argparse
+import glob
+import json
+import os
+import re
+import sys
+
+SLVT_LIMIT = 0.25
+SRAM_SLACK_PS = 40.0
+BALANCE = 0.10
+CHAINS = 4
+BANK_UTILIZATION = 54.0
+BANK_UTILIZATION_TOLERANCE = 1.0
+TOP_UTILIZATION = 46.0
+TOP_UTILIZATION_TOLERANCE = 5.0
+BAND_TRACK_SHARE = 0.70
+BAND_TRACKS_PER_UM = 35.35
+IR_DROP_PCT = 3.0
+BANKS = 4
+
+SRAM_MASTER = "fakeram_256x128"
+SRAM_READ_PIN = "rd_out"
+FLOP_MASTERS = re.compile(r"^(SDFH|DFFHQN)")
+# hold buffers count as buffers
+BUFFER_MASTERS = re.compile(r"^(BUF|HB)")
+# output pins of the kit's cells and the macro, since no views are read
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L", SRAM_READ_PIN}
+
+
+class NotMeasured(Exception):
+    pass
+
+
+class Result:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+        self.skipped = 0
+
+    def report(self, name, good, text, path):
+        print(f"{'PASS' if good else 'FAIL'} {name} {text} ({path})")
+        if good:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+    def skip(self, name, level):
+        print(f"SKIP {name} not checked: the {level} is left out")
+        self.skipped += 1
+
+
+def read(path):
+    if not path or not os.path.isfile(path):
+        raise NotMeasured(f"not measured: no {path or 'file given'}")
+    with open(path, errors="replace") as handle:
+        return handle.read()
+
+
+def stage_key(path):
+    stage = os.path.basename(path).split("_summary")[0].split("_sram")[0]
+    return tuple(int(number) for number in re.findall(r"\d+", stage)), os.path.getmtime(path)
+
+
+def newest(paths):
+    return sorted(paths, key=stage_key)[-1] if paths else None
+
+
+def bank_summary(path, reports):
+    if path:
+        candidates = [path]
+    else:
+        candidates = sorted(glob.glob(os.path.join(reports, "*_summary.rpt")), key=stage_key, reverse=True)
+    for candidate in candidates:
+        if not os.path.isfile(candidate):
+            continue
+        figures = {}
+        for line in read(candidate).splitlines():
+            words = line.split()
+            if len(words) == 2 and words[0] in ("cells", "cells_slvt"):
+                figures[words[0]] = int(words[1])
+        if "cells" in figures and "cells_slvt" in figures:
+            return figures["cells_slvt"], figures["cells"], candidate
+    raise NotMeasured(f"not measured: no summary with cells and cells_slvt in {path or reports}")
+
+
+def top_summary(path):
+    text = read(path)
+    match = re.search(r"^cells: (\d+), taps: \d+, slvt: (\d+)", text, re.M)
+    if not match:
+        raise NotMeasured(f"not measured: no cells and slvt line in {path}")
+    return int(match.group(2)), int(match.group(1)), path
+
+
+def share_text(slvt, cells):
+    return f"{100.0 * slvt / cells:.2f}% SLVT, {slvt} of {cells} cells (limit {100 * SLVT_LIMIT:.0f}%)"
+
+
+def check_slvt(result, options, levels):
+    counts = {}
+    for level, reader in (("bank", lambda: bank_summary(options.bank_summary, options.bank_reports)),
+                          ("top", lambda: top_summary(options.top_summary))):
+        if level not in levels:
+            result.skip(f"slvt_{level}", level)
+            continue
+        try:
+            slvt, cells, path = reader()
+        except NotMeasured as error:
+            result.report(f"slvt_{level}", False, str(error), "-")
+            continue
+        counts[level] = (slvt, cells, path)
+        result.report(f"slvt_{level}", cells > 0 and slvt <= SLVT_LIMIT * cells, share_text(slvt, cells), path)
+    if len(levels) < 2:
+        result.skip("slvt_overall", "bank" if "bank" not in levels else "top")
+    elif len(counts) < 2:
+        result.report("slvt_overall", False, "not measured: a level has no cell figures", "-")
+    else:
+        slvt = BANKS * counts["bank"][0] + counts["top"][0]
+        cells = BANKS * counts["bank"][1] + counts["top"][1]
+        result.report("slvt_overall", slvt <= SLVT_LIMIT * cells, f"{share_text(slvt, cells)}, bank counted {BANKS} times",
+                      f"{counts['bank'][2]}, {counts['top'][2]}")
+
+
+def worst_path(path):
+    worst = None
+    start = end = corner = "?"
+    for line in read(path).splitlines():
+        if line.startswith("Startpoint:"):
+            start = line.split()[1]
+        elif line.startswith("Endpoint:"):
+            end = line.split()[1]
+        elif line.startswith("Corner:"):
+            corner = line.split()[1]
+        match = re.match(r"\s*(-?\d+(?:\.\d+)?)\s+slack \((MET|VIOLATED)", line)
+        if match:
+            slack = float(match.group(1))
+            if worst is None or slack < worst[0]:
+                worst = (slack, start, end, corner)
+    if worst is None:
+        raise NotMeasured(f"not measured: no path in {path}")
+    return worst
+
+
+def sram_reports(given_in, given_out, reports):
+    if given_in or given_out:
+        return given_in, given_out
+    stages = {}
+    for side in ("in", "out"):
+        for path in glob.glob(os.path.join(reports, f"*sram_{side}.rpt")):
+            stages.setdefault(os.path.basename(path)[:-len(f"sram_{side}.rpt")], {})[side] = path
+    complete = [sides for sides in stages.values() if len(sides) == 2]
+    if not complete:
+        raise NotMeasured(f"not measured: no sram_in and sram_out reports in {reports}")
+    pair = max(complete, key=lambda sides: stage_key(sides["in"]))
+    return pair["in"], pair["out"]
+
+
+def check_sram_slack(result, options, levels):
+    for level, given_in, given_out, reports in (
+            ("bank", options.bank_sram_in, options.bank_sram_out, options.bank_reports),
+            ("top", options.top_sram_in, options.top_sram_out, options.top_reports)):
+        name = f"sram_slack_{level}"
+        if level not in levels:
+            result.skip(name, level)
+            continue
+        try:
+            paths = sram_reports(given_in, given_out, reports)
+            worst = [worst_path(path) for path in paths]
+        except NotMeasured as error:
+            result.report(name, False, str(error), reports)
+            continue
+        text = ", ".join(f"{side} {slack:.1f} ps ({start} to {end}, {corner})"
+                         for side, (slack, start, end, corner) in zip(("in", "out"), worst))
+        good = all(slack >= SRAM_SLACK_PS for slack, *_ in worst)
+        result.report(name, good, f"worst setup slack {text} (limit {SRAM_SLACK_PS:.0f} ps)", ", ".join(paths))
+
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
+
+
+def tokens(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    return TOKEN.findall(text)
+
+
+def parse_netlist(path):
+    """Instances of each module as (master, name, {pin: [bit nets]}), and the
+    ranges of the buses and the assigns that alias nets."""
+    words = tokens(read(path))
+    modules = {}
+    position = 0
+
+    def name_at(index):
+        word = words[index]
+        return word[1:] if word.startswith("\\") else word
+
+    while position < len(words):
+        if words[position] != "module":
+            position += 1
+            continue
+        module = {"instances": [], "ranges": {}, "assigns": [], "ports": set()}
+        modules[name_at(position + 1)] = module
+        position += 2
+        while position < len(words) and words[position] != "endmodule":
+            statement = []
+            while position < len(words) and words[position] != ";":
+                statement.append(words[position])
+                position += 1
+            position += 1
+            read_statement(module, statement)
+    return modules
+
+
+def expression(statement, index, module):
+    """Bit nets of an expression from index, most significant first, and the index after it."""
+    word = statement[index]
+    if word == "{":
+        bits = []
+        index += 1
+        while statement[index] != "}":
+            if statement[index] == ",":
+                index += 1
+                continue
+            more, index = expression(statement, index, module)
+            bits.extend(more)
+        return bits, index + 1
+    if re.match(r"\d", word):
+        match = re.match(r"(\d+)'", word)
+        return [f"constant {word}"] * (int(match.group(1)) if match else 1), index + 1
+    name = word[1:] if word.startswith("\\") else word
+    index += 1
+    if index < len(statement) and statement[index] == "[":
+        high = int(statement[index + 1])
+        if statement[index + 2] == ":":
+            low = int(statement[index + 3])
+            index += 5
+            step = -1 if high >= low else 1
+            return [f"{name}[{bit}]" for bit in range(high, low + step, step)], index
+        return [f"{name}[{high}]"], index + 3
+    if name in module["ranges"]:
+        high, low = module["ranges"][name]
+        step = -1 if high >= low else 1
+        return [f"{name}[{bit}]" for bit in range(high, low + step, step)], index
+    return [name], index
+
+
+def read_statement(module, statement):
+    if not statement:
+        return
+    head = statement[0]
+    if head in ("input", "output", "inout", "wire"):
+        index = 1
+        bounds = None
+        if statement[index] == "[":
+            bounds = (int(statement[index + 1]), int(statement[index + 3]))
+            index += 5
+        for word in statement[index:]:
+            if word == ",":
+                continue
+            name = word[1:] if word.startswith("\\") else word
+            if bounds:
+                module["ranges"][name] = bounds
+            if head != "wire":
+                module["ports"].add(name)
+        return
+    if head == "assign":
+        equal = statement.index("=")
+        left, _ = expression(statement, 1, module)
+        right, _ = expression(statement, equal + 1, module)
+        module["assigns"].extend(zip(left, right))
+        return
+    if len(statement) < 3 or statement[2] != "(":
+        return
+    master = statement[0]
+    name = statement[1][1:] if statement[1].startswith("\\") else statement[1]
+    pins = {}
+    index = 3
+    while index < len(statement):
+        if statement[index] == "." and index + 2 < len(statement) and statement[index + 2] == "(":
+            pin = statement[index + 1]
+            if statement[index + 3] == ")":
+                pins[pin] = []
+                index += 4
+                continue
+            bits, index = expression(statement, index + 3, module)
+            pins[pin] = bits
+        index += 1
+    module["instances"].append((master, name, pins))
+
+
+def check_sram_read(result, options, levels):
+    name = "sram_read_bank"
+    if "bank" not in levels:
+        result.skip(name, "bank")
+        return
+    path = options.bank_netlist
+    if not path:
+        routed = os.path.join(options.bank_build, "6_final.v")
+        path = routed if os.path.isfile(routed) else os.path.join(options.bank_build, "3_3_detail_place.v")
+    try:
+        modules = parse_netlist(path)
+    except NotMeasured as error:
+        result.report(name, False, str(error), path)
+        return
+    problems = []
+    bits = flops = macros = 0
+    for module in modules.values():
+        alias = {}
+
+        def root(net):
+            while net in alias:
+                net = alias[net]
+            return net
+
+        for left, right in module["assigns"]:
+            if root(left) != root(right):
+                alias[root(left)] = root(right)
+        loads = {}
+        for master, instance, pins in module["instances"]:
+            for pin, nets in pins.items():
+                for net in nets:
+                    loads.setdefault(root(net), []).append((master, instance, pin))
+        buffered = {instance: [root(net) for net in pins.get("Y", [])]
+                    for master, instance, pins in module["instances"] if BUFFER_MASTERS.match(master)}
+        ports = {root(net) for net in module["ports"]} | {root(f"{port}[{bit}]") for port in module["ports"]
+                                                          if port in module["ranges"]
+                                                          for bit in range(min(module["ranges"][port]),
+                                                                           max(module["ranges"][port]) + 1)}
+        for master, instance, pins in module["instances"]:
+            if master != SRAM_MASTER:
+                continue
+            macros += 1
+            for position, net in enumerate(pins.get(SRAM_READ_PIN, [])):
+                pin = f"{instance}/{SRAM_READ_PIN}[{len(pins[SRAM_READ_PIN]) - 1 - position}]"
+                bits += 1
+                found, odd = walk(root(net), loads, ports, buffered, (instance, SRAM_READ_PIN))
+                flops += found
+                problems.extend(f"{pin}: {text}" for text in odd)
+                if not found and not odd:
+                    problems.append(f"{pin}: reaches no flop")
+    if not macros:
+        result.report(name, False, f"not measured: no {SRAM_MASTER} in the netlist", path)
+        return
+    text = f"{bits} read data bits of {macros} {SRAM_MASTER} reach {flops} flop D pins"
+    if problems:
+        shown = "; ".join(problems[:6]) + (f"; and {len(problems) - 6} more" if len(problems) > 6 else "")
+        text += f", {len(problems)} faults: {shown}"
+    result.report(name, not problems, text + " (limit: flop D pins through buffers only)", path)
+
+
+def walk(net, loads, ports, buffered, driver):
+    """Flop D pins that a read data net reaches through buffers, and every other load."""
+    found = 0
+    odd = []
+    pending = [(net, driver)]
+    seen = set()
+    while pending:
+        current, source = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if current in ports:
+            odd.append(f"port {current}")
+        for master, instance, pin in loads.get(current, []):
+            if (instance, pin) == source:
+                continue
+            if pin in OUTPUT_PINS:
+                odd.append(f"second driver {instance}/{pin} ({master})")
+            elif FLOP_MASTERS.match(master) and pin == "D":
+                found += 1
+            elif BUFFER_MASTERS.match(master) and pin == "A":
+                pending.extend((out, (instance, "Y")) for out in buffered.get(instance, []))
+            else:
+                odd.append(f"{instance}/{pin} ({master})")
+    return found, odd
+
+
+def check_scan(result, options, levels):
+    for level in ("bank", "top"):
+        name = f"scan_balance_{level}"
+        if level not in levels:
+            result.skip(name, level)
+            continue
+        try:
+            if level == "bank":
+                path = options.bank_chains
+                lengths = [int(match.group(1)) for match in
+                           re.finditer(r"^chain \d+ (\d+) \S+ \S+", read(path), re.M)]
+            else:
+                path = options.top_stitch_log
+                lengths = [int(match.group(1)) for match in
+                           re.finditer(r"^scan_stitch: chain \d+, (\d+) flops", read(path), re.M)]
+            if not lengths:
+                raise NotMeasured(f"not measured: no chains in {path}")
+        except NotMeasured as error:
+            result.report(name, False, str(error), path)
+            continue
+        longest = max(lengths)
+        shortest = min(lengths)
+        good = len(lengths) == CHAINS and shortest >= (1 - BALANCE) * longest
+        result.report(name, good, f"{len(lengths)} chains of {shortest} to {longest} flops, shortest "
+                      f"{100.0 * shortest / longest:.1f}% of the longest (limit {CHAINS} chains, "
+                      f"within {100 * BALANCE:.0f}%)", path)
+
+
+def check_utilization(result, options, levels):
+    if "bank" in levels:
+        path = options.bank_floorplan
+        try:
+            match = re.search(r"^start utilization\s+([\d.]+)%", read(path), re.M)
+            if not match:
+                raise NotMeasured(f"not measured: no start utilization in {path}")
+            value = float(match.group(1))
+            result.report("utilization_bank", abs(value - BANK_UTILIZATION) <= BANK_UTILIZATION_TOLERANCE,
+                          f"start utilization {value:.1f}% (limit {BANK_UTILIZATION - BANK_UTILIZATION_TOLERANCE:g}% "
+                          f"to {BANK_UTILIZATION + BANK_UTILIZATION_TOLERANCE:g}%)", path)
+        except NotMeasured as error:
+            result.report("utilization_bank", False, str(error), path)
+    else:
+        result.skip("utilization_bank", "bank")
+    if "top" not in levels:
+        result.skip("utilization_top", "top")
+        result.skip("band_height", "top")
+        return
+    try:
+        path = options.top_summary
+        text = read(path).split("utilization of the logic regions:", 1)
+        regions = re.findall(r"^\s+(\S+)\s+([\d.]+)%", text[1], re.M) if len(text) == 2 else []
+        if not regions:
+            raise NotMeasured(f"not measured: no utilization of the logic regions in {path}")
+        sized = None
+        if os.path.isfile(options.top_derivation):
+            match = re.search(r"^logic regions at ([\d.]+)%", read(options.top_derivation), re.M)
+            sized = float(match.group(1)) if match else None
+        outside = [f"{region} {value}%" for region, value in regions
+                   if abs(float(value) - TOP_UTILIZATION) > TOP_UTILIZATION_TOLERANCE]
+        if sized is not None and abs(sized - TOP_UTILIZATION) > 1e-6:
+            outside.append(f"regions sized at {sized:g}% in {options.top_derivation}")
+        values = [float(value) for _, value in regions]
+        text = f"{len(regions)} logic regions at {min(values):.1f}% to {max(values):.1f}% after placement"
+        if outside:
+            text += ", outside: " + ", ".join(outside)
+        result.report("utilization_top", not outside, f"{text} (limit {TOP_UTILIZATION - TOP_UTILIZATION_TOLERANCE:g}% "
+                      f"to {TOP_UTILIZATION + TOP_UTILIZATION_TOLERANCE:g}% each)", path)
+    except NotMeasured as error:
+        result.report("utilization_top", False, str(error), path)
+    check_band(result, options.top_derivation)
+
+
+def check_band(result, path):
+    try:
+        text = read(path)
+        crossings = [int(value) for value in re.findall(r"^\s+across the channel .*: (\d+)$", text, re.M)]
+        band = re.search(r"^\s+\d+ nets / .* band ([\d.]+) um", text, re.M)
+        if not crossings or not band:
+            raise NotMeasured(f"not measured: no channel nets or band in {path}")
+    except NotMeasured as error:
+        result.report("band_height", False, str(error), path)
+        return
+    needed = max(crossings) / (BAND_TRACK_SHARE * BAND_TRACKS_PER_UM)
+    height = float(band.group(1))
+    die = re.search(r"^die [\d.]+ x ([\d.]+) um", text, re.M)
+    bank = re.search(r"^bank abstract \S+ [\d.]+ x ([\d.]+) um", text, re.M)
+    built = float(die.group(1)) - float(bank.group(1)) if die and bank else height
+    good = min(height, built) >= needed - 0.005
+    result.report("band_height", good, f"band {height:.2f} um, die less bank {built:.2f} um, needs {needed:.2f} um for "
+                  f"{max(crossings)} nets at {100 * BAND_TRACK_SHARE:.0f}% of {BAND_TRACKS_PER_UM} tracks per um", path)
+
+
+def ir_drop(path):
+    try:
+        figures = json.loads(read(path)).get("figures", {})
+    except ValueError:
+        raise NotMeasured(f"not measured: {path} is not json")
+    value = figures.get("ir_drop_pct")
+    if not isinstance(value, (int, float)):
+        raise NotMeasured(f"not measured: no ir_drop_pct in {path}")
+    return float(value)
+
+
+def check_ir(result, options, levels):
+    if len(levels) < 2:
+        result.skip("ir_drop", "bank" if "bank" not in levels else "top")
+        return
+    drops = {}
+    missing = []
+    for level, path in (("bank", options.bank_ir), ("top", options.top_ir)):
+        try:
+            drops[level] = ir_drop(path)
+        except NotMeasured as error:
+            missing.append(f"{level} {error}")
+    paths = f"{options.bank_ir}, {options.top_ir}"
+    known = ", ".join(f"{level} {value:.3f}%" for level, value in drops.items())
+    if missing:
+        result.report("ir_drop", False, "; ".join(missing) + (f" ({known})" if known else ""), paths)
+        return
+    total = sum(drops.values())
+    result.report("ir_drop", total <= IR_DROP_PCT, f"{known}, {total:.3f}% in all (limit {IR_DROP_PCT:.0f}% per rail)",
+                  paths)
+
+
+CHECKS = {
+    "slvt": check_slvt,
+    "sram_slack": check_sram_slack,
+    "sram_read": check_sram_read,
+    "scan_balance": check_scan,
+    "utilization": check_utilization,
+    "ir_drop": check_ir,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--bank-build", default="build/ddu_bank")
+    parser.add_argument("--top-build", default="build/ddu_top")
+    parser.add_argument("--bank-summary", help="a summary with cells and cells_slvt, else the newest stage's")
+    parser.add_argument("--top-summary")
+    parser.add_argument("--bank-sram-in")
+    parser.add_argument("--bank-sram-out")
+    parser.add_argument("--top-sram-in")
+    parser.add_argument("--top-sram-out")
+    parser.add_argument("--bank-netlist", help="else 6_final.v, or 3_3_detail_place.v before routing")
+    parser.add_argument("--bank-chains")
+    parser.add_argument("--top-stitch-log")
+    parser.add_argument("--bank-floorplan")
+    parser.add_argument("--top-derivation")
+    parser.add_argument("--bank-ir", default="build/signoff/ddu_bank/report.json")
+    parser.add_argument("--top-ir", default="build/signoff/ddu_top/report.json")
+    parser.add_argument("--skip", action="append", default=[], choices=["bank", "top"], help="a level left out")
+    parser.add_argument("--only", action="append", default=[], choices=sorted(CHECKS))
+    options = parser.parse_args()
+    options.bank_reports = os.path.join(options.bank_build, "reports")
+    options.top_reports = os.path.join(options.top_build, "reports")
+    options.top_summary = options.top_summary or os.path.join(options.top_reports, "summary.rpt")
+    options.bank_chains = options.bank_chains or os.path.join(options.bank_reports, "3_2_scan_stitch_chains.rpt")
+    options.top_stitch_log = options.top_stitch_log or os.path.join(options.top_build, "logs", "6_scan_stitch.log")
+    options.bank_floorplan = options.bank_floorplan or os.path.join(options.bank_reports, "floorplan.rpt")
+    options.top_derivation = options.top_derivation or os.path.join(options.top_build, "floorplan", "derivation.txt")
+    levels = [level for level in ("bank", "top") if level not in options.skip]
+    result = Result()
+    for name, check in CHECKS.items():
+        if not options.only or name in options.only:
+            check(result, options, levels)
+    skipped = f", {result.skipped} not checked" if result.skipped else ""
+    print(f"targets: {result.passed} passed, {result.failed} failed{skipped}")
+    return 1 if result.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

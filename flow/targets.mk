@@ -1,0 +1,72 @@
+BANK_BUILD ?= build/ddu_bank
+TOP_BUILD ?= build/ddu_top
+
+# an empty summary or sram report means the newest stage's in the reports
+TARGETS_BANK_SUMMARY ?=
+TARGETS_BANK_SRAM_IN ?=
+TARGETS_BANK_SRAM_OUT ?=
+TARGETS_TOP_SRAM_IN ?=
+TARGETS_TOP_SRAM_OUT ?=
+TARGETS_TOP_SUMMARY ?= $(TOP_BUILD)/reports/summary.rpt
+TARGETS_BANK_NETLIST ?= $(firstword $(wildcard $(BANK_BUILD)/6_final.v) $(BANK_BUILD)/3_3_detail_place.v)
+TARGETS_BANK_CHAINS ?= $(BANK_BUILD)/reports/3_2_scan_stitch_chains.rpt
+TARGETS_TOP_STITCH_LOG ?= $(TOP_BUILD)/logs/6_scan_stitch.log
+TARGETS_BANK_FLOORPLAN ?= $(BANK_BUILD)/reports/floorplan.rpt
+TARGETS_TOP_DERIVATION ?= $(TOP_BUILD)/floorplan/derivation.txt
+TARGETS_BANK_IR ?= build/signoff/ddu_bank/report.json
+TARGETS_TOP_IR ?= build/signoff/ddu_top/report.json
+# levels left out, bank or top; their items print as not checked
+TARGETS_SKIP ?=
+TARGETS_OUT ?= build/targets
+
+TARGETS_CHECK := PYTHONDONTWRITEBYTECODE=1 python3 flow/scripts/check_targets.py
+TARGETS_CASES := tests/cases/check_targets
+
+targets_option = $(if $(strip $(2)),--$(1) $(strip $(2)))
+
+.PHONY: targets targets-selftest
+
+targets:
+	@$(TARGETS_CHECK) --bank-build $(BANK_BUILD) --top-build $(TOP_BUILD) \
+	  $(call targets_option,bank-summary,$(TARGETS_BANK_SUMMARY)) \
+	  $(call targets_option,bank-sram-in,$(TARGETS_BANK_SRAM_IN)) \
+	  $(call targets_option,bank-sram-out,$(TARGETS_BANK_SRAM_OUT)) \
+	  $(call targets_option,top-sram-in,$(TARGETS_TOP_SRAM_IN)) \
+	  $(call targets_option,top-sram-out,$(TARGETS_TOP_SRAM_OUT)) \
+	  $(call targets_option,top-summary,$(TARGETS_TOP_SUMMARY)) \
+	  $(call targets_option,bank-netlist,$(TARGETS_BANK_NETLIST)) \
+	  $(call targets_option,bank-chains,$(TARGETS_BANK_CHAINS)) \
+	  $(call targets_option,top-stitch-log,$(TARGETS_TOP_STITCH_LOG)) \
+	  $(call targets_option,bank-floorplan,$(TARGETS_BANK_FLOORPLAN)) \
+	  $(call targets_option,top-derivation,$(TARGETS_TOP_DERIVATION)) \
+	  --bank-ir $(TARGETS_BANK_IR) --top-ir $(TARGETS_TOP_IR) $(addprefix --skip ,$(TARGETS_SKIP))
+
+# each bad case must fail with its message, and a left-out level must not fail
+targets_case = $(TARGETS_CHECK) $(4) > $(TARGETS_OUT)/selftest_$(1).log; status=$$?; \
+  cat $(TARGETS_OUT)/selftest_$(1).log; test $$status -eq $(2) && grep -qF '$(3)' $(TARGETS_OUT)/selftest_$(1).log \
+  || { echo "targets-selftest: $(1) did not end as expected"; exit 1; }
+
+targets-selftest:
+	@mkdir -p $(TARGETS_OUT)
+	@$(call targets_case,slvt,1,FAIL slvt_bank 30.00% SLVT,--only slvt --skip top --bank-summary $(TARGETS_CASES)/summary.rpt)
+	@$(call targets_case,sram_slack,1,FAIL sram_slack_bank worst setup slack in 30.0 ps,--only sram_slack --skip top \
+	  --bank-sram-in $(TARGETS_CASES)/sram_in.rpt --bank-sram-out $(TARGETS_CASES)/sram_out.rpt)
+	@$(call targets_case,sram_slack_top,1,FAIL sram_slack_top not measured,--only sram_slack --skip bank --top-build $(TARGETS_CASES))
+	@$(call targets_case,sram_read,1,rd_out[2]: _100_/B1 (AO22x1_ASAP7_75t_R),--only sram_read --bank-netlist $(TARGETS_CASES)/mux.v)
+	@$(call targets_case,scan_balance,1,FAIL scan_balance_bank 4 chains of 1402 to 1643 flops,--only scan_balance --skip top \
+	  --bank-chains $(TARGETS_CASES)/chains.rpt)
+	@$(call targets_case,scan_balance_top,1,FAIL scan_balance_top 4 chains of 2602 to 3400 flops,--only scan_balance --skip bank \
+	  --top-stitch-log $(TARGETS_CASES)/stitch.log)
+	@$(call targets_case,utilization,1,FAIL utilization_bank start utilization 58.2%,--only utilization --skip top \
+	  --bank-floorplan $(TARGETS_CASES)/floorplan.rpt)
+	@$(call targets_case,utilization_top,1,outside: centre 62.3%,--only utilization --skip bank \
+	  --top-summary $(TARGETS_CASES)/top_summary.rpt --top-derivation $(TARGETS_CASES)/derivation.txt)
+	@$(call targets_case,band_height,1,FAIL band_height band 51.56 um,--only utilization --skip bank \
+	  --top-summary $(TARGETS_CASES)/top_summary.rpt --top-derivation $(TARGETS_CASES)/derivation.txt)
+	@$(call targets_case,ir_drop,1,FAIL ir_drop bank 1.200%,--only ir_drop \
+	  --bank-ir $(TARGETS_CASES)/ir_bank.json --top-ir $(TARGETS_CASES)/ir_top.json)
+	@$(call targets_case,ir_drop_top,1,FAIL ir_drop top not measured,--only ir_drop \
+	  --bank-ir $(TARGETS_CASES)/ir_bank.json --top-ir $(TARGETS_CASES)/absent.json)
+	@$(call targets_case,skip,0,SKIP sram_slack_top not checked,--only sram_slack --skip top \
+	  --bank-sram-in $(TARGETS_CASES)/sram_out.rpt --bank-sram-out $(TARGETS_CASES)/sram_out.rpt)
+	@echo "targets-selftest: every bad case failed with its message"
