@@ -171,6 +171,17 @@ Each row is one run of the flow or of the sign-off checks that decided something
      - 0
      - 4,262 cells, 72.2% of the core
      - `bank-signoff-2`_
+   * - bank-signoff-3
+     - 779a802
+     - ``ddu_bank``
+     - whole sign-off, recorded
+     - +96.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,262 cells
+     - `bank-signoff-3`_
 
 bank-place-74
 -------------
@@ -316,3 +327,8 @@ The whole sign-off of the routed bank (``signoff run signoff/ddu_bank.toml``, 18
    * - power of the workload
      - 36.9 mW, 30 mW of it in the SRAMs
      -
+
+bank-signoff-3
+--------------
+
+The same layout with ``test_mode`` listed as an input that the bank does not read, run with ``--record``: ``SIGNOFF OPEN ddu_bank``, 26 checks passed and mutants open on its pending row. The run wrote the bank's main figures to ``runs/signoff.csv`` (setup slack 0.0966 ns, hold slack 0.0081 ns, power 36.9 mW, cell area 4,262 um2, die 16,389 um2).

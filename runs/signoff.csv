@@ -1,0 +1,16 @@
+name,figure,value
+ddu_bank,bench_fields_per_kcycle,1000
+ddu_bank,bench_hit_latency_cycles,15
+ddu_bank,bench_mbist_cycles,5131
+ddu_bank,cell_area_um2,4262.23
+ddu_bank,core_area_um2,15778.3
+ddu_bank,die_area_um2,16389.1
+ddu_bank,excepted_endpoints,0
+ddu_bank,exceptions,5
+ddu_bank,hold_slack_ns,0.008114
+ddu_bank,period_ns,0.941
+ddu_bank,power_mw,36.9363
+ddu_bank,setup_slack_ns,0.096597
+ddu_bank,synth_cells,19102
+ddu_bank,timed_endpoints,42219
+ddu_bank,wire_length_um,258063
