@@ -101,12 +101,41 @@ $(TOP_REPORTS)/layout.png: $(TOP_BUILD)/8_report.odb $(TOP_FLOW)/pictures.tcl $(
 	  openroad -no_init -exit -threads $(NUM_THREADS) $(TOP_FLOW)/pictures.tcl < /dev/null > $(TOP_BUILD)/logs/pictures.log 2>&1 \
 	  || { tail -40 $(TOP_BUILD)/logs/pictures.log; exit 1; }
 
-.PHONY: top-synth top-floorplan top-place top-pictures top-early ci-top
+# from the clock tree on, every mode at the slow and the fast corner
+TOP_BANK_LIB_FAST ?= $(subst _SS.lib,_FF.lib,$(TOP_BANK_LIB))
+top_corner_libs = $(foreach vt,RVT LVT SLVT,$(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(TOP_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz $(TOP_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) $(TOP_MACRO_LIBS)
+TOP_MODES := func mbist shift
+top_scene_env = FLOW_MODES="$(TOP_MODES)" FLOW_CORNERS="slow fast" FLOW_SDC=$(TOP_SDC) \
+  FLOW_LIBS_slow="$(call top_corner_libs,SS) $(TOP_BANK_LIB)" FLOW_LIBS_fast="$(call top_corner_libs,FF) $(TOP_BANK_LIB_FAST)"
+TOP_REPORTING := flow/common/modes.tcl flow/common/stage_report.tcl flow/common/cell_report.tcl flow/common/clock_report.tcl
+
+# a back-end stage: as a layout stage, with every scene loaded
+define top_scene_stage
+$(eval $(call top_stamp,$(1),$(TOP_FLOW)/$(2).tcl $(TOP_FLOW)/load.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_REPORTING) $(3),$(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_LIB_FAST)))
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1).sha
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_REPORTS)
+	@echo "top: $(1)"
+	@$(top_env) $(top_scene_env) CLOCK_TREE_BUILT=$(5) STAGE_IN=$(TOP_BUILD)/$(4).odb STAGE_OUT=$(TOP_BUILD)/$(1) \
+	  $(PNR_RUN) $(TOP_FLOW)/$(2).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -40 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call top_scene_stage,9_cts,cts,$(TOP_BUILD)/7_detail_place.odb $(TOP_BANK_LIB_FAST),7_detail_place,0))
+$(eval $(call top_scene_stage,10_grt,global_route,$(TOP_BUILD)/9_cts.odb,9_cts,1))
+
+.PHONY: top-synth top-floorplan top-place top-pictures top-early ci-top top-cts top-route
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/3_pins.odb
 top-place: $(TOP_BUILD)/8_report.odb $(TOP_REPORTS)/layout.png
 	@cat $(TOP_REPORTS)/summary.rpt
 top-pictures: $(TOP_REPORTS)/layout.png
+top-cts: $(TOP_BUILD)/9_cts.odb
+	@cat $(TOP_REPORTS)/9_cts_summary.rpt $(TOP_REPORTS)/9_cts_clock.rpt
+top-route: $(TOP_BUILD)/10_grt.odb
+	@grep -h "GRT-0096" -A 12 $(TOP_REPORTS)/10_grt_route.rpt | tail -13
+	@cat $(TOP_REPORTS)/10_grt_summary.rpt $(TOP_REPORTS)/10_grt_clock.rpt
 
 top-early: $(TOP_BUILD)/7_detail_place.odb
 	$(SIGNOFF) run signoff/ddu_top.toml --early $(TOP_BUILD)/7_detail_place.def

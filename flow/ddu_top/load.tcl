@@ -1,7 +1,7 @@
 source $::env(TOP_FLOW)/settings.tcl
 set platform $::env(PLATFORM_DIR)
 
-proc read_views {} {
+proc read_lefs {} {
   global platform vt_flavours top_macros
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavour $vt_flavours {
@@ -11,7 +11,11 @@ proc read_views {} {
     read_lef $platform/lef/$macro.lef
   }
   read_lef $::env(TOP_BANK_LEF)
+}
 
+proc read_views {} {
+  global platform vt_flavours top_macros
+  read_lefs
   foreach flavour $vt_flavours {
     set vt ${flavour}VT
     read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
@@ -44,7 +48,52 @@ proc load_design {} {
   set_dont_use $layout_dont_use
 }
 
+# every mode at the slow and the fast corner, from the clock tree on
+proc load_scenes {} {
+  global platform layout_dont_use
+  read_lefs
+  foreach corner $::env(FLOW_CORNERS) {
+    foreach lib $::env(FLOW_LIBS_$corner) {
+      read_liberty $lib
+    }
+  }
+  read_db $::env(STAGE_IN)
+  set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+  source flow/common/modes.tcl
+  source $platform/setRC.tcl
+  set_dont_use $layout_dont_use
+}
+
 proc save_stage {} {
   write_db $::env(STAGE_OUT).odb
   write_def $::env(STAGE_OUT).def
+}
+
+# the legalizer keeps every cell out of a region that it is no member of, so a
+# repair or tree buffer that was put inside a region joins it before legalizing
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    lappend boxes [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set bounds [$inst getBBox]
+    set x [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
+    set y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
+    foreach entry $boxes {
+      lassign $entry region x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $region addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "join_regions: $joined cells joined the region they stand in"
 }

@@ -21,12 +21,15 @@ set fp_macro_halo_um 2.0
 set fp_bank_halo_um 0.5
 # band height from the long horizontal nets of the netlist: their share of the M4 and M6 tracks
 set fp_long_net_layers {M4 M6}
-set fp_track_share 0.70
+# the centre's own wiring shares the band's tracks at its east end, where at 70% the global route overflowed
+set fp_track_share 0.55
 set fp_band_margin_um 1.08
 # logic regions: name, instance patterns (registers; the logic between them follows), anchor
 # the top's bist controller stands beside its two srams, so that its wide data and compare buses stay off the band;
 # the result fifos stand with the reassembler, whose pop and head would else cross the band and back in one cycle
 set fp_utilization 0.46
+# payload stage 1 stands where the band's long nets are densest, so it is spread wider to leave them tracks
+set fp_region_utilization {payload1 0.30}
 set fp_groups {
   {ingest   {u_ingest.*}                                                        west}
   {payload1 {u_payload.pay_stage1*}                                             0.333}
@@ -103,3 +106,19 @@ set repair_setup_margin 0.0
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set grt_layer_adjustment 0.25
+
+# clock tree
+set test_controls {scan_en test_mode}
+set macro_clock_pins {clk wclk rclk}
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_leaf_fanout 32
+set clock_gate_cells {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set cts_setup_margin 10
+set cts_hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# global route
+set route_setup_margin 5
+set route_hold_margin 3

@@ -1,0 +1,107 @@
+source $::env(TOP_FLOW)/load.tcl
+load_scenes
+
+set block [ord::get_db_block]
+set reports $::env(TOP_REPORTS)
+set stage [file tail $::env(STAGE_OUT)]
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+# the tree builder clocks macros on a tree of their own, well ahead of their
+# registers, so the sram clock pins leave the net for the build and each gets
+# a buffer of its own beside the nearest leaf of that net afterwards; the banks
+# stay on the net, and the builder allows for their insertion delay
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $top_macros} continue
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend sram_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# the gates of the rtl are all of the smallest size, and a weak gate ahead of a
+# deep gated branch leaves its registers far behind the rest of the tree
+unset_dont_use $clock_gate_cells
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_leaf_fanout \
+  -clone_clock_gates
+
+# leaves: tree buffers on register clock pins, by the net at the top of their buffer chain
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} continue
+  set leaf [$driver getInst]
+  set net [[$leaf findITerm A] getNet]
+  while {[set above [$net getFirstOutput]] ne "NULL" && [[[$above getInst] getMaster] getName] in $clock_buffers} {
+    set net [[[$above getInst] findITerm A] getNet]
+  }
+  dict set leaves [$leaf getName] [list $leaf $net]
+}
+
+foreach {iterm root} $sram_clocks {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set distance Inf
+  dict for {name item} $leaves {
+    lassign $item leaf net
+    if {$net ne $root} continue
+    set box [$leaf getBBox]
+    set gap [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$gap < $distance} {
+      set distance $gap
+      set nearest $leaf
+    }
+  }
+  set sram [[$iterm getInst] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {$nearest eq ""} {
+    error "cts: no leaf of [$root getName] for $sram/$pin"
+  }
+  set buffer [odb::dbInst_create $block [$nearest getMaster] ${sram}_${pin}_buffer]
+  set net [odb::dbNet_create $block ${sram}_${pin}]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "$sram/$pin beside [$nearest getName], [format %.1f [ord::dbu_to_microns $distance]] um from its pin"
+}
+join_regions
+detailed_placement -max_displacement $dpl_max_displacement_um
+global_connect
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+source flow/common/modes.tcl
+
+estimate_parasitics -placement
+source flow/common/clock_report.tcl
+file rename -force $reports/${stage}_clock.rpt $reports/${stage}_clock_tree.rpt
+
+# case analysis holds the test controls, so they have had no buffer tree yet
+free_test_controls
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+source flow/common/modes.tcl
+repair_timing -setup -setup_margin $cts_setup_margin
+
+# the platform bars the delay cells with the other weak cells, but each one
+# stands for several hold buffers on the scan paths between gated and free branches
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $cts_hold_margin
+join_regions
+detailed_placement -max_displacement $dpl_max_displacement_um
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+source flow/common/stage_report.tcl
+
+save_stage
