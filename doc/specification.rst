@@ -607,7 +607,7 @@ The plan's bank was 74 µm wide. With this netlist it would be 222 µm tall, and
 North band
 ^^^^^^^^^^
 
-The band's height is set by the wires that run along it, not by its cells. The floorplan script places each cell of the netlist at the anchor of its region, counts the nets that cross each channel between the banks and sizes the band for the worst of them. The nets run on M4 and M6, which give 35.35 tracks per µm of height once the M6 straps are taken off, and they are held to 70% of those tracks. The plan's count of about 1,000 nets was too low.
+The band's height is set by the wires that run along it, not by its cells. The floorplan script places each cell of the netlist at the anchor of its region, counts the nets that cross each channel between the banks and sizes the band for the worst of them. The nets run on M4 and M6, which give 35.35 tracks per µm of height once the M6 straps are taken off, and they are held to 55% of those tracks. The plan allowed 70%, but the first global routes of the top overflowed in the band at 70% and at 60%, and 55% left 183 tracks of overflow within the real tracks (run top-grt-1). The plan's count of about 1,000 nets was too low.
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +621,7 @@ The band's height is set by the wires that run along it, not by its cells. The f
    * - between bank 2 and bank 3
      - 1,227
 
-The worst channel needs 52.8 µm, and with a margin of 1.08 µm the band is 54.0 µm. The west edge within the band carries the 706 pins of ``fld_`` and ``pay_in`` on M4 and M6, since no horizontal layer of the top runs over bank 0.
+At 70% the worst channel needed 52.8 µm and the band was 54.0 µm. At 55% the worst channel, with 1,299 nets, needs 66.8 µm, and with a margin of 1.08 µm the band is 68.0 µm, which makes the die 400.8 x 273.0 µm (1.47:1, run top-grt-1). The west edge within the band carries the 706 pins of ``fld_`` and ``pay_in`` on M4 and M6, since no horizontal layer of the top runs over bank 0.
 
 The payload stages divide the bus's path into a stretch within the input budget from the west edge to stage 1, a full cycle from stage 1 to stage 2, and a stretch within the output budget from stage 2 to the east edge.
 
