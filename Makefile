@@ -11,7 +11,7 @@ include tools/tools.mk
 
 SIGNOFF ?= signoff
 
-.PHONY: ci bench-top bench-bank model signoff clean-signoff
+.PHONY: ci bench-top bench-bank model
 
 # the test command of CI
 ci:

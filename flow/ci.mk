@@ -2,12 +2,12 @@
 BANK_PLACED_VIEWS := $(BANK_OUT)/views_placed
 
 define bank_placed_view
-$(BANK_PLACED_VIEWS)/$(BANK)_$(1).lib: $(BANK_OUT)/3_3_detail_place.odb $(BANK_VIEWS)/$(BANK)_views.sdc flow/common/views_placed.tcl
+$(BANK_PLACED_VIEWS)/$(BANK)_$(1).lib: $(BANK_OUT)/3_3_detail_place.odb $(BANK_VIEWS)/$(BANK)_views.sdc flow/common/views.tcl
 	@mkdir -p $$(@D) $(BANK_OUT)/logs
 	env $(BANK_ENV) FLOW_SDC=$(BANK_VIEWS)/$(BANK)_views.sdc FLOW_LIBS="$(BANK_VIEW_LIBS_$(1))" \
 	  STAGE_IN=$(BANK_OUT)/3_3_detail_place.odb STAGE_OUT=$(BANK_OUT)/7_views_placed_$(1) \
-	  VIEW_LIBRARY=$(BANK)_$(1) VIEW_LIB=$$@.tmp VIEW_LEF=$$(@D)/$(BANK)_$(1).lef \
-	  $(PNR_RUN) -log $(BANK_OUT)/logs/7_views_placed_$(1).log flow/common/views_placed.tcl > /dev/null \
+	  VIEW_LIBRARY=$(BANK)_$(1) VIEW_LIB=$$@.tmp $(if $(filter SS,$(1)),VIEW_LEF=$(BANK_PLACED_VIEWS)/$(BANK).lef) \
+	  $(PNR_RUN) -log $(BANK_OUT)/logs/7_views_placed_$(1).log flow/common/views.tcl > /dev/null \
 	  || { tail -20 $(BANK_OUT)/logs/7_views_placed_$(1).log; exit 1; }
 	$(BANK_CHECK) log $(BANK_OUT)/logs/7_views_placed_$(1).log
 	mv $$@.tmp $$@
@@ -16,7 +16,6 @@ endef
 $(foreach corner,SS TT FF,$(eval $(call bank_placed_view,$(corner))))
 
 $(BANK_PLACED_VIEWS)/$(BANK).lef: $(BANK_PLACED_VIEWS)/$(BANK)_SS.lib
-	cp $(BANK_PLACED_VIEWS)/$(BANK)_SS.lef $@
 
 .PHONY: ci-top-placed
 ci-top-placed: $(foreach corner,SS TT FF,$(BANK_PLACED_VIEWS)/$(BANK)_$(corner).lib) $(BANK_PLACED_VIEWS)/$(BANK).lef
