@@ -56,7 +56,7 @@ First review
      - With ways 0 to 2 valid and the round-robin pointer at way 3, two misses in one set a cycle apart both write way 3, and the first insert is lost.
      - moderate
      - The victim is chosen among the ways with no insert pending, and a lookup waits while every way of its set is pending.
-     - bank pipeline model, ``forwarding`` run (two misses in a part-full set one cycle apart)
+     - bank pipeline model, ``forwarding`` run (two misses in a part-full set one cycle apart), ``one_bank`` run (five new keys of one full set back to back), ``axi`` run (a written insert whose arena write the stopped fabric holds back, at the pointer of its full set)
    * - 9
      - A synchronously reset register behind a clock gate whose enable is itself in reset sees no clock edge during ``rst_n`` and leaves reset unknown.
      - moderate

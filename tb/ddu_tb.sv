@@ -1979,12 +1979,171 @@ module ddu_tb;
       end
     endtask
 
+    // the pointer of a drained bank, one step for each of its inserts since the last clear
+    static function automatic int bank_pointer(int bank);
+      int count;
+      count = 0;
+      foreach (writes[h]) begin
+        if (key_bank(writes[h].id[127:0], writes[h].id[132:128]) == bank) count++;
+      end
+      return count % 4;
+    endfunction
+
+    // a set of the bank that no key has reached since the last clear
+    static function automatic int fresh_set(int bank);
+      int set;
+      set = rand_range(255, 0);
+      for (int i = 0; i < 256 && place_keys.exists(256 * bank + set); i++) set = (set + 1) % 256;
+      return set;
+    endfunction
+
+    // one field of a key alone, which must hit with the handle that the key has, or else be inserted anew
+    static task automatic look_up_alone(input field_t key, input bit stored, input string what);
+      longint writes_before;
+      logic [31:0] previous;
+      logic [31:0] handle;
+      previous = current_handle(key.key, int'(key.len));
+      writes_before = total_writes;
+      send_key(key.key, int'(key.len));
+      drain(what);
+      handle = current_handle(key.key, int'(key.len));
+      if (stored && (total_writes != writes_before || handle != previous)) begin
+        fail($sformatf("%s: should hit with handle %0d, got handle %0d and %0d inserts", what, previous, handle,
+                       total_writes - writes_before));
+      end
+      if (!stored && (total_writes != writes_before + 1 || handle == 0 || handle == previous)) begin
+        fail($sformatf("%s: should be inserted again, got handle %0d (before %0d) and %0d inserts", what, handle,
+                       previous, total_writes - writes_before));
+      end
+    endtask
+
+    // Five new keys of one full set back to back, from a pointer that does not name way 0. The first four take the
+    // pointer's way and the three after it; the fifth finds every way pending, the fourth one stage ahead included,
+    // and waits until the first is written. The first key's way is then the only one free, so the fifth displaces it.
+    static task automatic full_set_burst(input int bank, input int start);
+      field_t keys[5];
+      field_t burst[$];
+      longint writes_before;
+      int set;
+      string what;
+      set = fresh_set(bank);
+      what = $sformatf("full set burst in bank %0d set %0d from pointer %0d", bank, set, start);
+
+      // the set full, then the pointer moved on by inserts elsewhere
+      for (int i = 0; i < 4; i++) burst.push_back(make_field(new_key(bank, set, 4 + 3 * i), 4 + 3 * i));
+      send_burst(burst);
+      drain(what);
+      burst.delete();
+      while ((bank_pointer(bank) + burst.size()) % 4 != start) begin
+        burst.push_back(make_field(new_key(bank, fresh_set(bank), 6), 6));
+      end
+      if (burst.size() > 0) begin
+        send_burst(burst);
+        drain(what);
+      end
+
+      writes_before = total_writes;
+      burst.delete();
+      for (int i = 0; i < 5; i++) begin
+        int len;
+        len = rand_range(16, 4);
+        keys[i] = make_field(new_key(bank, set, len), len);
+        burst.push_back(keys[i]);
+      end
+      send_burst(burst);
+      drain(what);
+      if (total_writes != writes_before + 5) begin
+        fail($sformatf("%s: %0d inserts of five new keys", what, total_writes - writes_before));
+      end
+      for (int i = 1; i < 5; i++) look_up_alone(keys[i], 1'b1, $sformatf("%s: key %0d", what, i + 1));
+      look_up_alone(keys[0], 1'b0, $sformatf("%s: key 1, displaced by key 5", what));
+    endtask
+
+    // A written insert no longer counts as pending, although its entry stays in the table until its arena write
+    // leaves. With the fabric stopped and the engine full of another bank's writes, the first four writes of this bank
+    // take its credits and its later inserts keep their entries, so the insert under test is written behind as many
+    // held entries as waiting asks. Grants do not wait for the fabric, so a hundred cycles see every insert written.
+    static task automatic held_write_victim(input int bank, input int waiting);
+      field_t held[3];
+      field_t inserted;
+      field_t newest;
+      field_t burst[$];
+      longint writes_before;
+      int pointer;
+      int other;
+      int set;
+      int steps;
+      int count;
+      string what;
+      other = (bank + 1) % 4;
+      set = fresh_set(bank);
+      what = $sformatf("held write in bank %0d set %0d behind %0d entries", bank, set, waiting);
+
+      // ways 0 to 2 of the set
+      for (int i = 0; i < 3; i++) begin
+        held[i] = make_field(new_key(bank, set, 5 + 4 * i), 5 + 4 * i);
+        burst.push_back(held[i]);
+      end
+      send_burst(burst);
+      drain(what);
+      pointer = bank_pointer(bank);
+      writes_before = total_writes;
+
+      // fabric stopped, engine full
+      axi_aw_ready_pct = 0;
+      axi_w_ready_pct = 0;
+      burst.delete();
+      for (int i = 0; i < 12; i++) burst.push_back(make_field(new_key(other, -1, 10), 10));
+      send_burst(burst);
+      wait_sent();
+      wait_cycles(100);
+
+      // write credits of the bank, then the held entries
+      burst.delete();
+      for (int i = 0; i < 4; i++) burst.push_back(make_field(new_key(bank, (set + 1 + i) % 256, 7), 7));
+      send_burst(burst);
+      wait_sent();
+      wait_cycles(100);
+      if (waiting > 0) begin
+        burst.delete();
+        for (int i = 0; i < waiting; i++) burst.push_back(make_field(new_key(bank, (set + 5 + i) % 256, 8), 8));
+        send_burst(burst);
+        wait_sent();
+        wait_cycles(100);
+      end
+
+      // the insert takes way 3, and enough inserts elsewhere follow for the pointer to name way 3 again
+      steps = (3 - (pointer + 4 + waiting + 1) % 4 + 4) % 4;
+      inserted = make_field(new_key(bank, set, 12), 12);
+      burst.delete();
+      burst.push_back(inserted);
+      for (int i = 0; i < steps; i++) burst.push_back(make_field(new_key(bank, (set + 9 + i) % 256, 9), 9));
+      send_burst(burst);
+      wait_sent();
+      wait_cycles(100);
+      newest = make_field(new_key(bank, set, 14), 14);
+      send(newest);
+      wait_sent();
+      wait_cycles(100);
+
+      axi_aw_ready_pct = 100;
+      axi_w_ready_pct = 100;
+      drain(what);
+      count = 12 + 4 + waiting + 1 + steps + 1;
+      if (total_writes != writes_before + count) begin
+        fail($sformatf("%s: %0d inserts of %0d new keys", what, total_writes - writes_before, count));
+      end
+      for (int i = 0; i < 3; i++) look_up_alone(held[i], 1'b1, $sformatf("%s: key of way %0d", what, i));
+      look_up_alone(newest, 1'b1, $sformatf("%s: new key at the pointer", what));
+      look_up_alone(inserted, 1'b0, $sformatf("%s: written key, displaced from the way that the pointer named", what));
+    endtask
+
     // every key to one bank
     static task automatic run_one_bank();
       field_t burst[$];
       field_t key;
       longint writes_before;
-      watchdog_cycles = 25000;
+      watchdog_cycles = 30000;
       traffic_defaults();
       power_on();
       start_block("one_bank");
@@ -2100,6 +2259,10 @@ module ddu_tb;
         end
       end
       check_idle("one bank rate");
+
+      // five new keys of one full set back to back
+      for (int bank = 0; bank < 4; bank++) full_set_burst(bank, 1 + bank % 3);
+      check_idle("full set bursts");
     endtask
 
     static function automatic void shuffle_ints(ref int values[$]);
@@ -2332,6 +2495,11 @@ module ddu_tb;
       run_fields(500);
       drain("after write errors");
       check_idle("after write errors");
+
+      // inserts written while the fabric holds back their arena writes
+      traffic_defaults();
+      for (int waiting = 0; waiting < 4; waiting++) held_write_victim(waiting, waiting);
+      check_idle("held writes");
     endtask
 
     // random valid and ready, long sink stalls, bad lengths
