@@ -7,6 +7,8 @@ platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 mkdir -p "$(dirname "$log")"
 
 # no -initreg and no --x-initial, so that every register starts unknown
-${SIM:-poppy} sim -f "$files" -v "$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+cells=$platform/verilog/stdcell
+${SIM:-poppy} sim -f "$files" -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" -v "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
+  -v "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
   --top fourstate_tb --seed 1 --threads 2 --build-threads 2 --timescale 1ns/1ps \
   --cache "${log%.log}.cache" > "$log" 2>&1
