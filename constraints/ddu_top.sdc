@@ -66,17 +66,6 @@ if {$mode eq "shift"} {
   }
 }
 
-# test clock mux
-if {$mode eq "shift"} {
-  # the mux is plain logic in which case analysis on test_mode does not cut pclk, so pclk is stopped at the
-  # registers behind it, which shift on clk
-  set_sense -type clock -stop_propagation -clocks [get_clocks pclk] [all_registers -clock pclk -clock_pins]
-} else {
-  # the mux is plain logic in which case analysis on test_mode does not cut clk, so clk is stopped at the apb
-  # registers behind it, which run on pclk
-  set_sense -type clock -stop_propagation -clocks [get_clocks clk] [all_registers -clock pclk -clock_pins]
-}
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -416,4 +416,4 @@ Simultaneous requests
 Scan
 ----
 
-In scan test ``test_mode`` is 1. The ``pclk`` registers are then clocked from ``clk``, so the APB slave works on ``clk`` edges, and the synchronized resets are held inactive, so ``rst_n`` and ``presetn`` change no register, and all flip-flops but the reset synchronizers' shift on ``clk`` while ``scan_en`` is 1, at up to 100 MHz. Chains 0 to 3 are the top's own, including the payload registers; chains 4k+4 to 4k+7 run through bank k. ``scan_in[i]`` enters chain ``i`` and ``scan_out[i]`` leaves it. The chains are stitched after placement, and their lengths and unscanned flip-flops are given in the integration notes. ``scan_out`` is 0 in the RTL, before stitching. With ``test_mode`` and ``scan_en`` at 0 the scan inputs have no effect.
+In scan test ``test_mode`` is 1. The ``pclk`` registers are then clocked from ``clk``, so the APB slave works on ``clk`` edges, and the synchronized resets are held inactive, so ``rst_n`` and ``presetn`` change no register, and all flip-flops but the reset synchronizers' shift on ``clk`` while ``scan_en`` is 1, at up to 100 MHz. Chains 0 to 3 are the top's own, including the payload registers; chains 4k+4 to 4k+7 run through bank k. ``scan_in[i]`` enters chain ``i`` and ``scan_out[i]`` leaves it. The chains are stitched after placement, and their lengths and unscanned flip-flops are given in the integration notes. In the RTL ``scan_out[3:0]`` is 0, before the top's chains are stitched, and ``scan_out[19:4]`` come from the banks' scan outputs. With ``test_mode`` and ``scan_en`` at 0 the scan inputs have no effect.

@@ -427,7 +427,7 @@ Clocks
 
 ``clk`` is the packet clock and clocks everything but the APB slave. Its port is at the centre of the north edge. ``pclk`` clocks the APB slave and its half of the bridge, and is asynchronous to ``clk``.
 
-Clock gates are ICG cells of the kit behind the wrapper ``ddu_clock_gate``. The wrapper forces the gate open while the synchronized reset is active, so every gated register sees its reset, and it ties the cell's test enable to ``scan_en``. In scan test a clock mux behind the wrapper ``ddu_clock_mux`` clocks the ``pclk`` registers from ``clk``. The mux is plain logic, not a mux cell of the kit, and case analysis on ``test_mode`` does not cut the clock that it does not select. The top's constraints therefore stop that clock with ``set_sense -stop_propagation`` at the clock pins of the registers behind the mux, ``pclk`` in ``shift`` and ``clk`` in ``func`` and ``mbist``.
+Clock gates are ICG cells of the kit behind the wrapper ``ddu_clock_gate``. The wrapper forces the gate open while the synchronized reset is active, so every gated register sees its reset, and it ties the cell's test enable to ``scan_en``. In scan test a clock mux behind the wrapper ``ddu_clock_mux`` clocks the ``pclk`` registers from ``clk``. The mux is an inverter and an AND-OR cell of the kit, instantiated in the RTL. Written as a plain mux, it was synthesized with a consensus term that passes both clocks whatever ``test_mode`` holds, and the sign-off's crossing analysis then saw the APB registers on both clocks. With the cells, case analysis on ``test_mode`` cuts the clock that the mux does not select.
 
 Every transfer between the clocks goes through the bridge's four-phase request and acknowledge handshake. The request, the acknowledge and the reset state of the ``clk`` domain each cross through a two-flop synchronizer (``ddu_sync_bit``). Address, write data and read data are held by their sender while the handshake is up and are taken only under the synchronized handshake, so they cross without synchronizers. Paths between the clocks are bounded by a maximum delay of one ``clk`` period that ignores clock latency, with no hold check, because the handshake keeps the data stable for at least two cycles of the receiving clock before it is taken.
 

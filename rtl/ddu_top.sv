@@ -709,7 +709,7 @@ module ddu_top
 
   assign dp_idle = idle_q && !fld_ready;
 
-  // the chains are stitched after placement
-  assign scan_out = '0;
+  // the top's own chains are stitched after placement, and the banks' chains leave through their ports
+  assign scan_out = {bank_scan_out, {TOP_CHAINS{1'b0}}};
 
 endmodule
