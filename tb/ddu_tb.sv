@@ -182,6 +182,14 @@ module ddu_tb;
     end
   end
 
+  // the design's own assertions wait for the first reset to reach its registers: from a random power-up state the
+  // flops behind the reset synchronizers hold reset inactive for their first edges
+  initial begin
+    $assertoff;
+    wait (reset_settled && apb_reset_acted);
+    $asserton;
+  end
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin
