@@ -156,3 +156,33 @@ The protocol models were run on the plan as fixed above. They found one more fau
      - minor
      - The interface now counts refused keys among the keys offered to the set.
      - bank pipeline model, ``arena_full`` run
+
+Found at layout and sign-off
+----------------------------
+
+The first routed top and its sign-off runs found two faults of the RTL and one of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - The top tied all of ``scan_out`` low and left the banks' scan outputs unread, so the sixteen chains through the banks ended inside the top and no tester could unload them.
+     - serious
+     - ``scan_out[19:4]`` carry the banks' scan outputs in the RTL, and ``scan_out[3:0]`` are stitched to the top's own chains.
+     - scan shift simulation of the routed top (every chain of both levels, through the top's ports)
+   * - 23
+     - The test clock mux, written as a plain mux, was synthesized with a consensus term that passes both clocks whatever ``test_mode`` holds. The APB registers were then clocked by ``clk`` and ``pclk`` in every mode, and the crossing check found 38 paths between the register bridge's sides that no scheme covered.
+     - moderate
+     - The mux is an inverter and an AND-OR cell of the kit, instantiated in the RTL, so case analysis on ``test_mode`` cuts the unselected clock.
+     - sign-off crossing check at the top
+   * - 24
+     - The clock plan puts every port register on an early branch of about 200 ps and claims that registers of the free part take up the difference. The output registers of ``pat_`` and ``m_axi_`` are loaded from deep logic of the patch queue and the AXI engine in one cycle, so an early capture clock would take over 300 ps from paths that meet the period by only 20 ps.
+     - moderate
+     - open: the tree keeps the port registers with the rest of the top's registers, within 32 ps of their mean, at about 530 ps at SS. An early branch needs a register stage ahead of each output register, which is an RTL change.
+     - top clock report, ``signoff/pending`` (top_clock_budget)

@@ -91,12 +91,15 @@ Stages are counted in cycles from the acceptance of a field. The table gives the
      - reassembler, patch queue write (passed through when the queue is empty)
    * - 13
      - top
-     - patch queue read
+     - patch queue read, prefetch slot
    * - 14
+     - top
+     - release decision of the slot
+   * - 15
      - top
      - output register, ``pat_valid``
 
-A hit therefore reaches ``pat_valid`` about 15 cycles after it is accepted. The latency target (Targets) leaves room for register stages that the band's wires may call for.
+A hit therefore reaches ``pat_valid`` about 16 cycles after it is accepted. The latency target (Targets) leaves room for register stages that the band's wires may call for.
 
 The dispatcher holds a credit counter for each bank, which starts at the depth of the bank's input FIFO. A credit is spent with each lookup sent, and it returns with each pop of the FIFO as a ``dsp_credit`` pulse through the band register. The loop from the dispatch register through the bank and back to the counter takes at most seven cycles, so the eight entries of the FIFO let one bank take a lookup every cycle. When the field's bank holds no credit, or 256 fields are in flight, stages 0 to 3 hold and ``fld_ready`` falls, and the skid register keeps the field that was offered meanwhile.
 
@@ -349,7 +352,7 @@ The reassembler pops the slot FIFO in order. An entry with a bad length gives a 
 
 The patch (handle and slot) is written into the patch queue (``u_patch_ram``, the ``fakeregfile_128x64``, with one write and one read a cycle). A 64-bit patch fills the queue's word, so its release tag stands in a flip-flop FIFO of the same depth beside it. The tag holds whether the patch waits (its handle is not 0), its bank and its write number. When the queue is empty a patch passes it directly to the output stage.
 
-The head of the queue moves to the output register when its tag does not wait or its bank's response count has reached the tag's write number, in order and one a cycle at most. ``pat_valid`` and ``pat_data`` come from the output register and hold while ``pat_ready`` is 0.
+The head of the queue moves to the output register when its tag does not wait or its bank's response count has reached the tag's write number, in order and one a cycle at most. Eight prefetch slots ahead of the output register each decide this for their own patch a cycle ahead, so the release itself needs only the head's decision and ``pat_ready``. A patch that reaches an empty queue therefore leaves a cycle after it enters its slot. ``pat_valid`` and ``pat_data`` come from the output register and hold while ``pat_ready`` is 0.
 
 Under the workload a new key's patch waits about 50 cycles after its field, until the response to its write, and every later patch waits behind it. The queue then holds about 45 patches, within its 128 entries.
 

@@ -36,8 +36,7 @@ module ddu_patch_queue
   logic [INDEX_BITS:0]                 release_q;
   logic [DEPTH-1:0][TAG_BITS-1:0]      tags;
   logic [SLOTS-1:0][PATCH_BITS-1:0]    slot_patch;
-  logic [SLOTS-1:0][TAG_BITS-1:0]      slot_tag;
-  logic [SLOTS-1:0]                    slot_present;
+  logic [SLOTS-1:0]                    slot_ready;
   logic [READ_DELAY-1:0]               fetch_valid_q;
   logic [READ_DELAY-1:0][SLOT_INDEX-1:0] fetch_slot_q;
   logic                                room_q;
@@ -54,11 +53,6 @@ module ddu_patch_queue
   logic [SLOT_INDEX-1:0]               issue_slot;
   logic [SLOT_INDEX-1:0]               head_slot;
   logic [PATCH_BITS-1:0]               head_patch;
-  logic [BANK_BITS-1:0]                head_bank;
-  logic [WNUM_BITS-1:0]                head_wnum;
-  logic [WNUM_BITS-1:0]                distance;
-  logic                                waits;
-  logic                                written;
   logic                                out_free;
   logic                                release_head;
 
@@ -109,6 +103,8 @@ module ddu_patch_queue
     logic [TAG_BITS-1:0]   tag_q;
     logic [PATCH_BITS-1:0] patch_q;
     logic                  present_q;
+    logic                  ready_q;
+    logic [WNUM_BITS-1:0]  distance;
 
     assign take_tag    = (bypass || read_issue) && (issue_slot == SLOT_INDEX'(s));
     assign take_bypass = bypass && (issue_slot == SLOT_INDEX'(s));
@@ -150,22 +146,30 @@ module ddu_patch_queue
       end
     end
 
-    assign slot_tag[s]     = tag_q;
-    assign slot_patch[s]   = patch_q;
-    assign slot_present[s] = present_q;
+    // whether the slot's patch may leave, a cycle old: it waits for its bank's OKAY count to reach its write
+    // number unless it is a hit. The head's tag, that count and the handle in one cycle ahead of the output
+    // register were too deep for the period, so each slot decides the cycle before
+    assign distance = okay_count[tag_q[WNUM_BITS +: BANK_BITS]] - tag_q[WNUM_BITS-1:0];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready_q <= 1'b0;
+      end else begin
+        ready_q <= present_q && !(release_head && (head_slot == SLOT_INDEX'(s)))
+                   && ((patch_q[PATCH_BITS-1 -: HANDLE_BITS] == '0) || !distance[WNUM_BITS-1]);
+      end
+    end
+
+    assign slot_patch[s] = patch_q;
+    assign slot_ready[s] = ready_q;
   end
 
-  // release in order, once the bank's OKAY count has reached the write number
+  // release in order
   assign head_slot  = release_q[SLOT_INDEX-1:0];
   assign head_patch = slot_patch[head_slot];
-  assign head_bank  = slot_tag[head_slot][WNUM_BITS +: BANK_BITS];
-  assign head_wnum  = slot_tag[head_slot][WNUM_BITS-1:0];
-  assign distance   = okay_count[head_bank] - head_wnum;
-  assign written    = !distance[WNUM_BITS-1];
-  assign waits      = head_patch[PATCH_BITS-1 -: HANDLE_BITS] != '0;
   assign out_free   = !pat_valid_q || pat_ready;
 
-  assign release_head = slot_present[head_slot] && (!waits || written) && out_free;
+  assign release_head = slot_ready[head_slot] && out_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
