@@ -32,3 +32,53 @@ scan-sim-selftest:
 	  || { tail -20 $(SCAN_BUILD)/selftest/sim.log; echo "scan-sim-selftest: the bench failed for another reason"; exit 1; }
 	@grep '^chain\|^SCAN' $(SCAN_BUILD)/selftest/sim.log
 	@echo "scan-sim-selftest: crossed chains fail as expected"
+
+SCAN_TOP_BUILD ?= /var/cache/geirrod/build/scan_top
+SCAN_TOP ?= build/ddu_top
+SCAN_TOP_NETLIST ?= $(SCAN_TOP)/15_final.v
+SCAN_TOP_BANK_NETLIST ?= $(SCAN_BANK)/6_final.v
+SCAN_TOP_REPORTS = --top-chains $(SCAN_TOP)/logs/6_scan_stitch.log \
+  --bank-chains $(SCAN_BANK)/reports/3_2_scan_stitch_chains.rpt --bank-scan-report $(SCAN_BANK)/reports/2_4_scan_swap_scan.rpt
+SCAN_TOP_FILES := sim/macros/ddu_ram_fault_pkg.sv sim/macros/fakeram_256x128.sv sim/macros/fakeram7_64x256.sv \
+  sim/macros/fakeregfile_128x64.sv tests/scan/scan_shift_tb.sv tests/scan/scan_shift_top_tb.sv
+SCAN_TOP_SELFTEST := $(SCAN_TOP_BUILD)/selftest
+
+.PHONY: scan-sim-top scan-sim-top-placed scan-sim-top-selftest
+
+# every chain through the top's ports, with the bank's netlist in each instance: scan_shift_top NETLIST BANK DIR
+define scan_shift_top
+	@$(SCAN_CHAINS) prepare-top $(1) --bank-netlist $(2) $(SCAN_TOP_REPORTS) --out $(3)
+	@$(SCAN_RUN) $(1) scan_shift_top_tb $(3) $(2) -f $(3)/libraries.f $(SCAN_TOP_FILES) $$(cat $(3)/plusargs)
+endef
+
+scan-sim-top:
+	$(call scan_shift_top,$(SCAN_TOP_NETLIST),$(SCAN_TOP_BANK_NETLIST),$(SCAN_TOP_BUILD)/routed)
+
+# the placed top has no netlist of its own, so one is written from its database
+scan-sim-top-placed: NUM_THREADS = 2
+scan-sim-top-placed:
+	@mkdir -p $(SCAN_TOP_BUILD)/placed
+	@SCAN_DATABASE=$(SCAN_TOP)/7_detail_place.odb SCAN_NETLIST=$(SCAN_TOP_BUILD)/placed/7_detail_place.v \
+	  $(PNR_RUN) tests/scan/write_netlist.tcl > $(SCAN_TOP_BUILD)/placed/write_netlist.log 2>&1 \
+	  || { tail -20 $(SCAN_TOP_BUILD)/placed/write_netlist.log; exit 1; }
+	$(call scan_shift_top,$(SCAN_TOP_BUILD)/placed/7_detail_place.v,$(SCAN_TOP_BANK_NETLIST),$(SCAN_TOP_BUILD)/placed)
+
+# chains 0 and 1 crossed in copies of both netlists; the expected results come from the unchanged ones, so the
+# crossed chains must fail and every other chain must pass unless the trace of the unchanged netlist already failed it
+scan-sim-top-selftest:
+	@$(SCAN_CHAINS) swap $(SCAN_TOP_NETLIST) --out $(SCAN_TOP_SELFTEST)/top.v
+	@$(SCAN_CHAINS) swap $(SCAN_TOP_BANK_NETLIST) --out $(SCAN_TOP_SELFTEST)/bank.v
+	@$(SCAN_CHAINS) prepare-top $(SCAN_TOP_NETLIST) --bank-netlist $(SCAN_TOP_BANK_NETLIST) $(SCAN_TOP_REPORTS) \
+	  --out $(SCAN_TOP_SELFTEST) > /dev/null
+	@if $(SCAN_RUN) $(SCAN_TOP_SELFTEST)/top.v scan_shift_top_tb $(SCAN_TOP_SELFTEST) $(SCAN_TOP_SELFTEST)/bank.v \
+	  -f $(SCAN_TOP_SELFTEST)/libraries.f $(SCAN_TOP_FILES) $$(cat $(SCAN_TOP_SELFTEST)/plusargs) > /dev/null; then \
+	  echo "scan-sim-top-selftest: the bench passed crossed chains"; exit 1; fi
+	@log=$(SCAN_TOP_SELFTEST)/sim.log; grep -qx 'SCAN FAIL' $$log \
+	  && [ $$(grep '^chain [01] (top chain [01]): SCAN FAIL, ' $$log | grep -vc 'netlist trace fails$$') -eq 2 ] \
+	  && [ $$(grep -c '^chain [23] (top chain [23]): SCAN PASS, ' $$log) -eq 2 ] \
+	  && [ $$(grep -c '^chain [0-9]* (u_bank[0-9]* chain [01]): SCAN FAIL, ' $$log) -eq 8 ] \
+	  && [ $$(grep '^chain [0-9]* (u_bank[0-9]* chain [23]): SCAN FAIL, ' $$log | grep -vc 'netlist trace fails$$') -eq 0 ] \
+	  && [ $$(grep -c '^chain [0-9]* (u_bank[0-9]* chain [23]): SCAN ' $$log) -eq 8 ] \
+	  || { tail -30 $$log; echo "scan-sim-top-selftest: the bench failed for another reason"; exit 1; }
+	@grep '^chain\|^SCAN' $(SCAN_TOP_SELFTEST)/sim.log
+	@echo "scan-sim-top-selftest: crossed chains fail as expected"

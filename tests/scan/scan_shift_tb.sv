@@ -1,43 +1,23 @@
 `timescale 1ns/1ps
 
-module scan_shift_tb;
+module scan_shifter #(
+  parameter int chains = 4,
+  parameter bit verdicts = 1'b0
+) (
+  input  logic              clk,
+  output logic [chains-1:0] scan_in,
+  input  logic [chains-1:0] scan_out
+);
 
-  localparam int chains = 4;
   localparam int margin = 100;
-
-  logic clk = 1'b0;
-  logic [chains-1:0] scan_in = '0;
-  wire  [chains-1:0] scan_out;
 
   int length [chains];
   int inverted [chains];
+  int traced [chains];
+  string label [chains];
   int cycles;
   bit streams [chains][];
   logic outputs [chains][];
-
-  always #5 clk = ~clk;
-
-  ddu_bank dut (
-    .clk(clk),
-    .rst_n(1'b1),
-    .test_mode(1'b1),
-    .scan_en(1'b1),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
-    .alc_gnt(1'b0),
-    .alc_handle(21'd0),
-    .ctl_bist_start(1'b0),
-    .ctl_clear(1'b0),
-    .dsp_valid(1'b0),
-    .dsp_key(128'd0),
-    .dsp_len(5'd0),
-    .dsp_set(8'd0),
-    .res_credit(1'b0),
-    .wrq_credit(1'b0),
-    .alc_req(), .alc_two(), .ctl_bist_done(), .ctl_busy(), .ctl_idle(), .dsp_credit(),
-    .res_inserted(), .res_valid(), .wrq_valid(), .ctl_bist_fail(), .ctl_parity_errors(),
-    .res_handle(), .res_wnum(), .wrq_handle(), .wrq_key(), .wrq_len()
-  );
 
   // delay and polarity at which scan_out repeats the stream, or -1
   function automatic int measure(int chain, output bit flipped);
@@ -62,6 +42,7 @@ module scan_shift_tb;
     bit failed;
     logic [31:0] state [chains];
 
+    scan_in = '0;
     longest = 0;
     failed = 1'b0;
 
@@ -72,6 +53,14 @@ module scan_shift_tb;
         $fatal(1);
       end
       if (!$value$plusargs($sformatf("inverted%0d=%%d", chain), inverted[chain])) inverted[chain] = length[chain] % 2;
+      if (!$value$plusargs($sformatf("traced%0d=%%d", chain), traced[chain])) traced[chain] = 1;
+      label[chain] = "";
+      if ($value$plusargs($sformatf("label%0d=%%s", chain), label[chain])) begin
+        for (int i = 0; i < label[chain].len(); i++) begin
+          if (label[chain][i] == ".") label[chain][i] = " ";
+        end
+        label[chain] = {" (", label[chain], ")"};
+      end
       if (length[chain] > longest) longest = length[chain];
       state[chain] = 32'h1ace_b00c ^ (32'h0101_0101 * (chain + 1));
     end
@@ -97,13 +86,20 @@ module scan_shift_tb;
       bit flipped;
       int delay;
       bit good;
+      string found;
       delay = measure(chain, flipped);
-      good = delay == length[chain] && flipped == inverted[chain][0];
+      good = delay == length[chain] && flipped == inverted[chain][0] && traced[chain] != 0;
       if (delay < 0)
-        $display("chain %0d: scan_out does not follow scan_in within %0d cycles, expected length %0d", chain, cycles - margin, length[chain]);
+        found = $sformatf("scan_out does not follow scan_in within %0d cycles, expected length %0d", cycles - margin,
+                          length[chain]);
       else
-        $display("chain %0d: length %0d (expected %0d), %s (expected %s)%s", chain, delay, length[chain],
-                 flipped ? "inverted" : "true", inverted[chain] ? "inverted" : "true", good ? "" : ", MISMATCH");
+        found = $sformatf("length %0d (expected %0d), %s (expected %s)", delay, length[chain],
+                          flipped ? "inverted" : "true", inverted[chain] ? "inverted" : "true");
+      if (verdicts)
+        $display("chain %0d%s: SCAN %s, %s%s", chain, label[chain], good ? "PASS" : "FAIL", found,
+                 traced[chain] ? "" : ", netlist trace fails");
+      else
+        $display("chain %0d%s: %s%s", chain, label[chain], found, delay < 0 || good ? "" : ", MISMATCH");
       failed |= !good;
     end
 
@@ -114,5 +110,41 @@ module scan_shift_tb;
     $display("SCAN PASS");
     $finish;
   end
+
+endmodule
+
+module scan_shift_tb;
+
+  localparam int chains = 4;
+
+  logic clk = 1'b0;
+  wire [chains-1:0] scan_in;
+  wire [chains-1:0] scan_out;
+
+  always #5 clk = ~clk;
+
+  ddu_bank dut (
+    .clk(clk),
+    .rst_n(1'b1),
+    .test_mode(1'b1),
+    .scan_en(1'b1),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .alc_gnt(1'b0),
+    .alc_handle(21'd0),
+    .ctl_bist_start(1'b0),
+    .ctl_clear(1'b0),
+    .dsp_valid(1'b0),
+    .dsp_key(128'd0),
+    .dsp_len(5'd0),
+    .dsp_set(8'd0),
+    .res_credit(1'b0),
+    .wrq_credit(1'b0),
+    .alc_req(), .alc_two(), .ctl_bist_done(), .ctl_busy(), .ctl_idle(), .dsp_credit(),
+    .res_inserted(), .res_valid(), .wrq_valid(), .ctl_bist_fail(), .ctl_parity_errors(),
+    .res_handle(), .res_wnum(), .wrq_handle(), .wrq_key(), .wrq_len()
+  );
+
+  scan_shifter #(.chains(chains)) shifter (.clk(clk), .scan_in(scan_in), .scan_out(scan_out));
 
 endmodule
