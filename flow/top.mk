@@ -117,15 +117,57 @@ $(eval $(call top_stamp,$(1),$(TOP_FLOW)/$(2).tcl $(TOP_FLOW)/load.tcl $(TOP_SET
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1).sha
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_REPORTS)
 	@echo "top: $(1)"
-	@$(top_env) $(top_scene_env) CLOCK_TREE_BUILT=$(5) STAGE_IN=$(TOP_BUILD)/$(4).odb STAGE_OUT=$(TOP_BUILD)/$(1) \
+	@$(top_env) $(top_scene_env) CLOCK_TREE_BUILT=$(5) STAGE_IN=$(TOP_BUILD)/$(4).odb STAGE_OUT=$(TOP_BUILD)/$(1) $(6) \
 	  $(PNR_RUN) $(TOP_FLOW)/$(2).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -40 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 endef
 
 $(eval $(call top_scene_stage,9_cts,cts,$(TOP_BUILD)/7_detail_place.odb $(TOP_BANK_LIB_FAST),7_detail_place,0))
 $(eval $(call top_scene_stage,10_grt,global_route,$(TOP_BUILD)/9_cts.odb,9_cts,1))
+$(eval $(call top_scene_stage,11_route,detail_route,$(TOP_BUILD)/10_grt.odb,10_grt,1))
+$(eval $(call top_scene_stage,12_fill,fill,$(TOP_BUILD)/11_route.odb flow/common/supply_report.tcl,11_route,1))
+$(eval $(call top_scene_stage,13_final,final,$(TOP_BUILD)/12_fill.odb,12_fill,1))
+$(eval $(call top_scene_stage,14_eco,eco,$(TOP_BUILD)/13_final.odb $(TOP_BUILD)/13_final.spef flow/common/supply_report.tcl,13_final,1,\
+  ECO_SPEF=$(TOP_BUILD)/13_final.spef))
+$(eval $(call top_scene_stage,15_final,final,$(TOP_BUILD)/14_eco.odb,14_eco,1))
 
-.PHONY: top-synth top-floorplan top-place top-pictures top-early ci-top top-cts top-route
+# a global route that overflows, or is this far off the period, is not taken on to detailed routing; the
+# overflow counts against the capacity less the layer adjustment, and up to TOP_ROUTE_OVERFLOW tracks of it are
+# taken on, because the first route of the top found every such edge within its real tracks; a clean detailed route
+# is then the test
+TOP_CHECK := python3 flow/scripts/check_reports.py
+TOP_ROUTE_FLOORS ?= --setup-floor -25 --hold-floor -5
+TOP_ROUTE_OVERFLOW ?= 200
+$(TOP_BUILD)/10_grt.ok: $(TOP_BUILD)/10_grt.odb
+	$(TOP_CHECK) overflow $(TOP_REPORTS)/10_grt_route.rpt --most $(TOP_ROUTE_OVERFLOW)
+	$(TOP_CHECK) slack $(TOP_REPORTS)/10_grt_summary.rpt $(TOP_ROUTE_FLOORS)
+	$(TOP_CHECK) electrical $(TOP_REPORTS)/10_grt_electrical.rpt
+	@touch $@
+$(TOP_BUILD)/11_route.odb: | $(TOP_BUILD)/10_grt.ok
+$(TOP_BUILD)/11_route.ok: $(TOP_BUILD)/11_route.odb
+	$(TOP_CHECK) drc $(TOP_REPORTS)/11_route_drc.rpt
+	@touch $@
+$(TOP_BUILD)/12_fill.odb: | $(TOP_BUILD)/11_route.ok
+$(TOP_BUILD)/13_final.ok: $(TOP_BUILD)/13_final.odb
+	$(TOP_CHECK) supply $(TOP_REPORTS)/12_fill_supply.rpt
+	$(TOP_CHECK) drc $(TOP_REPORTS)/13_final_drc.rpt
+	@touch $@
+$(TOP_BUILD)/14_eco.odb: | $(TOP_BUILD)/13_final.ok
+$(TOP_BUILD)/15_final.ok: $(TOP_BUILD)/15_final.odb
+	$(TOP_CHECK) drc $(TOP_REPORTS)/14_eco_drc.rpt $(TOP_REPORTS)/15_final_drc.rpt
+	$(TOP_CHECK) supply $(TOP_REPORTS)/14_eco_supply.rpt
+	@touch $@
+
+# the layout streamed with the cells' and the banks' own layouts, which stay instances
+TOP_BANK_GDS ?= build/ddu_bank/6_final.gds
+TOP_GDS := $(foreach vt,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_BANK_GDS)
+$(TOP_BUILD)/15_final.gds: $(TOP_BUILD)/15_final.ok flow/scripts/stream.py $(TOP_BANK_GDS)
+	python3 flow/scripts/stream.py --def $(TOP_BUILD)/15_final.def --top ddu_top --tech $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TOP_TECH_LEF) $(TOP_LEFS) $(TOP_BANK_LEF)) $(addprefix --gds ,$(TOP_GDS)) --allow-empty 'fake.*' \
+	  --out $@ > $(TOP_BUILD)/logs/15_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/15_gds.log; exit 1; }
+	@tail -3 $(TOP_BUILD)/logs/15_gds.log
+
+.PHONY: top-synth top-floorplan top-place top-pictures top-early ci-top top-cts top-route top-final top-gds
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/3_pins.odb
 top-place: $(TOP_BUILD)/8_report.odb $(TOP_REPORTS)/layout.png
@@ -136,9 +178,20 @@ top-cts: $(TOP_BUILD)/9_cts.odb
 top-route: $(TOP_BUILD)/10_grt.odb
 	@grep -h "GRT-0096" -A 12 $(TOP_REPORTS)/10_grt_route.rpt | tail -13
 	@cat $(TOP_REPORTS)/10_grt_summary.rpt $(TOP_REPORTS)/10_grt_clock.rpt
+top-final: $(TOP_BUILD)/15_final.ok
+	@cat $(TOP_REPORTS)/15_final_summary.rpt $(TOP_REPORTS)/15_final_clock.rpt
+top-gds: $(TOP_BUILD)/15_final.gds
 
 top-early: $(TOP_BUILD)/7_detail_place.odb
 	$(SIGNOFF) run signoff/ddu_top.toml --early $(TOP_BUILD)/7_detail_place.def
 
 ci-top: $(TOP_BUILD)/ci_checks.ok
 	$(SIGNOFF) run signoff/ddu_top.toml --early $(TOP_BUILD)/7_detail_place.def $(TOP_SIGNOFF_VARS) --out build/signoff/ci_top_early
+
+# sign-off of the routed top, on the bank's own views, layout and sign-off report
+TOP_SIGNOFF_OUT ?= build/signoff/ddu_top
+TOP_SIGNOFF_ARGS ?=
+TOP_SIGNOFF_JOBS ?= 4
+.PHONY: top-signoff
+top-signoff: $(TOP_BUILD)/15_final.gds
+	$(SIGNOFF) run signoff/ddu_top.toml -j $(TOP_SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) $(TOP_SIGNOFF_ARGS)

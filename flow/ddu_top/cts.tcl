@@ -25,8 +25,9 @@ foreach inst [$block getInsts] {
 # deep gated branch leaves its registers far behind the rest of the tree
 unset_dont_use $clock_gate_cells
 set_wire_rc -clock -layer $clock_wire_layer
+# the sink slew is held below the typical corner's limit of 60 ps, which the slow corner's tree exceeds by a third
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_leaf_fanout \
-  -clone_clock_gates
+  -clone_clock_gates -max_sink_slew $clock_sink_slew -sink_clustering_max_diameter $clock_leaf_diameter_um
 
 # leaves: tree buffers on register clock pins, by the net at the top of their buffer chain
 set leaves {}
@@ -74,8 +75,11 @@ foreach {iterm root} $sram_clocks {
   $buffer setPlacementStatus PLACED
   puts "$sram/$pin beside [$nearest getName], [format %.1f [ord::dbu_to_microns $distance]] um from its pin"
 }
+# the builder stacks the buffers of a branch point side by side, whose current then drops the rails there
+set_placement_padding -masters $clock_buffers -left $clock_buffer_padding -right $clock_buffer_padding
 join_regions
 detailed_placement -max_displacement $dpl_max_displacement_um
+set_placement_padding -masters $clock_buffers -left 0 -right 0
 global_connect
 
 # port budgets follow the tree from here on
@@ -86,8 +90,14 @@ estimate_parasitics -placement
 source flow/common/clock_report.tcl
 file rename -force $reports/${stage}_clock.rpt $reports/${stage}_clock_tree.rpt
 
-# case analysis holds the test controls, so they have had no buffer tree yet
+# a buffer at every port, put in behind the tree so that the tree is built on the placement as it stood; the test
+# controls are held by case analysis, which port buffering skips, and test_mode runs from its pin on the south
+# edge to the four banks and the reset synchronizers
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 free_test_controls
+foreach port $test_controls {
+  insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 source flow/common/modes.tcl
 repair_timing -setup -setup_margin $cts_setup_margin

@@ -31,10 +31,13 @@ add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch $pdn_cut_pitch_m6_m7
 # the srams have M4 supply pins under the M5 straps
 define_pdn_grid -macro -cells $top_macros -name srams -voltage_domains CORE \
   -halo [lrepeat 4 $tap_halo_um]
-add_pdn_stripe -grid srams -layer M5 -width [dict get $pdn_m5 width] -spacing [dict get $pdn_m5 spacing] \
-  -pitch [dict get $pdn_m5 pitch] -offset [dict get $pdn_m5 offset]
+add_pdn_stripe -grid srams -layer M5 -width [dict get $pdn_sram_m5 width] -spacing [dict get $pdn_sram_m5 spacing] \
+  -pitch [dict get $pdn_sram_m5 pitch] -offset [dict get $pdn_sram_m5 offset]
+add_pdn_stripe -grid srams -layer M6 -width [dict get $pdn_sram_m6 width] -spacing [dict get $pdn_sram_m6 spacing] \
+  -pitch [dict get $pdn_sram_m6 pitch] -offset [dict get $pdn_sram_m6 offset]
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch $pdn_cut_pitch_m6_m7
 
 pdngen
 check_power_grid -net VDD

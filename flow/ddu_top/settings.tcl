@@ -57,11 +57,17 @@ set tap_halo_um 1.0
 # power grid: M1 and M2 rails, M5 and M6 straps in the top's own area, M7 to M9 over the whole die
 set pdn_rail_width_um 0.018
 set pdn_rail_pitch_um 0.54
-set pdn_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.0}
+# M5 straps stand 6 um in from both die edges: with 2 um the rails east of the last strap ran 10 um from it and
+# dropped 2.7%; at half the pitch the via stacks cost the band's M4 tracks and the placement lost 50 ps
+set pdn_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 6.0}
 set pdn_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
 set pdn_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 4.0}
 set pdn_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
 set pdn_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 6.0}
+# over the srams, so that the narrow register file gets three straps and not one, and M6 as densely: with the
+# top's M6 alone the register file still dropped 2.3%
+set pdn_sram_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 1.5}
+set pdn_sram_m6 {width 0.288 spacing 0.096 pitch 2.7 offset 1.0}
 set pdn_cut_pitch_m6_m7 0.078
 set pdn_cut_pitch_m8_m9 0.114
 
@@ -97,6 +103,7 @@ set gpl_density 0.55
 set gpl_seed 1
 
 # detailed placement and repair
+set port_buffer BUFx2_ASAP7_75t_R
 set dpl_max_displacement_um 20
 set repair_slew_margin 20
 set repair_cap_margin 20
@@ -106,6 +113,7 @@ set repair_setup_margin 0.0
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set grt_layer_adjustment 0.25
+set grt_congestion_iterations 100
 
 # clock tree
 set test_controls {scan_en test_mode}
@@ -114,6 +122,10 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_leaf_fanout 32
+set clock_sink_slew 80
+# leaves of 32 sinks spread along the column and the band's strips, and their edges missed 60 ps at TT
+set clock_leaf_diameter_um 25
+set clock_buffer_padding 10
 set clock_gate_cells {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set cts_setup_margin 10
 set cts_hold_margin 10
@@ -122,3 +134,11 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # global route
 set route_setup_margin 5
 set route_hold_margin 3
+
+# eco on the routed layout
+set eco_setup_margin 5
+set eco_hold_margin 8
+
+# fill and final
+# each threshold flavour has its own implant, and a gap takes fill of its neighbours' flavour
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

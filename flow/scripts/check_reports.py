@@ -169,15 +169,19 @@ def check_electrical(paths):
         print(f"electrical: no slew, capacitance or fanout violation in {path}")
 
 
-def check_overflow(paths):
+def check_overflow(paths, most):
     for path in paths:
         totals = [line.split() for line in read(path) if line.startswith("Total ")]
         if not totals:
             fail(f"{path} holds no congestion report of a global route", [])
         overflow = int(totals[-1][-1])
-        if overflow:
+        if overflow > most:
             fail(f"the last global route in {path} ends with overflow", [" ".join(totals[-1])])
-        print(f"overflow: the last of {len(totals)} global routes in {path} ends without overflow")
+        if overflow:
+            print(f"overflow: the last of {len(totals)} global routes in {path} ends with {overflow} tracks over"
+                  f" the adjusted capacity, at most {most:g}")
+        else:
+            print(f"overflow: the last of {len(totals)} global routes in {path} ends without overflow")
 
 
 def check_limit(paths, key, most):
@@ -216,9 +220,11 @@ def main():
         check_unconstrained(args.files, args.allow)
     elif args.kind == "log":
         check_log(args.files, args.pattern)
+    elif args.kind == "overflow":
+        check_overflow(args.files, args.most or 0)
     else:
         {"macros": check_macros, "supply": check_supply, "scan": check_scan, "drc": check_drc,
-         "electrical": check_electrical, "overflow": check_overflow}[args.kind](args.files)
+         "electrical": check_electrical}[args.kind](args.files)
 
 
 if __name__ == "__main__":

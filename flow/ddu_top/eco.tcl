@@ -1,0 +1,55 @@
+source $::env(TOP_FLOW)/load.tcl
+load_scenes
+
+set block [ord::get_db_block]
+set reports $::env(TOP_REPORTS)
+set stage [file tail $::env(STAGE_OUT)]
+unset_dont_use $hold_cells
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+# repair on the extracted wires of the routed layout
+read_spef $::env(ECO_SPEF)
+source flow/common/stage_report.tcl
+file rename -force $reports/${stage}_summary.rpt $reports/${stage}_before.rpt
+
+remove_fillers
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+join_regions
+detailed_placement -max_displacement $dpl_max_displacement_um
+
+# the wires of every net on a new or moved cell are routed again
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $nets] nets routed again"
+global_connect
+global_route -end_incremental -congestion_iterations $grt_congestion_iterations
+lassign [split $routing_layers -] bottom_layer top_layer
+detailed_route -output_drc $reports/${stage}_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -verbose 1
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name $reports/${stage}_placement.rpt
+source flow/common/supply_report.tcl
+
+save_stage
