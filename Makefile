@@ -4,6 +4,7 @@ export NUM_THREADS
 include tools/tools.mk
 -include flow/bank.mk
 -include flow/top.mk
+-include flow/flat.mk
 -include flow/ci.mk
 -include flow/checks.mk
 -include flow/scan.mk
@@ -11,11 +12,15 @@ include tools/tools.mk
 
 SIGNOFF ?= signoff
 
-.PHONY: ci bench-top bench-bank model
+.PHONY: ci signoff bench-top bench-bank model
 
 # the test command of CI
 ci:
 	bash scripts/ci.sh
+
+# every level to gds and its sign-off, flat timing and the project's own checks, outside ci
+signoff:
+	bash scripts/signoff.sh
 
 bench-top:
 	$(SIGNOFF) run signoff/ddu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top

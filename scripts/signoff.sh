@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# every level rebuilt from the netlists to gds and signed off, then the project's own checks; any failure fails the run
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# the top needs the bank's gds, views and sign-off report, so a bank that does not build ends the run
+step "ddu_bank to gds and views, and its sign-off" make bank-signoff || true
+if [ ! -f build/ddu_bank/6_final.gds ] || [ ! -f build/signoff/ddu_bank/report.json ]; then
+  echo "signoff: the bank did not reach gds and sign-off"
+  exit 1
+fi
+step "targets of the routed bank" make bank-route-checks
+step "ddu_top to gds, and its sign-off" make top-signoff
+step "flat timing across both levels" make flat-timing
+step "scan shift simulation of the routed bank" make scan-sim-routed
+step "scan shift simulation of the routed top" make scan-sim-top
+step "four-state reset simulation" make fourstate
+step "targets that sign-off does not measure" make targets
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
