@@ -1,6 +1,6 @@
 name,figure,value
 ddu_bank,bench_fields_per_kcycle,1000
-ddu_bank,bench_hit_latency_cycles,15
+ddu_bank,bench_hit_latency_cycles,16
 ddu_bank,bench_mbist_cycles,5131
 ddu_bank,cell_area_um2,4262.23
 ddu_bank,core_area_um2,15778.3
