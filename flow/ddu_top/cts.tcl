@@ -26,8 +26,82 @@ foreach inst [$block getInsts] {
 unset_dont_use $clock_gate_cells
 set_wire_rc -clock -layer $clock_wire_layer
 # the sink slew is held below the typical corner's limit of 60 ps, which the slow corner's tree exceeds by a third
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_leaf_fanout \
-  -clone_clock_gates -max_sink_slew $clock_sink_slew -sink_clustering_max_diameter $clock_leaf_diameter_um
+clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_leaf_fanout \
+  -clone_clock_gates -max_sink_slew $clock_sink_slew
+
+# the builder leaves some leaf buffers up to 75 um from their sinks, those of cloned clock gates above all, and
+# strings a few leaves along the column's narrow strips; their far sinks then see clock edges of twice the typical
+# corner's 60 ps. A leaf longer than clock_leaf_diameter_um is cut into pieces no longer than that, each piece with a
+# copy of the leaf buffer on the same input net, and a leaf buffer far from its sinks is moved to their centre
+set split_limit [ord::microns_to_dbu $clock_leaf_diameter_um]
+set split_leaves 0
+set split_buffers 0
+set moved_leaves 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf [$driver getInst]
+  if {[[$leaf getMaster] getName] ni $clock_buffers} continue
+  set sinks {}
+  set registers 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [[$iterm getMTerm] getName] ne "CLK" || ![string match {*DF*} [$master getName]]} {
+      set registers 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {!$registers || [llength $sinks] < 2} continue
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$height > $width ? 2 : 1}]
+  set extent [expr {max($width, $height)}]
+  if {$extent <= $split_limit} {
+    # a leaf left far from its sinks, as the builder leaves those of cloned clock gates, goes to their centre
+    set cx [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set cy [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    lassign [$driver getAvgXY] found dx dy
+    if {abs($dx - $cx) + abs($dy - $cy) > $split_limit / 2} {
+      $leaf setLocation $cx $cy
+      incr moved_leaves
+    }
+    continue
+  }
+  set pieces [expr {int(ceil(double($extent) / $split_limit))}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set size [expr {int(ceil(double([llength $sinks]) / $pieces))}]
+  set input [[$leaf findITerm A] getNet]
+  for {set piece 0} {$piece < $pieces} {incr piece} {
+    set group [lrange $sinks [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]]
+    if {$group eq ""} continue
+    set cx [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group])}]
+    set cy [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group])}]
+    if {$piece == 0} {
+      $leaf setLocation $cx $cy
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_piece$piece]
+    set piece_net [odb::dbNet_create $block [$net getName]_piece$piece]
+    $piece_net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $piece_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $piece_net
+    }
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    incr split_buffers
+  }
+  incr split_leaves
+}
+puts "cts: $split_leaves leaves longer than $clock_leaf_diameter_um um cut, with $split_buffers more buffers; $moved_leaves leaves moved to their sinks"
 
 # leaves: tree buffers on register clock pins, by the net at the top of their buffer chain
 set leaves {}

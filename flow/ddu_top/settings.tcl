@@ -121,9 +121,13 @@ set macro_clock_pins {clk wclk rclk}
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
-set clock_leaf_fanout 32
+# the tree itself of the strong buffers only: with the weak ones the builder put BUFx6f on 30 fF branches, whose
+# edges reached the registers at over 120 ps at SS; leaves of 16 sinks, since 32 stretched along the column's strips
+set clock_tree_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_leaf_fanout 16
 set clock_sink_slew 80
-# leaves of 32 sinks spread along the column and the band's strips, and their edges missed 60 ps at TT
+# the longest side of a leaf's sinks, beyond which the leaf is cut, and twice the distance from its sinks' centre
+# beyond which the leaf buffer is moved there (cts.tcl); the builder's own diameter bound left those leaves as they were
 set clock_leaf_diameter_um 25
 set clock_buffer_padding 10
 set clock_gate_cells {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
