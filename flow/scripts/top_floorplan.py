@@ -137,15 +137,18 @@ def label_groups(instances, groups, sizes, fanout_limit, depth_limit):
     frontier = [name for name in label]
     for _ in range(depth_limit):
         votes = collections.defaultdict(collections.Counter)
+        # in name order, so that the groups do not follow the interpreter's hash seed (two runs of equal netlists
+        # once put a gate in different regions); a tie goes to the group whose vote came first, which keeps the
+        # payload stages as before (ties by group name moved 528 cells to payload stage 1 and 320 nets into the band)
         for name in frontier:
-            for other in neighbours[name]:
+            for other in sorted(neighbours[name]):
                 if other not in label:
                     votes[other][label[name]] += 1
         if not votes:
             break
         frontier = []
-        for other, counter in votes.items():
-            label[other] = counter.most_common(1)[0][0]
+        for other in sorted(votes):
+            label[other] = votes[other].most_common(1)[0][0]
             frontier.append(other)
     return label
 
