@@ -52,6 +52,8 @@ targets-selftest:
 	@$(call targets_case,sram_slack,1,FAIL sram_slack_bank worst setup slack in 30.0 ps,--only sram_slack --skip top \
 	  --bank-sram-in $(TARGETS_CASES)/sram_in.rpt --bank-sram-out $(TARGETS_CASES)/sram_out.rpt)
 	@$(call targets_case,sram_slack_top,1,FAIL sram_slack_top not measured,--only sram_slack --skip bank --top-build $(TARGETS_CASES))
+	@$(call targets_case,sram_slack_top_low,1,FAIL sram_slack_top worst setup slack in 30.0 ps,--only sram_slack \
+	  --skip bank --top-build $(TARGETS_CASES)/top_build)
 	@$(call targets_case,sram_read,1,rd_out[2]: _100_/B1 (AO22x1_ASAP7_75t_R),--only sram_read --bank-netlist $(TARGETS_CASES)/mux.v)
 	@$(call targets_case,scan_balance,1,FAIL scan_balance_bank 4 chains of 1402 to 1643 flops,--only scan_balance --skip top \
 	  --bank-chains $(TARGETS_CASES)/chains.rpt)

@@ -123,6 +123,12 @@ def check_slvt(result, options, levels):
                       f"{counts['bank'][2]}, {counts['top'][2]}")
 
 
+def is_sram(point):
+    """Every SRAM of both levels stands in its wrapper as u_macro; the top's report also holds the paths of the bank
+    partitions, which are hardened blocks and no SRAMs."""
+    return point.split("/")[0].split(".")[-1] == "u_macro"
+
+
 def worst_path(path):
     worst = None
     start = end = corner = "?"
@@ -134,12 +140,12 @@ def worst_path(path):
         elif line.startswith("Corner:"):
             corner = line.split()[1]
         match = re.match(r"\s*(-?\d+(?:\.\d+)?)\s+slack \((MET|VIOLATED)", line)
-        if match:
+        if match and (is_sram(start) or is_sram(end)):
             slack = float(match.group(1))
             if worst is None or slack < worst[0]:
                 worst = (slack, start, end, corner)
     if worst is None:
-        raise NotMeasured(f"not measured: no path in {path}")
+        raise NotMeasured(f"not measured: no path to or from an SRAM in {path}")
     return worst
 
 
@@ -157,6 +163,21 @@ def sram_reports(given_in, given_out, reports):
     return pair["in"], pair["out"]
 
 
+def summary_sram_slack(path):
+    """Worst slack into and out of the SRAMs from a stage's macro report, lines 'sram_in|sram_out NAME SCENE SLACK'."""
+    worst = {}
+    for line in read(path).splitlines():
+        words = line.split()
+        if len(words) == 4 and words[0] in ("sram_in", "sram_out") and is_sram(words[1]):
+            side = words[0][5:]
+            slack = float(words[3])
+            if side not in worst or slack < worst[side][0]:
+                worst[side] = (slack, words[1] if side == "out" else "*", words[1] if side == "in" else "*", words[2])
+    if set(worst) != {"in", "out"}:
+        raise NotMeasured(f"not measured: no sram_in and sram_out lines of an SRAM in {path}")
+    return [worst["in"], worst["out"]]
+
+
 def check_sram_slack(result, options, levels):
     for level, given_in, given_out, reports in (
             ("bank", options.bank_sram_in, options.bank_sram_out, options.bank_reports),
@@ -166,8 +187,14 @@ def check_sram_slack(result, options, levels):
             result.skip(name, level)
             continue
         try:
-            paths = sram_reports(given_in, given_out, reports)
-            worst = [worst_path(path) for path in paths]
+            if level == "top" and not (given_in or given_out):
+                # the top's path reports hold the worst paths of all its macros, which are the banks' ports; its
+                # stage report of macro slacks gives each SRAM's worst slack on either side
+                paths = [newest(glob.glob(os.path.join(reports, "*_sram.rpt")))]
+                worst = summary_sram_slack(paths[0])
+            else:
+                paths = sram_reports(given_in, given_out, reports)
+                worst = [worst_path(path) for path in paths]
         except NotMeasured as error:
             result.report(name, False, str(error), reports)
             continue
