@@ -2,6 +2,8 @@
 # every level rebuilt from the netlists to gds and signed off, then the project's own checks; any failure fails the run
 set -u
 cd "$(dirname "$0")/.."
+# the thread count of the recorded runs; the tools give the same layout at any count, which the stamps still record
+export NUM_THREADS="${NUM_THREADS:-8}"
 
 passed=0
 failed=0
@@ -29,7 +31,7 @@ if [ ! -f build/ddu_bank/6_final.gds ] || [ ! -f build/signoff/ddu_bank/report.j
   exit 1
 fi
 step "targets of the routed bank" make bank-route-checks
-step "ddu_top to gds, and its sign-off" make top-signoff
+step "ddu_top to gds, its placement reports, and its sign-off" make top-place top-signoff
 step "flat timing across both levels" make flat-timing
 step "scan shift simulation of the routed bank" make scan-sim-routed
 step "scan shift simulation of the routed top" make scan-sim-top
