@@ -204,6 +204,83 @@ Each row is one run of the flow or of the sign-off checks that decided something
      - not routed
      - 48,718 cells, die 400.8 x 273.0
      - `top-grt-1`_
+   * - rtl-mutants-3
+     - 949b586
+     - ``ddu_top`` and ``ddu_bank``
+     - RTL bench, coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rtl-mutants-3`_
+   * - top-route-1
+     - before 197fb96
+     - ``ddu_top``
+     - final reports, whole sign-off
+     - see record
+     -
+     -
+     -
+     - 0
+     - see record
+     - `top-route-1`_
+   * - top-route-2
+     - 197fb96 before the SRAMs' M6 straps
+     - ``ddu_top``
+     - ECO and final, partial sign-off
+     - -2.5 (flow view)
+     -
+     - +8.4 (FF)
+     -
+     - 0
+     - 52,893 cells
+     - `top-route-2`_
+   * - bank-signoff-4
+     - 4de799a
+     - ``ddu_bank``
+     - whole sign-off, recorded
+     - +96.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,262 um2 of cells
+     - `bank-signoff-4`_
+   * - top-cts-trials
+     - 3feee5f with trial trees
+     - ``ddu_top``
+     - clock tree and global route; two to GDS
+     - see record
+     -
+     -
+     - 113 to 341 tracks
+     - 0 (trials 4 and 9)
+     - see record
+     - `top-cts-trials`_
+   * - top-route-3
+     - 7bf6803
+     - ``ddu_top``
+     - GDS, flat timing, scan simulation
+     - -47.3 (flow view), +8.8 flat
+     - -765.6 (flow view)
+     - +8.2 (FF)
+     - 349 tracks, within the real tracks
+     - 0
+     - 57,581 cells, die 400.8 x 274.3
+     - `top-route-3`_
+   * - top-signoff-1
+     - 7bf6803
+     - ``ddu_top``
+     - whole sign-off, recorded
+     - +20.9
+     -
+     - +8.5 (FF)
+     -
+     - 0
+     - 8,825 um2 of cells, 57,581 cells
+     - `top-signoff-1`_
 
 bank-place-74
 -------------
@@ -386,3 +463,224 @@ The top through its clock tree and global route, on the routed bank views. The b
      - 48,718, 7.4%
 
 The clock latency budget is not met. At SS the port registers are clocked at 640 ps against about 200 ps, and the bank-edge registers 81 to 106 ps after the registers inside their banks, since the tree builder clocks each bank early by its insertion delay and the other registers wait for it. Fifteen slews still fail at global route, on ``test_mode`` (737 ps at the port and up to 1,259 ps at the banks' pins, against 320 ps) and at two gates of the reset synchronizers. The remaining overflow lies at x = 220 to 235 um, where the AXI engine and the write chain over bank 2 meet the east edge of the centre region. The worst path in a trial at 60% was the allocator's four-request walk (``u_allocator.room_small_q[3]`` to ``room_small_q[1]``, 24 gates and 832 ps of cells at SS), which is logic depth for the RTL. Detailed routing was not started.
+
+rtl-mutants-3
+-------------
+
+The bench gained two checks of the victim choice as the specification states it: the fifth key of a full set waits and then takes the first key's way, and an insert whose SRAM write is done no longer counts as pending (949b586). ``ddu_bank`` then caught 27 of 30 mutants and passed its bar, ``ddu_top`` 28 of 30. The bank's three survivors are a handle bit above 2^19 that no short run reaches, an unused meta bit, and a term of the replay ring that changes only its timing.
+
+top-route-1
+-----------
+
+The first detailed route of the top (flow of the time, before 197fb96), taken to its final reports and a first whole sign-off run on them. Drc, lvs, grid, routing, power, equiv, rtl, corners, parasitics, sdc, constrained, macros, coverage and bench passed. The failures and what was done about each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+     - Done
+   * - gatesim
+     - a bank assertion fired while the gate-level top came out of a random power-up state, before the first reset had reached the bank's registers
+     - the design's assertions wait until the first reset has acted (d278f6d)
+   * - structure, crossings
+     - the bank scan chains did not reach ``scan_out[19:4]``; the crossing entries named registers that synthesis had renamed
+     - RTL fix (9c2edb7) and the sign-off configuration's crossing entries
+   * - exceptions
+     - ``set_sense`` behind the plain test clock mux
+     - the mux is now made of kit cells that case analysis cuts (9c2edb7), and the ``set_sense`` lines are gone
+   * - clocks
+     - clock-pin slew at TT above 60 ps
+     - see top-route-2 and top-cts-trials
+   * - ir
+     - the top's VDD drop above 2% at the register file
+     - denser M5 straps, then M6 straps, over the SRAMs (197fb96)
+   * - levels, record
+     - no recorded bank run on the same RTL, no recorded top figures
+     - bank-signoff-4, then the top's recorded run
+
+top-route-2
+-----------
+
+The top to its ECO and final stages with the flow of 197fb96 before the SRAMs' M6 straps and without the clock leaves' diameter bound. Flow view at SS: setup -2.5 ps (output paths of ``m_axi_wdata``), hold +18.4 ps at SS and +8.4 ps at FF, 52,893 cells, SLVT 5.9%. A partial sign-off run (``--only`` structure, crossings, electrical, slack, clocks, ir, power) passed structure, crossings, electrical and slack (60 of 60 items), and failed:
+
+.. code-block:: text
+
+   FAIL clocks   clock-pin slew at typical 103.65 ps (limit 60), 860 pins
+   FAIL ir       VDD 2.27% at u_patch_ram.u_macro (limit 2%); VSS passed; power 184.33 mW
+
+Flat timing on this layout (``make flat-timing``) met setup by 6.8 ps at SS and hold by 7.9 ps in all six sessions, and the scan shift simulation of this routed top passed through all 20 chains. Both were run again on the final layout (top-route-3).
+
+top-cts-trials
+--------------
+
+Clock-tree trials on one placement of the top (the flow of 3feee5f, with its floorplan of that run), each taken through the clock tree and global route; two were taken on to GDS. The tree of top-route-2 had failed sign-off's clock-pin slew at TT. On the trials' first tree the probe of the flow's timer found 2,711 clock pins over 60 ps at TT on placement estimates, and the worst leaves had their buffer 70 to 75 µm from their registers (``clkbuf_leaf_0__13668_`` at y = 45.5 µm driving 16 registers of ``u_slot_fifo`` at y = 114 to 135 µm), and BUFx6f buffers on 30 fF branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree
+     - Skew at SS, tree / global route (ps)
+     - Setup at SS, global route (ps)
+     - Overflow (tracks)
+     - Taken on
+   * - 1
+     - every buffer size, leaves of 32
+     - 256.2 / 257.2
+     - -45.2
+     - 148
+     - no
+   * - 2
+     - every buffer size, leaves of 16
+     - n/a / 199.6
+     - -105.7
+     - 113
+     - no
+   * - 4
+     - BUFx12f and BUFx16f, leaves of 16
+     - 171.4 / 173.9
+     - +2.7
+     - 119
+     - to GDS
+   * - 6
+     - as 3 (strong, leaves of 32) with the builder's diameter bound of 25 µm
+     - 178.4 / 198.0
+     - -62.4
+     - 221
+     - no
+   * - 8
+     - as 4 with the diameter bound
+     - 157.1 / 160.5
+     - -102.1
+     - 228
+     - no
+   * - 9
+     - as 4, long leaves cut and far leaf buffers moved to their registers (8 cut, 323 moved)
+     - 131.5 / 127.2
+     - +3.0
+     - 325
+     - to GDS
+   * - 10
+     - as 9 with leaves of 32 (16 cut, 212 moved)
+     - 139.2 / 134.7
+     - +6.0
+     - 313
+     - no
+
+The builder's diameter bound did not touch the far leaves and cost some 100 tracks of overflow. Trial 4 at GDS: setup +4.7 ps at SS, hold +16.8 ps at SS and +7.1 ps at FF; its partial sign-off run (clocks and ir) passed ir and failed clocks on 115 pins at up to 71.5 ps of slew at TT, and on one port register 47.9 ps from the mean against 47.05. Trial 9 at GDS: setup +17.9 ps, hold +19.8 and +8.1 ps, skew 111.4 ps at SS, the detailed route clean with 325 tracks of global overflow, and no clock pin over 45 ps at TT on its extracted parasitics (probe of the flow's timer, which read about 5 ps under sign-off on trial 4). Trial 9 became the flow (eede632). A rebuild of it from a clean build folder then gave another floorplan, since the floorplan script's grouping followed the interpreter's hash seed, and its global route missed setup by 92 ps; the grouping is now in name order (see top-route-3).
+
+bank-signoff-4
+--------------
+
+The bank rebuilt from a clean build folder at the frozen RTL (4de799a) with the flow of bank-signoff-3, its layout and views equal byte for byte to those of two further rebuilds, and its whole sign-off run with ``--record`` (``signoff run signoff/ddu_bank.toml -j 4 --record``, 15 minutes): ``SIGNOFF PASS ddu_bank``.
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  clocks       15 of 15 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   figures: bench_hit_latency_cycles=16 power_mw=36.936 setup_slack_ns=0.096597 hold_slack_ns=0.008114
+   SIGNOFF PASS ddu_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The figures equal those of bank-signoff-3 but for the hit latency, which the patch queue's registered release decision (4de799a) took from 15 to 16 cycles, within the target of 20. The bank's mutant score is 27 of 30 (rtl-mutants-3).
+
+top-route-3
+-----------
+
+The top rebuilt from a clean build folder with the flow of 7bf6803 (deterministic floorplan grouping, the clock tree of trial 9 of top-cts-trials) on the bank of bank-signoff-4, through ``make top-gds``. The floorplan came out at 400.788 x 274.320 µm with a band of 69.39 µm for 1,326 nets. Global route: 349 tracks over the adjusted capacity, setup -54.8 ps in the flow's view, all of it on input-port paths (``fld_data``, ``pat_ready``, ``scan_in`` into the banks). The detailed route, the ECO on the extracted parasitics and the final route were clean (0 router violations at each). Final, in the flow's view (``build/ddu_top/reports/15_final_*.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - setup at SS (func, mbist), flow's view
+     - -47.3 ps, TNS -765.6 ps, on ``fld_data`` into ``u_ingest.stage_q``
+   * - hold at SS and FF
+     - +14.6 and +8.2 ps
+   * - cells, SLVT share
+     - 57,581 (taps and fill excluded), 4.8%
+   * - clock at SS: mean, skew, port registers
+     - 500.0 ps, 115.5 ps, mean 484.0 ps and within 34.9 ps of it
+   * - SRAM paths of the top (``make targets``)
+     - 410.8 ps in, 567.6 ps out (``u_slot_ram``)
+
+The flow's timer, with both corners loaded, counted the input ports from a port latency of 597.7 ps where the port registers' mean is 484 ps, so its view of the input paths is some 110 ps pessimistic. The sign-off run on this layout met every setup check (top-signoff-1), and so did flat timing (``make flat-timing``, one corner a session, each bank by its own netlist and SPEF with ``-path``):
+
+.. code-block:: text
+
+   session   setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps
+   func_SS            8.8          0.0        14.6         0.0
+   func_FF          211.2          0.0         8.2         0.0
+   mbist_SS           8.8          0.0        14.6         0.0
+   mbist_FF         211.2          0.0         8.2         0.0
+   shift_SS         684.0          0.0        14.6         0.0
+   shift_FF         812.7          0.0         8.2         0.0
+
+Across the boundary the worst setup is 78.0 ps into the banks and 27.4 ps out of them, and the worst hold 60.0 and 45.0 ps at FF. Inside the banks the flat hold is 8.4 ps at FF, as in the bank's own run. The scan shift simulation of this routed top (``make scan-sim-top``) shifted 3,303 cycles through all 20 chains through the top's ports and passed every chain: top chains of 3,102, 3,103, 3,102 and 3,103 flops, bank chains of 1,643, each with its expected inversion. The unscanned flops are the four asynchronous-clear stages of the two reset synchronizers (DFFASRHQN, which has no scan form); the bank has none. The picture ``runs/pictures/ddu_top_routed.png`` was drawn from ``15_final.def`` by ``flow/common/small_picture.tcl``.
+
+top-signoff-1
+-------------
+
+The whole sign-off run of the routed top of top-route-3, every mode, with ``--record`` (``signoff run signoff/ddu_top.toml -j 4 --record``, 65 minutes, most of it in drc): ``SIGNOFF PASS ddu_top``. The run's levels check took the bank's recorded run bank-signoff-4 on the same RTL, and the ir check added each bank's 36.94 mW from that run to the top's own power. Excerpt of its log:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  ir           2 of 2 items passed
+           note: each ddu_bank counts with the 36.94 mW of its own run
+   PASS  gatesim      24 of 24 items passed
+   PASS  clocks       21 of 21 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 28 (all): rtl/ddu_sram_64x256.sv:28: 'bist_sel ? bist_ce : func_ce' stuck at 1, in the logic of u_slot_ram.ce_q
+           note: survivor 29 (all): rtl/ddu_bridge_pclk.sv:53: u_control.u_bridge_pclk.pending stuck at 0 in 'pending <= 1'b1;', in the logic of u_control.u_bridge_pclk.pending
+           note: survivor 97 (control): rtl/ddu_top.sv:682: '&bist_done_q' stuck at 1, in the logic of u_control.u_regs.bist_done
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 230 of the die's 1148 windows; --seed draws others
+   PASS  levels       1 of 1 items passed
+   figures: synth_cells=28664 cell_area_um2=8825.1 power_mw=185.8 setup_slack_ns=0.020927 hold_slack_ns=0.008474 timed_endpoints=80581
+   SIGNOFF PASS ddu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Limit
+   * - setup at SS, TT (func and mbist); shift at SS
+     - +20.9, +169.9 ps; +681.5 ps
+     - 0
+   * - hold at SS, FF
+     - +15.5, +8.5 ps
+     - 0
+   * - clock latency, skew, port-register skew at SS
+     - 511.7, 122.8, 38.8 ps
+     - port registers within 47.05 ps of their mean
+   * - clock-pin slew at TT
+     - 28.8 ps
+     - 60 ps
+   * - static IR drop of the top, the banks' power included
+     - 1.700% (11.9 mV)
+     - 2%
+   * - power of the workload, banks included
+     - 185.8 mW, 160.3 mW of it in the macros
+     -
+   * - router violations, DRC
+     - 0, 0
+     - 0
+   * - cells of both levels (the bank four times)
+     - 105,016 logic cells
+     - size check per level
+
+``make targets`` on this run: 11 passed and 1 failed, the top's logic-region utilization (``signoff/pending``); the sum of the static drops is 0.635% + 1.700% = 2.335% against 3%, and the overall SLVT share 2.5%. The mutant survivors are a slot-RAM chip enable stuck at 1 (extra reads that no output uses), the bridge's pending flag (it acts only outside the specified reset lengths and clock ratios) and the BIST-done reduction stuck at 1 in the control set; the score passed its bar.
