@@ -111,8 +111,8 @@ Second review
      - The top's static IR-drop analysis sees each bank as an abstract. Without the banks' current it can pass a grid that fails once the banks draw their power through it.
      - moderate
      - No change to the design. The sign-off command adds each hardened block's power from that block's own run by default.
-     - open, to be confirmed at the first full pass
-     - sign-off of the top at the first full pass
+     - confirmed: the top's ir check counts each bank with the 36.94 mW of its own run, and the top drops 1.700% with them (top-signoff-1)
+     - sign-off of the top, ir check
    * - 17
      - With one granule left in the arena, a new 16-byte key and a new 8-byte key reach one full set a cycle apart. The younger builds its meta word from the older's pending fields, and the older is then refused. The younger writes a zero length and handle into the older's way while that way's key SRAM still holds the key it had, so that key is lost or answered with another key's fields.
      - serious
@@ -160,7 +160,7 @@ The protocol models were run on the plan as fixed above. They found one more fau
 Found at layout and sign-off
 ----------------------------
 
-The first routed top and its sign-off runs found two faults of the RTL and one of the plan.
+The first routed top and its sign-off runs found two faults of the RTL, one of the plan and one of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +186,8 @@ The first routed top and its sign-off runs found two faults of the RTL and one o
      - moderate
      - open: the tree keeps the port registers with the rest of the top's registers, within 32 ps of their mean, at about 530 ps at SS. An early branch needs a register stage ahead of each output register, which is an RTL change.
      - top clock report, ``signoff/pending`` (top_clock_budget)
+   * - 25
+     - The tree builder left leaf buffers up to 75 µm from their registers, above all those of cloned clock gates, and used BUFx6f on long branches. At the typical corner 860 clock pins of the routed top saw edges of up to 104 ps against sign-off's 60 ps, and the registers near the SRAM column were clocked 200 ps after the mean.
+     - moderate
+     - The tree uses BUFx12f and BUFx16f only, in leaves of at most 16 registers, and after the builder every leaf buffer farther than 12.5 µm from the centre of its registers is moved there, and a leaf longer than 25 µm is cut in pieces. The skew at SS after global route went from 174 to 127 ps.
+     - sign-off clocks check of the routed top (clock-pin slew at TT), runs top-route-2 and top-cts-trials

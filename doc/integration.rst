@@ -6,7 +6,7 @@ Geirrod-DDU is delivered to chip integration as one hard block, ``ddu_top``, int
 Hand-off views
 --------------
 
-Every view is built by make from a clean checkout of the repository and the installed tools. None has been built yet. The bank partition has been routed but not yet signed off, and the top has been placed only on stand-in bank views.
+Every view is built by make from a clean checkout of the repository and the installed tools (``make route views`` for the bank, ``make top-gds`` for the top, or ``make signoff`` for both levels and their sign-off). Both levels are routed to GDS from the frozen RTL, and the figures below name the runs in the runs record that made them. The block's own abstract and timing views are not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -15,33 +15,33 @@ Every view is built by make from a clean checkout of the repository and the inst
      - Contents
      - Status
    * - GDS
-     - ``ddu_top`` with the banks and all 22 macros merged
-     - to be built
+     - ``ddu_top`` with the banks and the cells merged; the SRAM macros stay as their abstracts, since the kit gives them no layout
+     - built: ``build/ddu_top/15_final.gds`` with ``build/ddu_bank/6_final.gds`` inside (run top-route-3)
    * - LEF abstract
      - outline, pins, routing blockages on M1 to M7, supply pins on M9
-     - to be built
+     - not built (the bank's abstract is built, ``build/ddu_bank/views/ddu_bank.lef``)
    * - Liberty
      - timing views of ``ddu_top`` at SS, TT and FF, from the routed design
-     - to be built
+     - not built (the bank's views are built, one session a corner)
    * - netlist
      - final gate-level netlist with the scan chains, the banks as instances of ``ddu_bank``
-     - to be built
+     - built: ``build/ddu_top/15_final.v`` and ``build/ddu_bank/6_final.v``
    * - SPEF
-     - extracted parasitics for each corner, of the top and of the bank
-     - to be built
+     - extracted parasitics of the top and of the bank
+     - built: ``build/ddu_top/15_final.spef`` and ``build/ddu_bank/6_final.spef`` (one extraction each, from the kit's single rule set)
    * - SDC
      - one file for the modes ``func``, ``mbist`` and ``shift``, the mode taken from ``SIGNOFF_MODE``
-     - to be built
+     - written: ``constraints/ddu_top.sdc``
    * - BIST and scan port description
      - these notes, with Interface (Memory BIST and Scan)
      - written
 
-The outline follows from the bank's size and the band's height, which the floorplan derives from the synthesized netlists (Specification, Floorplan). It is to be fixed by the top's placement on the bank's own views. The pin sides are given in Specification, Channels and pins.
+The outline follows from the bank's size and the band's height, which the floorplan derives from the synthesized netlists (Specification, Floorplan). On the bank's own views it is 400.788 x 274.320 µm (run top-route-3). The pin sides are given in Specification, Channels and pins.
 
 Clocks and resets
 -----------------
 
-``clk`` enters at the centre of the north edge and ``pclk`` on the south edge with the APB ports. The two are asynchronous, and the block needs no phase relation between them. The registers of every ``clk`` port sit on an early branch of the block's clock tree, at most about 200 ps from the ``clk`` pin (Specification, Clock latency budget). The port budgets count from the mean arrival of ``clk`` at those registers, so the block's side of each interface is later than the ``clk`` pin by that latency. The arcs of the Liberty view count from the ``clk`` pin and include it, and the chip times the parser, the DMA engine and the memory fabric against them.
+``clk`` enters at the centre of the north edge and ``pclk`` on the south edge with the APB ports. The two are asynchronous, and the block needs no phase relation between them. The plan puts the registers of every ``clk`` port on an early branch of the block's clock tree, at most about 200 ps from the ``clk`` pin (Specification, Clock latency budget). As built they are not on an early branch: at SS they are clocked at a mean of about 484 ps from the ``clk`` pin, within 38.8 ps of that mean by sign-off (run top-signoff-1; Design review, row 24). The port budgets count from that mean arrival, so the block's side of each interface is later than the ``clk`` pin by that latency. The arcs of the Liberty view count from the ``clk`` pin and include it, and the chip times the parser, the DMA engine and the memory fabric against them.
 
 ``rst_n`` is also the reset of the block's peers on ``clk``, which are the parser's field stream, the DMA engine's patch stream and the AXI port (its ARESETn), and the chip must reset them together (Interface, Clocks and resets). ``presetn`` belongs to the APB peer. Each reset may be asserted asynchronously, alone or with the other, and must be held low for the minimum length given in Interface. After ``rst_n`` the block clears its tables before it takes fields, and software then sets ``CTRL.ENABLE``.
 
@@ -73,23 +73,23 @@ Scan test uses the south-edge ports ``test_mode``, ``scan_en``, ``scan_in[19:0]`
      - Flip-flops
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - top chains 0 to 3
-     - to be measured
+     - 3,102, 3,103, 3,102 and 3,103
    * - ``scan_in[7:4]``, ``scan_out[7:4]``
      - chains 0 to 3 of bank 0
-     - to be measured
+     - 1,643 each
    * - ``scan_in[11:8]``, ``scan_out[11:8]``
      - chains 0 to 3 of bank 1
-     - to be measured
+     - 1,643 each
    * - ``scan_in[15:12]``, ``scan_out[15:12]``
      - chains 0 to 3 of bank 2
-     - to be measured
+     - 1,643 each
    * - ``scan_in[19:16]``, ``scan_out[19:16]``
      - chains 0 to 3 of bank 3
-     - to be measured
+     - 1,643 each
 
 The four banks are one hardened design, so their chains are alike. The top's chains hold the two payload stages. The chain lengths are fixed by the stitching after placement. No lockup latch stands in any chain, because no chain crosses between the levels.
 
-Four flip-flops are not scanned, the two asynchronous-clear stages of the ``clk`` reset synchronizer and the two of the ``pclk`` reset synchronizer. The kit's only flip-flop with an asynchronous clear has no scan form. Test patterns are not part of the hand-off, and the shift path of every chain is verified by the scan shift simulation on the routed netlist (to be run).
+Four flip-flops are not scanned, the two asynchronous-clear stages of the ``clk`` reset synchronizer and the two of the ``pclk`` reset synchronizer. The kit's only flip-flop with an asynchronous clear has no scan form. Test patterns are not part of the hand-off. The shift path of every chain was simulated on the routed netlists of both levels through the block's ports (``make scan-sim-top``, run top-route-3), and every chain shifted its pattern through.
 
 Port budgets
 ------------
@@ -133,7 +133,7 @@ Power and IR drop
 
 The block's supplies are VDD and VSS, with pins on M9 over the whole die. The block's static IR-drop limit is 3% per rail, measured from those pins and shared between the banks and the top's grid (Specification, Power grid and IR drop). The chip's own drop up to the block's pins comes on top of it.
 
-The power of the SRAM macros is estimated in Specification, Memories. The power of the logic is to be measured from the activity of the testbench's workload run. The top's drop analysis adds each bank's power from the bank's own sign-off run, which is to be confirmed at the first full pass.
+The power of the SRAM macros is estimated in Specification, Memories. Sign-off measures the power of the workload run: 36.9 mW for each bank (bank-signoff-4) and 185.8 mW for the block with its banks, 160.3 mW of it in the macros (top-signoff-1). The top's drop analysis adds each bank's power from the bank's own sign-off run.
 
 What is estimated
 -----------------
@@ -142,8 +142,5 @@ The following figures are estimates or are not measured yet.
 
 * Timing through every SRAM macro rests on the kit's typical view with a 10% derate, so every path that starts or ends at a macro is an estimate.
 * SRAM power is the figure per macro in Specification, Memories, and the macros' behaviour in simulation is the project's own model of each.
-* The outline has been derived only on stand-in bank views and is to be derived again on the bank's own views.
-* The bank's insertion delay is that of the routed bank before its sign-off (Specification, Clock latency budget).
-* The chain lengths, the logic's power and the IR drop are to be measured.
-* Throughput, hit latency and BIST duration are to be measured by the testbench on the RTL and on the netlists.
-* Flat timing across both levels with extracted parasitics is to be run.
+* Throughput, hit latency and BIST duration are measured by the testbench on the RTL; sign-off's gate-level simulation runs the bench's runs on the final netlists and checks their results, not these figures.
+* The block's own Liberty view is not built, so the port timing that the chip sees is given by the budgets above, which sign-off and the flat timing check hold the block to.

@@ -32,6 +32,11 @@ What is seen at the ports and in the registers is specified in Interface. This s
 
 The planned cell counts were the plan's estimates. The size limits in the sign-off configuration are twice these, 48,000 cells for the bank and 36,000 for the top, and both levels lie within them after synthesis, although the top came out well above its plan. The number of ways is ``WAYS`` in the package ``ddu_pkg``. Two to four are accepted, and the value was fixed from the first synthesis as the one whose cell count lies nearest the planned size, which is four. ``ddu_bank`` is instantiated without parameter overrides.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 4de799a (the patch queue's per-slot release decision), the last change that the first full pass of both levels called for. Every layout and sign-off figure of the routed levels comes from that RTL. After the freeze a change to ``rtl/`` needs a reason from a sign-off or flow report, a review, or a failing test, and the reason is recorded in the runs record or in the review table before the change lands.
+
 Function
 --------
 
@@ -678,9 +683,9 @@ The banks route on M1 to M6 and the top on M1 to M7, with M8 and M9 for the top'
 Power grid and IR drop
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The bank's grid has M1 and M2 rails under the cell rows and M5 and M6 straps, with its pins on M6. The macros' supply pins are on M4 and are joined to the M5 straps. The top has the same rails and straps in its logic regions and adds M7, M8 and M9 straps over the whole die, with its pins on M9. The top's M7 straps join each bank's M6 pins.
+The bank's grid has M1 and M2 rails under the cell rows and M5 and M6 straps, with its pins on M6. The macros' supply pins are on M4 and are joined to the M5 straps. The top has the same rails and straps in its logic regions and adds M7, M8 and M9 straps over the whole die, with its pins on M9. The top's M7 straps join each bank's M6 pins. Over the top's two SRAMs the M5 and M6 straps stand at a pitch of 2.7 µm, a quarter of the logic regions' 10.8 µm, since the narrow register file had only one strap at the wider pitch and its supply pins dropped 2.3% to 2.7%; those straps join the M7 straps directly.
 
-The static IR-drop limit of 3% per rail is shared as 1% in the bank and 2% at the top, because a cell in a bank sees the top's drop at the bank's pins added to the bank's own. The top's drop analysis adds each bank's power from the bank's own sign-off run, which is to be confirmed at the first full pass. SRAM power is given in Memories, and the logic's power comes from the activity of the workload run and is to be measured.
+The static IR-drop limit of 3% per rail is shared as 1% in the bank and 2% at the top, because a cell in a bank sees the top's drop at the bank's pins added to the bank's own. The top's drop analysis adds each bank's power from the bank's own sign-off run (36.9 mW a bank). SRAM power is given in Memories, and the logic's power comes from the activity of the workload run: sign-off measured 185.8 mW for the block with its banks, 160.3 mW of it in the macros (run top-signoff-1).
 
 Clock latency budget
 --------------------
@@ -700,7 +705,7 @@ The clock enters at the centre of the north edge. Its tree has an early branch f
      - within 30 ps of their mean
    * - ``clk`` pins of the four banks
      - main
-     - to be measured
+     - 167 to 172 ps as built (run top-route-3)
      - none of its own
    * - registers inside a bank
      - bank tree
@@ -717,7 +722,9 @@ The clock enters at the centre of the north edge. Its tree has an early branch f
 
 The port budgets count from the mean arrival of the clock at the port registers, and the peers time the same interfaces against the chip's clock at the block's pins. A port with a budget of 0.4 to 0.5 ns leaves little room for latency, so every port register is kept on the early branch, close to the pin in time and alike for every port. The registers of ``fld_`` at the west edge and of ``pat_`` in the east column lie about 200 µm and 300 µm of wire from the clock pin, and these two set the branch's length.
 
-The routed bank's tree (run bank-route, not yet signed off) gives a mean insertion delay of about 307 ps at SS and 172 ps at FF, with a skew of 27 ps at SS, and a mean of 308 ps at SS at the bank's port registers. These are the current figures of the bank, and the band registers at the bank edges are to be balanced to them. Once they match the arrival inside their bank, the paths across the boundary see no skew and the bank's port budgets hold as derived. No path runs between a register of the early branch and one of the main branch without a register of the free part in between (hash stages, result FIFO and patch queue, write chain and AXI engine), and those stages take up the difference between the two branches. ``pclk`` has its own small tree from its pin on the south edge.
+The signed-off bank's tree (run bank-signoff-4) gives a mean insertion delay of 291.5 ps at SS and 164.5 ps at FF from its ``clk`` pin, with a skew of 26.9 ps at SS, and sign-off's mean at the bank's port registers is 305.7 ps at SS. These are the current figures of the bank, and the band registers at the bank edges are to be balanced to them. Once they match the arrival inside their bank, the paths across the boundary see no skew and the bank's port budgets hold as derived. No path runs between a register of the early branch and one of the main branch without a register of the free part in between (hash stages, result FIFO and patch queue, write chain and AXI engine), and those stages take up the difference between the two branches. ``pclk`` has its own small tree from its pin on the south edge.
+
+As built (run top-route-3, the final layout of the top, with extracted parasitics at SS), the tree does not have the early branch. Its 12,294 ``clk`` registers arrive at a mean of 483.5 ps with a skew of 111.4 ps, and the port registers at a mean of 470.6 ps, all within 32 ps of that mean. The banks' ``clk`` pins are reached at 167 to 172 ps, so that with the bank's insertion delay of 291.5 ps their registers are clocked at about 460 ps, within some 25 ps of the top's registers at the band, as the main branch intends. The port registers therefore miss the early branch's 200 ps by about 270 ps (Design review, row 24), and the port budgets of Integration notes count from their mean of 470.6 ps. The tree is built of BUFx12f and BUFx16f buffers in leaves of at most 16 registers, and every leaf buffer stands at the centre of its registers, which holds each register's clock edge at the typical corner under the 60 ps that sign-off allows.
 
 Timing budgets between the levels
 ---------------------------------
@@ -758,47 +765,47 @@ Targets
    * - packet clock
      - 1.0625 GHz, setup at SS, hold at SS and FF
      - sign-off timing in every mode, flat timing check across both levels
-     - to be measured
+     - met: bank setup +96.6 ps at SS, hold +8.1 ps at FF (bank-signoff-4); top +20.9 ps and +8.5 ps (top-signoff-1); flat +8.8 ps and +8.2 ps (top-route-3)
    * - clock uncertainty
      - 28 ps for setup, 8 ps for hold
      - sign-off timing
-     - to be measured
+     - applied in every mode (sdc check of both sign-off runs)
    * - throughput
      - 900 fields per 1,000 cycles with 25% of fields missing
      - ``workload`` run, ``FIGURE fields_per_kcycle``
-     - to be measured
+     - 1000 (RTL, both sign-off runs)
    * - hit latency
      - at most 20 cycles from field accepted to ``pat_valid``, without contention
      - ``latency`` run, ``FIGURE hit_latency_cycles``
-     - to be measured
+     - 16 (RTL, both sign-off runs)
    * - memory BIST
      - March C- of all 22 macros over APB within 15,000 cycles, pass status for each macro
      - ``mbist`` and ``mbist_fault`` runs, ``FIGURE mbist_cycles``
-     - to be measured
+     - 5131, every macro's status checked (RTL)
    * - SRAM paths
      - no BIST or scan logic between read data and capture flip-flop, 40 ps of setup slack on functional SRAM paths
      - the project's SRAM slack script
-     - to be measured
+     - setup slack bank +488.9 ps, top +410.8 ps; read data reaches its capture flip-flops through buffers only in the bank (``make targets`` on top-route-3); that structural check does not read the top's netlist, whose two SRAMs are not checked for it
    * - threshold voltage
      - at most 25% of cells SLVT
      - sign-off cell figures
-     - to be measured
+     - bank 1.9%, top 4.8% at its final stage, 2.5% overall at placement (``make targets``)
    * - static IR drop
      - 3% per rail, shared as in Power grid and IR drop
      - sign-off of each level
-     - to be measured
+     - bank 0.635%, top 1.700% with the banks' power, 2.335% in all
    * - scan
      - four chains in each bank and four at the top, each within 10% of the longest at its level, payload flip-flops included
      - chain stitching report, scan shift simulation
-     - to be measured
+     - 4 x 1,643 in the bank, 3,102 to 3,103 at the top, all 20 shifted through on the routed netlists
    * - floorplan
      - utilization, channels, pin sides, macro orientation and routing layers as in Floorplan
      - the project's floorplan check
-     - to be measured
+     - bank start utilization 53.9%; three of the top's nine logic regions outside 46% +- 5 points (``signoff/pending``)
    * - port budgets
      - the top's in Integration notes, the bank's in Timing budgets between the levels
      - sign-off timing of each level, flat timing check
-     - to be measured
+     - met at both levels and flat
    * - size
      - as in the table of levels
      - synthesis
