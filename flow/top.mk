@@ -133,8 +133,8 @@ $(eval $(call top_scene_stage,15_final,final,$(TOP_BUILD)/14_eco.odb,14_eco,1))
 
 # a global route that overflows, or is this far off the period, is not taken on to detailed routing; the
 # overflow counts against the capacity less the layer adjustment, and up to TOP_ROUTE_OVERFLOW tracks of it are
-# taken on, because the routes of the top found every such edge within its real tracks (at most 3 tracks over an
-# edge, the tightest spot at 109% of what the detailed router can fill, with 325 tracks in all); a clean detailed
+# taken on, because the routes of the top found every such edge within its real tracks (top-route-3: 349 tracks in
+# all, at most 4 over an edge, the tightest spot at 108% of what the detailed router can fill); a clean detailed
 # route is then the test
 TOP_CHECK := python3 flow/scripts/check_reports.py
 # the flow's timer counts the input ports from a port latency some 110 ps later than sign-off's mean of the port

@@ -163,7 +163,7 @@ def sram_reports(given_in, given_out, reports):
     return pair["in"], pair["out"]
 
 
-def summary_sram_slack(path):
+def macro_report_sram_slack(path):
     """Worst slack into and out of the SRAMs from a stage's macro report, lines 'sram_in|sram_out NAME SCENE SLACK'."""
     worst = {}
     for line in read(path).splitlines():
@@ -191,7 +191,7 @@ def check_sram_slack(result, options, levels):
                 # the top's path reports hold the worst paths of all its macros, which are the banks' ports; its
                 # stage report of macro slacks gives each SRAM's worst slack on either side
                 paths = [newest(glob.glob(os.path.join(reports, "*_sram.rpt")))]
-                worst = summary_sram_slack(paths[0])
+                worst = macro_report_sram_slack(paths[0])
             else:
                 paths = sram_reports(given_in, given_out, reports)
                 worst = [worst_path(path) for path in paths]
