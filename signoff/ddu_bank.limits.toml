@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at the starting utilization of 54%, declared at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 16400

@@ -93,3 +93,8 @@ max = 20
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 15000
+
+# outline of the assembled block: banks at 54%, top logic at 46%, the band sized by its wires; declared at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 110000
