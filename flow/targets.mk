@@ -9,10 +9,13 @@ TARGETS_TOP_SRAM_IN ?=
 TARGETS_TOP_SRAM_OUT ?=
 TARGETS_TOP_SUMMARY ?= $(TOP_BUILD)/reports/summary.rpt
 TARGETS_BANK_NETLIST ?= $(firstword $(wildcard $(BANK_BUILD)/6_final.v) $(BANK_BUILD)/3_3_detail_place.v)
+TARGETS_TOP_NETLIST ?= $(TOP_BUILD)/15_final.v
 TARGETS_BANK_CHAINS ?= $(BANK_BUILD)/reports/3_2_scan_stitch_chains.rpt
 TARGETS_TOP_STITCH_LOG ?= $(TOP_BUILD)/logs/6_scan_stitch.log
 TARGETS_BANK_FLOORPLAN ?= $(BANK_BUILD)/reports/floorplan.rpt
 TARGETS_TOP_DERIVATION ?= $(TOP_BUILD)/floorplan/derivation.txt
+TARGETS_TOP_START ?= $(TOP_BUILD)/4_scan_swap.odb
+TARGETS_TOP_REGIONS ?= $(TOP_BUILD)/reports/region_utilization.rpt
 TARGETS_BANK_IR ?= build/signoff/ddu_bank/report.json
 TARGETS_TOP_IR ?= build/signoff/ddu_top/report.json
 # levels left out, bank or top; their items print as not checked
@@ -24,9 +27,20 @@ TARGETS_CASES := tests/cases/check_targets
 
 targets_option = $(if $(strip $(2)),--$(1) $(strip $(2)))
 
-.PHONY: targets targets-selftest
+.PHONY: targets targets-selftest targets-force
 
-targets:
+# start utilization of the top's logic regions
+# the database is named by its absolute path so that make compares its time only and never runs the top's layout
+# stages to bring it up to date; without it the stale report is removed and the check fails on its absence
+$(TARGETS_TOP_REGIONS): $(or $(wildcard $(abspath $(TARGETS_TOP_START))),targets-force) flow/ddu_top/region_report.tcl
+	@rm -f $@
+	@if [ -f $(TARGETS_TOP_START) ]; then mkdir -p $(@D) && STAGE_IN=$(TARGETS_TOP_START) REGION_REPORT=$@ \
+	  $(PNR_RUN) flow/ddu_top/region_report.tcl > $(@D)/region_report.log 2>&1 || { tail -20 $(@D)/region_report.log; exit 1; }; \
+	else echo "targets: no $(TARGETS_TOP_START), so no region report"; fi
+
+targets-force:
+
+targets: $(if $(filter top,$(TARGETS_SKIP)),,$(TARGETS_TOP_REGIONS))
 	@$(TARGETS_CHECK) --bank-build $(BANK_BUILD) --top-build $(TOP_BUILD) \
 	  $(call targets_option,bank-summary,$(TARGETS_BANK_SUMMARY)) \
 	  $(call targets_option,bank-sram-in,$(TARGETS_BANK_SRAM_IN)) \
@@ -35,10 +49,12 @@ targets:
 	  $(call targets_option,top-sram-out,$(TARGETS_TOP_SRAM_OUT)) \
 	  $(call targets_option,top-summary,$(TARGETS_TOP_SUMMARY)) \
 	  $(call targets_option,bank-netlist,$(TARGETS_BANK_NETLIST)) \
+	  $(call targets_option,top-netlist,$(TARGETS_TOP_NETLIST)) \
 	  $(call targets_option,bank-chains,$(TARGETS_BANK_CHAINS)) \
 	  $(call targets_option,top-stitch-log,$(TARGETS_TOP_STITCH_LOG)) \
 	  $(call targets_option,bank-floorplan,$(TARGETS_BANK_FLOORPLAN)) \
 	  $(call targets_option,top-derivation,$(TARGETS_TOP_DERIVATION)) \
+	  $(call targets_option,top-regions,$(TARGETS_TOP_REGIONS)) \
 	  --bank-ir $(TARGETS_BANK_IR) --top-ir $(TARGETS_TOP_IR) $(addprefix --skip ,$(TARGETS_SKIP))
 
 # each bad case must fail with its message, and a left-out level must not fail
@@ -54,17 +70,27 @@ targets-selftest:
 	@$(call targets_case,sram_slack_top,1,FAIL sram_slack_top not measured,--only sram_slack --skip bank --top-build $(TARGETS_CASES))
 	@$(call targets_case,sram_slack_top_low,1,FAIL sram_slack_top worst setup slack in 30.0 ps,--only sram_slack \
 	  --skip bank --top-build $(TARGETS_CASES)/top_build)
-	@$(call targets_case,sram_read,1,rd_out[2]: _100_/B1 (AO22x1_ASAP7_75t_R),--only sram_read --bank-netlist $(TARGETS_CASES)/mux.v)
+	@$(call targets_case,sram_read,1,rd_out[2]: _100_/B1 (AO22x1_ASAP7_75t_R),--only sram_read --skip top \
+	  --bank-netlist $(TARGETS_CASES)/mux.v)
+	@$(call targets_case,sram_read_top,1,rdata_out[1]: _200_/B1 (AO22x1_ASAP7_75t_R),--only sram_read --skip bank \
+	  --top-netlist $(TARGETS_CASES)/mux_top.v)
+	@$(call targets_case,sram_read_top_absent,1,FAIL sram_read_top not measured: no u_slot_ram.u_macro (fakeram7_64x256),\
+	  --only sram_read --skip bank --top-netlist $(TARGETS_CASES)/mux.v)
 	@$(call targets_case,scan_balance,1,FAIL scan_balance_bank 4 chains of 1402 to 1643 flops,--only scan_balance --skip top \
 	  --bank-chains $(TARGETS_CASES)/chains.rpt)
 	@$(call targets_case,scan_balance_top,1,FAIL scan_balance_top 4 chains of 2602 to 3400 flops,--only scan_balance --skip bank \
 	  --top-stitch-log $(TARGETS_CASES)/stitch.log)
 	@$(call targets_case,utilization,1,FAIL utilization_bank start utilization 58.2%,--only utilization --skip top \
 	  --bank-floorplan $(TARGETS_CASES)/floorplan.rpt)
-	@$(call targets_case,utilization_top,1,outside: centre 62.3%,--only utilization --skip bank \
-	  --top-summary $(TARGETS_CASES)/top_summary.rpt --top-derivation $(TARGETS_CASES)/derivation.txt)
+	@$(call targets_case,utilization_top,1,outside: centre 58.4%,--only utilization --skip bank \
+	  --top-regions $(TARGETS_CASES)/region_utilization.rpt --top-summary $(TARGETS_CASES)/top_summary.rpt \
+	  --top-derivation $(TARGETS_CASES)/derivation.txt)
+	@$(call targets_case,utilization_top_absent,1,FAIL utilization_top not measured,--only utilization --skip bank \
+	  --top-regions $(TARGETS_CASES)/absent.rpt --top-summary $(TARGETS_CASES)/top_summary.rpt \
+	  --top-derivation $(TARGETS_CASES)/derivation.txt)
 	@$(call targets_case,band_height,1,FAIL band_height band 51.56 um,--only utilization --skip bank \
-	  --top-summary $(TARGETS_CASES)/top_summary.rpt --top-derivation $(TARGETS_CASES)/derivation.txt)
+	  --top-regions $(TARGETS_CASES)/region_utilization.rpt --top-summary $(TARGETS_CASES)/top_summary.rpt \
+	  --top-derivation $(TARGETS_CASES)/derivation.txt)
 	@$(call targets_case,ir_drop,1,FAIL ir_drop bank 1.200%,--only ir_drop \
 	  --bank-ir $(TARGETS_CASES)/ir_bank.json --top-ir $(TARGETS_CASES)/ir_top.json)
 	@$(call targets_case,ir_drop_top,1,FAIL ir_drop top not measured,--only ir_drop \

@@ -19,15 +19,17 @@ TOP_UTILIZATION_TOLERANCE = 5.0
 BAND_TRACK_SHARE = 0.70
 BAND_TRACKS_PER_UM = 35.35
 IR_DROP_PCT = 3.0
+REGION_COLUMNS = ["region", "cells_um2", "free_um2", "utilization"]
 BANKS = 4
 
-SRAM_MASTER = "fakeram_256x128"
-SRAM_READ_PIN = "rd_out"
+SRAM_READ_PINS = {"fakeram_256x128": "rd_out", "fakeram7_64x256": "rd_out", "fakeregfile_128x64": "rdata_out"}
+BANK_SRAMS = {"fakeram_256x128"}
+TOP_SRAMS = {"u_slot_ram.u_macro": "fakeram7_64x256", "u_patch_ram.u_macro": "fakeregfile_128x64"}
 FLOP_MASTERS = re.compile(r"^(SDFH|DFFHQN)")
 # hold buffers count as buffers
 BUFFER_MASTERS = re.compile(r"^(BUF|HB)")
 # output pins of the kit's cells and the macro, since no views are read
-OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L", SRAM_READ_PIN}
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"} | set(SRAM_READ_PINS.values())
 
 
 class NotMeasured(Exception):
@@ -46,6 +48,9 @@ class Result:
             self.passed += 1
         else:
             self.failed += 1
+
+    def info(self, name, text, path):
+        print(f"INFO {name} {text} ({path})")
 
     def skip(self, name, level):
         print(f"SKIP {name} not checked: the {level} is left out")
@@ -318,64 +323,76 @@ def read_statement(module, statement):
     module["instances"].append((master, name, pins))
 
 
+def sram_loads(module):
+    """Loads of every net of a module by its root net, the buffers' outputs, and the port nets."""
+    alias = {}
+
+    def root(net):
+        while net in alias:
+            net = alias[net]
+        return net
+
+    for left, right in module["assigns"]:
+        if root(left) != root(right):
+            alias[root(left)] = root(right)
+    loads = {}
+    for master, instance, pins in module["instances"]:
+        for pin, nets in pins.items():
+            for net in nets:
+                loads.setdefault(root(net), []).append((master, instance, pin))
+    buffered = {instance: [root(net) for net in pins.get("Y", [])]
+                for master, instance, pins in module["instances"] if BUFFER_MASTERS.match(master)}
+    ports = {root(net) for net in module["ports"]} | {root(f"{port}[{bit}]") for port in module["ports"]
+                                                      if port in module["ranges"]
+                                                      for bit in range(min(module["ranges"][port]),
+                                                                       max(module["ranges"][port]) + 1)}
+    return root, loads, buffered, ports
+
+
 def check_sram_read(result, options, levels):
-    name = "sram_read_bank"
-    if "bank" not in levels:
-        result.skip(name, "bank")
-        return
-    path = options.bank_netlist
-    if not path:
-        routed = os.path.join(options.bank_build, "6_final.v")
-        path = routed if os.path.isfile(routed) else os.path.join(options.bank_build, "3_3_detail_place.v")
-    try:
-        modules = parse_netlist(path)
-    except NotMeasured as error:
-        result.report(name, False, str(error), path)
-        return
-    problems = []
-    bits = flops = macros = 0
-    for module in modules.values():
-        alias = {}
-
-        def root(net):
-            while net in alias:
-                net = alias[net]
-            return net
-
-        for left, right in module["assigns"]:
-            if root(left) != root(right):
-                alias[root(left)] = root(right)
-        loads = {}
-        for master, instance, pins in module["instances"]:
-            for pin, nets in pins.items():
-                for net in nets:
-                    loads.setdefault(root(net), []).append((master, instance, pin))
-        buffered = {instance: [root(net) for net in pins.get("Y", [])]
-                    for master, instance, pins in module["instances"] if BUFFER_MASTERS.match(master)}
-        ports = {root(net) for net in module["ports"]} | {root(f"{port}[{bit}]") for port in module["ports"]
-                                                          if port in module["ranges"]
-                                                          for bit in range(min(module["ranges"][port]),
-                                                                           max(module["ranges"][port]) + 1)}
-        for master, instance, pins in module["instances"]:
-            if master != SRAM_MASTER:
-                continue
-            macros += 1
-            for position, net in enumerate(pins.get(SRAM_READ_PIN, [])):
-                pin = f"{instance}/{SRAM_READ_PIN}[{len(pins[SRAM_READ_PIN]) - 1 - position}]"
-                bits += 1
-                found, odd = walk(root(net), loads, ports, buffered, (instance, SRAM_READ_PIN))
-                flops += found
-                problems.extend(f"{pin}: {text}" for text in odd)
-                if not found and not odd:
-                    problems.append(f"{pin}: reaches no flop")
-    if not macros:
-        result.report(name, False, f"not measured: no {SRAM_MASTER} in the netlist", path)
-        return
-    text = f"{bits} read data bits of {macros} {SRAM_MASTER} reach {flops} flop D pins"
-    if problems:
-        shown = "; ".join(problems[:6]) + (f"; and {len(problems) - 6} more" if len(problems) > 6 else "")
-        text += f", {len(problems)} faults: {shown}"
-    result.report(name, not problems, text + " (limit: flop D pins through buffers only)", path)
+    for level, path, masters, required in (
+            ("bank", options.bank_netlist, BANK_SRAMS, {}),
+            ("top", options.top_netlist, set(TOP_SRAMS.values()), TOP_SRAMS)):
+        name = f"sram_read_{level}"
+        if level not in levels:
+            result.skip(name, level)
+            continue
+        try:
+            modules = parse_netlist(path)
+        except NotMeasured as error:
+            result.report(name, False, str(error), path)
+            continue
+        problems = []
+        bits = flops = 0
+        found_macros = {}
+        for module in modules.values():
+            root, loads, buffered, ports = sram_loads(module)
+            for master, instance, pins in module["instances"]:
+                if master not in masters:
+                    continue
+                found_macros[instance] = master
+                read_pin = SRAM_READ_PINS[master]
+                for position, net in enumerate(pins.get(read_pin, [])):
+                    pin = f"{instance}/{read_pin}[{len(pins[read_pin]) - 1 - position}]"
+                    bits += 1
+                    found, odd = walk(root(net), loads, ports, buffered, (instance, read_pin))
+                    flops += found
+                    problems.extend(f"{pin}: {text}" for text in odd)
+                    if not found and not odd:
+                        problems.append(f"{pin}: reaches no flop")
+        missing = [f"{instance} ({master})" for instance, master in required.items()
+                   if found_macros.get(instance) != master]
+        if missing or not found_macros:
+            absent = ", ".join(missing) if missing else " or ".join(sorted(masters))
+            result.report(name, False, f"not measured: no {absent} in the netlist", path)
+            continue
+        kinds = ", ".join(f"{list(found_macros.values()).count(master)} {master}"
+                          for master in sorted(set(found_macros.values())))
+        text = f"{bits} read data bits of {kinds} reach {flops} flop D pins"
+        if problems:
+            shown = "; ".join(problems[:6]) + (f"; and {len(problems) - 6} more" if len(problems) > 6 else "")
+            text += f", {len(problems)} faults: {shown}"
+        result.report(name, not problems, text + " (limit: flop D pins through buffers only)", path)
 
 
 def walk(net, loads, ports, buffered, driver):
@@ -452,29 +469,58 @@ def check_utilization(result, options, levels):
         result.skip("utilization_top", "top")
         result.skip("band_height", "top")
         return
+    path = options.top_regions
     try:
-        path = options.top_summary
-        text = read(path).split("utilization of the logic regions:", 1)
-        regions = re.findall(r"^\s+(\S+)\s+([\d.]+)%", text[1], re.M) if len(text) == 2 else []
-        if not regions:
-            raise NotMeasured(f"not measured: no utilization of the logic regions in {path}")
+        regions = start_regions(path)
         sized = None
         if os.path.isfile(options.top_derivation):
             match = re.search(r"^logic regions at ([\d.]+)%", read(options.top_derivation), re.M)
             sized = float(match.group(1)) if match else None
-        outside = [f"{region} {value}%" for region, value in regions
-                   if abs(float(value) - TOP_UTILIZATION) > TOP_UTILIZATION_TOLERANCE]
+        outside = [f"{region} {value:.1f}%" for region, value in regions
+                   if abs(value - TOP_UTILIZATION) > TOP_UTILIZATION_TOLERANCE]
         if sized is not None and abs(sized - TOP_UTILIZATION) > 1e-6:
             outside.append(f"regions sized at {sized:g}% in {options.top_derivation}")
-        values = [float(value) for _, value in regions]
-        text = f"{len(regions)} logic regions at {min(values):.1f}% to {max(values):.1f}% after placement"
+        values = [value for _, value in regions]
+        text = f"{len(regions)} logic regions at a start utilization of {min(values):.1f}% to {max(values):.1f}%"
         if outside:
             text += ", outside: " + ", ".join(outside)
         result.report("utilization_top", not outside, f"{text} (limit {TOP_UTILIZATION - TOP_UTILIZATION_TOLERANCE:g}% "
                       f"to {TOP_UTILIZATION + TOP_UTILIZATION_TOLERANCE:g}% each)", path)
     except NotMeasured as error:
         result.report("utilization_top", False, str(error), path)
+
+    # placement adds repair buffers to the regions, so the figure after placement is shown and not judged
+    path = options.top_summary
+    try:
+        text = read(path).split("utilization of the logic regions:", 1)
+        placed = re.findall(r"^\s+(\S+)\s+([\d.]+)%", text[1], re.M) if len(text) == 2 else []
+        if not placed:
+            raise NotMeasured(f"not measured: no utilization of the logic regions in {path}")
+        result.info("utilization_top_placed", "after placement " + ", ".join(f"{region} {value}%"
+                                                                             for region, value in placed), path)
+    except NotMeasured as error:
+        result.info("utilization_top_placed", str(error), path)
     check_band(result, options.top_derivation)
+
+
+def start_regions(path):
+    """Start utilization of each logic region from the region report, checked against its own areas."""
+    lines = read(path).splitlines()
+    if not lines or lines[0].split() != REGION_COLUMNS:
+        raise NotMeasured(f"not measured: no header {' '.join(REGION_COLUMNS)} in {path}")
+    regions = []
+    for number, line in enumerate(lines[1:], 2):
+        match = re.fullmatch(r"(\S+)\s+(\d+\.\d+)\s+(\d+\.\d+)\s+(\d+\.\d+)%", line.strip())
+        if not match:
+            raise NotMeasured(f"not measured: line {number} of {path} is not a region: {line.strip()!r}")
+        name = match.group(1)
+        cells, free, value = (float(word) for word in match.groups()[1:])
+        if free <= 0 or abs(100 * cells / free - value) > 0.1:
+            raise NotMeasured(f"not measured: {name} at {value}% is not {cells} of {free} um2 in {path}")
+        regions.append((name, value))
+    if not regions:
+        raise NotMeasured(f"not measured: no regions in {path}")
+    return regions
 
 
 def check_band(result, path):
@@ -545,11 +591,13 @@ def main():
     parser.add_argument("--top-build", default="build/ddu_top")
     parser.add_argument("--bank-summary", help="a summary with cells and cells_slvt, else the newest stage's")
     parser.add_argument("--top-summary")
+    parser.add_argument("--top-regions", help="the region report of the floorplan after scan substitution")
     parser.add_argument("--bank-sram-in")
     parser.add_argument("--bank-sram-out")
     parser.add_argument("--top-sram-in")
     parser.add_argument("--top-sram-out")
     parser.add_argument("--bank-netlist", help="else 6_final.v, or 3_3_detail_place.v before routing")
+    parser.add_argument("--top-netlist")
     parser.add_argument("--bank-chains")
     parser.add_argument("--top-stitch-log")
     parser.add_argument("--bank-floorplan")
@@ -562,6 +610,11 @@ def main():
     options.bank_reports = os.path.join(options.bank_build, "reports")
     options.top_reports = os.path.join(options.top_build, "reports")
     options.top_summary = options.top_summary or os.path.join(options.top_reports, "summary.rpt")
+    if not options.bank_netlist:
+        routed = os.path.join(options.bank_build, "6_final.v")
+        options.bank_netlist = routed if os.path.isfile(routed) else os.path.join(options.bank_build, "3_3_detail_place.v")
+    options.top_regions = options.top_regions or os.path.join(options.top_reports, "region_utilization.rpt")
+    options.top_netlist = options.top_netlist or os.path.join(options.top_build, "15_final.v")
     options.bank_chains = options.bank_chains or os.path.join(options.bank_reports, "3_2_scan_stitch_chains.rpt")
     options.top_stitch_log = options.top_stitch_log or os.path.join(options.top_build, "logs", "6_scan_stitch.log")
     options.bank_floorplan = options.bank_floorplan or os.path.join(options.bank_reports, "floorplan.rpt")
