@@ -19,9 +19,12 @@ def tokens_of(text):
 
 def read_def(path):
     """Die, rows, placed components, pins, nets and wiring layers of a DEF file."""
-    design = Design()
     with open(path) as handle:
-        text = handle.read()
+        return read_def_text(handle.read())
+
+
+def read_def_text(text):
+    design = Design()
     words = tokens_of(text)
     index = 0
     section = None

@@ -1,152 +1,16 @@
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
 
-CELLS = Path("/opt/orfs/flow/platforms/asap7/verilog/stdcell")
+CELLS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
 CELL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
               "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
-INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*)\)\s*$", re.S)
-PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+\s|[^()\s]*)\s*\)")
-ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|\S+)\s*$")
-OUTPUTS = ("Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN")
-TOP_CHAIN = re.compile(r"^scan_stitch: chain (\d+), (\d+) flops, from (\S+) to (\S+)$")
-
-
-class ChainError(SystemExit):
-    pass
-
-
-# a bus pin lists its bits from the most significant down
-def pin_bits(pin, net):
-    if not net.startswith("{"):
-        return {pin: net.strip()}
-    bits = [bit.strip() for bit in net[1:-1].split(",")]
-    return {f"{pin}[{len(bits) - 1 - index}]": bit for index, bit in enumerate(bits)}
-
-
-def read_netlist(path):
-    text = Path(path).read_text()
-    body = text[text.index(");") + 2:]
-    instances = {}
-    for statement in body.split(";"):
-        match = INSTANCE.match(statement)
-        if not match or match.group(1) in ("input", "output", "wire", "inout", "assign"):
-            continue
-        cell, name, pins = match.groups()
-        instances[name.lstrip("\\").strip()] = (
-            cell, {bit: net for pin, nets in PIN.findall(pins) for bit, net in pin_bits(pin, nets).items()})
-    return text, instances
-
-
-def read_assigns(text):
-    aliases = {}
-    for statement in text.split(";"):
-        match = ASSIGN.match(statement)
-        if match:
-            aliases.setdefault(match.group(2).strip(), []).append(match.group(1).strip())
-    return aliases
-
-
-def read_chains(path):
-    chains = []
-    for line in Path(path).read_text().splitlines():
-        words = line.split()
-        if len(words) == 5 and words[0] == "chain":
-            chains.append((int(words[1]), int(words[2]), words[3].replace("\\", ""), words[4].replace("\\", "")))
-    return chains
-
-
-def is_scan(cell):
-    return cell.startswith("SDFH")
-
-
-def is_buffer(cell):
-    return cell.startswith(("BUF", "HB"))
-
-
-def is_inverter(cell):
-    return cell.startswith(("INV", "CKINV"))
-
-
-class Chains:
-    def __init__(self, instances, aliases=None, partitions=()):
-        self.instances = instances
-        self.aliases = aliases or {}
-        self.partitions = set(partitions)
-        self.loads = {}
-        for name, (cell, pins) in instances.items():
-            for pin, net in pins.items():
-                if pin not in ("Y", "QN", "GCLK", "Q"):
-                    self.loads.setdefault(net, []).append((name, pin))
-        self.drivers = {}
-        for name, (cell, pins) in instances.items():
-            for pin, net in pins.items():
-                if pin in OUTPUTS or (cell in self.partitions and pin.startswith("scan_out[")):
-                    self.drivers[net] = (name, pin)
-        self.assigned = {alias: net for net, aliases in self.aliases.items() for alias in aliases}
-
-    # next scan input or output port behind buffers and inverters
-    def follow(self, net, port):
-        start = net
-        found = []
-        stack = [(net, 0)]
-        seen = set()
-        while stack:
-            net, inversions = stack.pop()
-            if net in seen:
-                continue
-            seen.add(net)
-            if net == port:
-                found.append((None, inversions))
-            for alias in self.aliases.get(net, []):
-                stack.append((alias, inversions))
-            for name, pin in self.loads.get(net, []):
-                cell, pins = self.instances[name]
-                if is_scan(cell) and pin == "SI":
-                    found.append((name, inversions))
-                elif cell in self.partitions and pin.startswith("scan_in["):
-                    found.append((f"{name}.{pin}", inversions))
-                elif (is_buffer(cell) or is_inverter(cell)) and pin == "A":
-                    stack.append((pins["Y"], inversions + is_inverter(cell)))
-        if len(found) != 1:
-            raise ChainError(f"scan path from {start}: {len(found)} ends")
-        return found[0]
-
-    def trace(self, chain):
-        flops = []
-        inversions = 0
-        net = f"scan_in[{chain}]"
-        while True:
-            name, added = self.follow(net, f"scan_out[{chain}]")
-            inversions += added
-            if name is None:
-                return flops, inversions % 2 == 1
-            if name not in self.instances:
-                raise ChainError(f"chain {chain} enters {name}")
-            if name in flops:
-                raise ChainError(f"chain {chain} loops at {name}")
-            flops.append(name)
-            inversions += 1
-            net = self.instances[name][1]["QN"]
-
-    # the cell that drives a net, behind buffers, inverters and assigns
-    def source(self, net):
-        hops = 0
-        while hops < 100:
-            if net in self.assigned:
-                net = self.assigned[net]
-                continue
-            if net not in self.drivers:
-                return f"net {net}, which nothing drives"
-            name, pin = self.drivers[net]
-            cell, pins = self.instances[name]
-            if not (is_buffer(cell) or is_inverter(cell)):
-                return f"{cell} {name} pin {pin}" + (f" through {hops} buffer{'s' * (hops > 1)}" if hops else "")
-            net = pins["A"]
-            hops += 1
-        return f"a loop of buffers at {net}"
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "flow" / "scripts"))
+from scantrace import (ChainError, Chains, is_scan, read_assigns, read_description, read_netlist,  # noqa: E402
+                       read_stitch_log)
 
 
 def write_libraries(out, *netlists):
@@ -173,19 +37,38 @@ def kept_reasons(path):
     return reasons
 
 
+def expected(description, chain):
+    if chain not in description:
+        raise SystemExit(f"the scan description has no chain {chain}")
+    _, _, length, inverted, _, cells = description[chain]
+    return length, inverted, [name for name, _ in cells]
+
+
+def compared(flops, inverted, length, expected_inverted, cells):
+    if flops == cells and inverted == expected_inverted:
+        return ""
+    if len(flops) != length:
+        return f", {len(flops)} flops in the netlist"
+    return ", the netlist differs from the description"
+
+
 def prepare(arguments):
     text, instances = read_netlist(arguments.netlist)
     chains = Chains(instances)
+    description = read_description(arguments.description)
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     write_libraries(out, instances)
 
     plusargs = []
-    for chain, length, first, last in read_chains(arguments.chains):
-        flops, inverted = chains.trace(chain)
-        ends = "" if flops and flops[0] == first and flops[-1] == last else ", ends differ from the report"
-        print(f"chain {chain}: report {length} flops, netlist {len(flops)} flops, "
-              f"{'inverted' if inverted else 'true'} at scan_out{ends}")
+    for chain in sorted(description):
+        length, inverted, cells = expected(description, chain)
+        try:
+            flops, traced = chains.trace(chain)
+            found = compared(flops, traced, length, inverted, cells)
+        except ChainError as error:
+            found = f", netlist trace fails: {error}"
+        print(f"chain {chain}: description {length} flops, {'inverted' if inverted else 'true'} at scan_out{found}")
         plusargs += [f"+length{chain}={length}", f"+inverted{chain}={int(inverted)}"]
     (out / "plusargs").write_text("\n".join(plusargs) + "\n")
 
@@ -198,27 +81,6 @@ def prepare(arguments):
     gates = sum(cell.startswith("ICG") for cell, _ in instances.values())
     if gates:
         print(f"clock gates, not on the chains: {gates}")
-
-
-def read_stitch_log(path):
-    chains = []
-    left = {}
-    listing = False
-    for line in Path(path).read_text().splitlines():
-        match = TOP_CHAIN.match(line)
-        if match:
-            chain, length, first, last = match.groups()
-            chains.append((int(chain), int(length), first.replace("\\", ""), last.replace("\\", "")))
-        elif re.fullmatch(r"scan_stitch: \d+ flops off the chains:", line):
-            listing = True
-        elif listing and line.startswith("  ") and len(line.split()) == 2:
-            name, cell = line.split()
-            left[name.replace("\\", "")] = cell.strip("()")
-        else:
-            listing = False
-    if not chains:
-        raise SystemExit(f"{path}: no chains in the stitch log")
-    return chains, left
 
 
 def left_reason(cell):
@@ -237,41 +99,46 @@ def prepare_top(arguments):
     bank_text, bank_instances = read_netlist(arguments.bank_netlist)
     top = Chains(instances, read_assigns(text), partitions=[arguments.partition])
     bank = Chains(bank_instances, read_assigns(bank_text))
+    description = read_description(arguments.description)
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     write_libraries(out, instances, bank_instances)
 
-    top_chains, left = read_stitch_log(arguments.top_chains)
-    bank_chains = read_chains(arguments.bank_chains)
+    _, left = read_stitch_log(arguments.top_chains)
+    top_chains = sorted(chain for chain, row in description.items() if row[4] == "top")
+    bank_chains = sorted({int(row[4].rsplit("chain", 1)[1]) for row in description.values() if row[4] != "top"})
     plusargs = []
     on_chains = set()
     faults = 0
+    described = set()
 
-    def expect(chain, label, length, inverted, problem=None):
+    def expect(chain, label, problem=None):
         nonlocal faults
+        length, inverted, _ = expected(description, chain)
+        described.add(chain)
         plusargs.extend([f"+length{chain}={length}", f"+inverted{chain}={int(inverted)}", f"+label{chain}={label}"])
         if problem:
             plusargs.append(f"+traced{chain}=0")
             faults += 1
 
     # top chains
-    for chain, length, first, last in top_chains:
+    for chain in top_chains:
+        length, inverted, cells = expected(description, chain)
         try:
-            flops, inverted = top.trace(chain)
+            flops, traced = top.trace(chain)
         except ChainError as error:
-            print(f"chain {chain} (top chain {chain}): report {length} flops, netlist trace fails: {error}")
-            expect(chain, f"top.chain.{chain}", length, length % 2, error)
+            print(f"chain {chain} (top chain {chain}): description {length} flops, netlist trace fails: {error}")
+            expect(chain, f"top.chain.{chain}", error)
             continue
         on_chains.update(flops)
-        ends = "" if flops and flops[0] == first and flops[-1] == last else ", ends differ from the stitch log"
-        print(f"chain {chain} (top chain {chain}): report {length} flops, netlist {len(flops)} flops, "
-              f"{'inverted' if inverted else 'true'} at scan_out{ends}")
-        expect(chain, f"top.chain.{chain}", length, inverted)
+        print(f"chain {chain} (top chain {chain}): description {length} flops, "
+              f"{'inverted' if inverted else 'true'} at scan_out{compared(flops, traced, length, inverted, cells)}")
+        expect(chain, f"top.chain.{chain}")
 
     # bank chains, traced once in the bank's netlist
     inside = {}
     bank_on_chains = set()
-    for chain, length, first, last in bank_chains:
+    for chain in bank_chains:
         try:
             flops, inverted = bank.trace(chain)
             inside[chain] = (flops, inverted, None)
@@ -286,9 +153,10 @@ def prepare_top(arguments):
 
     # each bank chain from its top port through the instance and back to the top
     for index, name in banks:
-        for chain, length, first, last in bank_chains:
+        for chain in bank_chains:
             port = len(top_chains) + len(bank_chains) * index + chain
             label = f"{name} chain {chain}"
+            length, expected_inverted, cells = expected(description, port)
             problems = []
             inversions = 0
             try:
@@ -301,8 +169,6 @@ def prepare_top(arguments):
             flops, inverted, error = inside[chain]
             if error:
                 problems.append(f"inside the bank, {error}")
-            elif not (flops and flops[0] == first and flops[-1] == last):
-                problems.append("inside the bank, the ends differ from the chain report")
             inversions += inverted
             net = instances[name][1].get(f"scan_out[{chain}]")
             try:
@@ -316,11 +182,16 @@ def prepare_top(arguments):
                 problems.append(f"{name}.scan_out[{chain}] reaches no scan output; "
                                 f"scan_out[{port}] comes from {top.source(f'scan_out[{port}]')}")
             if problems:
-                print(f"chain {port} ({label}): report {length} flops, netlist trace fails: {'; '.join(problems)}")
+                print(f"chain {port} ({label}): description {length} flops, netlist trace fails: {'; '.join(problems)}")
             else:
-                print(f"chain {port} ({label}): report {length} flops, netlist {len(flops)} flops, "
-                      f"{'inverted' if inversions % 2 else 'true'} at scan_out")
-            expect(port, f"{name}.chain.{chain}", length, inversions % 2 if not problems else length % 2, problems)
+                found = compared([f"{name}/{flop}" for flop in flops], inversions % 2 == 1, length, expected_inverted,
+                                 cells)
+                print(f"chain {port} ({label}): description {length} flops, "
+                      f"{'inverted' if expected_inverted else 'true'} at scan_out{found}")
+            expect(port, f"{name}.chain.{chain}", problems)
+    extra = sorted(set(description) - described)
+    if extra:
+        raise SystemExit(f"the scan description has chains that the top does not reach: {extra}")
     (out / "plusargs").write_text("\n".join(plusargs) + "\n")
 
     # flops and scan flops left off the chains
@@ -367,12 +238,35 @@ def swap(arguments):
     print(f"swapped the scan inputs of {one} (chain 0) and {other} (chain 1)")
 
 
+def corrupt(arguments):
+    description = read_description(arguments.description)
+    lines = Path(arguments.description).read_text().splitlines()
+    short, flipped = 2, 3
+    if short not in description or flipped not in description:
+        raise SystemExit(f"{arguments.description} has no chains {short} and {flipped}")
+    length = description[short][2]
+    out = []
+    for line in lines:
+        words = line.split()
+        if words[:2] == ["chain", str(short)]:
+            words[4] = str(length - 1)
+        elif words[:2] == ["chain", str(flipped)]:
+            words[5] = "true" if words[5] == "inverted" else "inverted"
+        elif words[:3] == ["cell", str(short), str(length)]:
+            continue
+        out.append(" ".join(words) if words[:1] == ["chain"] else line)
+    Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(arguments.out).write_text("\n".join(out) + "\n")
+    read_description(arguments.out)
+    print(f"chain {short} one flop short and chain {flipped} of the other inversion in {arguments.out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="scan chains of a stitched netlist")
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("prepare")
     command.add_argument("netlist")
-    command.add_argument("--chains", required=True)
+    command.add_argument("--description", required=True, help="the scan description whose chains the bench expects")
     command.add_argument("--scan-report")
     command.add_argument("--out", required=True)
     command.set_defaults(run=prepare)
@@ -380,11 +274,16 @@ def main():
     command.add_argument("netlist")
     command.add_argument("--bank-netlist", required=True)
     command.add_argument("--partition", default="ddu_bank")
-    command.add_argument("--top-chains", required=True, help="the top's stitch log")
-    command.add_argument("--bank-chains", required=True)
+    command.add_argument("--description", required=True, help="the scan description whose chains the bench expects")
+    command.add_argument("--top-chains", required=True, help="the top's stitch log, for the flops it left off")
     command.add_argument("--bank-scan-report")
     command.add_argument("--out", required=True)
     command.set_defaults(run=prepare_top)
+    command = commands.add_parser("corrupt", help="a description with chain 2 one flop short and chain 3 "
+                                  "of the other inversion")
+    command.add_argument("description")
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=corrupt)
     command = commands.add_parser("swap")
     command.add_argument("netlist")
     command.add_argument("--out", required=True)
