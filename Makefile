@@ -8,7 +8,10 @@ include tools/tools.mk
 -include flow/ci.mk
 -include flow/checks.mk
 -include flow/scan.mk
+-include flow/bist.mk
 -include flow/targets.mk
+-include flow/handoff.mk
+-include flow/sizes.mk
 
 SIGNOFF ?= signoff
 

@@ -34,6 +34,10 @@ step "four-state check on a bad input" make fourstate-selftest
 step "scan shift simulation of the placed bank" make scan-sim
 step "scan shift check on crossed chains" make scan-sim-selftest
 step "target checks on bad inputs" make targets-selftest
+step "memory BIST through the ports of the placed netlists" make bist-sim-top-placed
+step "memory BIST check on a bad input" make bist-sim-selftest
+step "hand-off checks on bad inputs" make handoff-selftest
+step "cell growth and unit size generators on bad inputs" make sizes-selftest
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

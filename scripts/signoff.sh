@@ -35,6 +35,7 @@ step "ddu_top to gds, its placement reports, and its sign-off" make top-place to
 step "flat timing across both levels" make flat-timing
 step "scan shift simulation of the routed bank" make scan-sim-routed
 step "scan shift simulation of the routed top" make scan-sim-top
+step "memory BIST through the ports of the routed netlists" make bist-sim-top
 step "four-state reset simulation" make fourstate
 step "targets that sign-off does not measure" make targets
 
