@@ -182,12 +182,13 @@ module ddu_tb;
     end
   end
 
-  // the design's own assertions wait for the first reset to reach its registers: from a random power-up state the
-  // flops behind the reset synchronizers hold reset inactive for their first edges
+  // the design's own assertions and the rule on meta writes wait for the first reset to reach its registers: from a
+  // random power-up state the flops behind the reset synchronizers hold reset inactive for their first edges
   initial begin
     $assertoff;
     wait (reset_settled && apb_reset_acted);
     $asserton;
+    meta_rule(1'b1);
   end
 
   always @(posedge clk) begin
@@ -237,6 +238,23 @@ module ddu_tb;
     if (!presetn && (apb_reset_acted || preset_low_edges >= 4)) begin
       if (apb_pready !== 1'b0) fail($sformatf("apb_pready is %b while presetn is low (%0.3f ns)", apb_pready, $realtime));
       if (apb_pslverr !== 1'b0) fail($sformatf("apb_pslverr is %b while presetn is low (%0.3f ns)", apb_pslverr, $realtime));
+    end
+  end
+
+  // meta writes leave the unused bits of every way's field at 0. BIST writes whole words of its own patterns, so the
+  // rule is lifted from its start until the table clear after it has ended.
+  bit          meta_selftest = 1'b0;
+  int unsigned meta_unused_seen = 0;
+
+  function automatic void meta_rule(bit on);
+    ddu_ram_fault_pkg::zero_scope = "u_meta";
+    ddu_ram_fault_pkg::zero_mask = on ? META_UNUSED : '0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (ddu_ram_fault_pkg::zero_writes != meta_unused_seen) begin
+      meta_unused_seen = ddu_ram_fault_pkg::zero_writes;
+      if (!meta_selftest) fail($sformatf("meta write sets an unused bit: %s", ddu_ram_fault_pkg::zero_where));
     end
   end
 
@@ -1323,6 +1341,7 @@ module ddu_tb;
       longint upper;
       busy_seen = 1'b0;
       done = 1'b0;
+      meta_rule(1'b0);
       apb_access(1'b1, REG_CTRL, CTRL_BIST_START, start);
       if (start.error || start.abandoned) fail($sformatf("%s: the BIST start write failed", what));
       epoch_pending = 1'b1;
@@ -1355,6 +1374,7 @@ module ddu_tb;
       if (bist_cycles < 32'd5120) fail($sformatf("%s: BIST_CYCLES %0d is below 20 operations on each of 256 words", what, bist_cycles));
       if (fail_bits !== expected_fail) fail($sformatf("%s: BIST_FAIL %h, expected %h", what, fail_bits, expected_fail));
       wait_clear_done(what);
+      meta_rule(1'b1);
       reg_read(REG_ALLOC_PTR, value);
       if (value != 32'd1) fail($sformatf("%s: ALLOC_PTR %0d after the table clear that ends BIST", what, value));
       reg_expect(REG_STATUS, 32'h9, 32'h1F, {what, ": STATUS after BIST"});
@@ -1395,6 +1415,8 @@ module ddu_tb;
       logic [31:0] bist_cycles;
       logic [31:0] count;
       logic [31:0] count_after;
+      int unsigned unused_writes;
+      field_t keys[$];
       watchdog_cycles = 25000;
       ddu_ram_fault_pkg::fault_scope = "u_bank2.u_key1";
       ddu_ram_fault_pkg::fault_bit = 77;
@@ -1424,8 +1446,25 @@ module ddu_tb;
       reg_expect(REG_STATUS, 32'h00, 32'h40, "STATUS.PARITY_ERROR after writing 1 to it");
       reg_read(REG_PARITY_ERRORS, count_after);
       if (count_after != count) fail("PARITY_ERRORS changed without a lookup");
+
+      // the rule on meta writes must see a stuck unused bit of way 3, which every insert into the set writes back.
+      // Bit 31 lies outside the parity, so lookups go on as before.
+      meta_selftest = 1'b1;
+      unused_writes = ddu_ram_fault_pkg::zero_writes;
+      ddu_ram_fault_pkg::fault_scope = "u_bank3.u_meta";
+      ddu_ram_fault_pkg::fault_bit = 127;
+      ddu_ram_fault_pkg::fault_value = 1'b1;
+      for (int i = 0; i < 4; i++) keys.push_back(make_field(new_key(3, -1, 12), 12));
+      send_burst(keys);
+      drain("stuck unused meta bit");
+      ddu_ram_fault_pkg::fault_scope = "";
+      if (ddu_ram_fault_pkg::zero_writes == unused_writes) begin
+        fail("the rule on meta writes missed inserts that wrote back a stuck unused bit");
+      end
+
       pulse_reset(1'b1, 1'b0, 50.0);
       wait_clear_done("mbist_fault reset");
+      meta_selftest = 1'b0;
       reg_expect(REG_PARITY_ERRORS, 32'd0, 32'hFFFF_FFFF, "PARITY_ERRORS after rst_n");
       reg_expect(REG_BIST_FAIL, 32'd0, 32'hFFFF_FFFF, "BIST_FAIL after rst_n");
       relaxed_bank[1] = 1'b0;
@@ -2707,6 +2746,7 @@ module ddu_tb;
       // accesses during BIST
       reg_write(REG_CTRL, 32'd0);
       check_idle("before BIST");
+      meta_rule(1'b0);
       apb_access(1'b1, REG_CTRL, CTRL_BIST_START, start);
       if (start.error || start.abandoned) fail("BIST start write failed");
       epoch_pending = 1'b1;
@@ -2729,6 +2769,7 @@ module ddu_tb;
         if (result.data[STATUS_BIST_BUSY] || result.data[STATUS_CLEARING]) busy_seen_cycle = result.start_cycle;
         else break;
       end
+      meta_rule(1'b1);
       if (total_accepted != accepted && last_accept_cycle <= busy_seen_cycle) begin
         fail("field accepted during BIST or the clear after it");
       end
@@ -2772,6 +2813,8 @@ module ddu_tb;
     static task automatic scan_test_mode();
       logic [31:0] limit;
       longint accepted;
+      int ids[3];
+      apb_result_t results[3];
       limit = 32'h000A_5A5B;
       reg_write(REG_CTRL, 32'd0);
       @(negedge pclk);
@@ -2781,7 +2824,19 @@ module ddu_tb;
       scan_en = 1'b0;
       wait_cycles(20);
       reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in scan test");
-      reg_write(REG_ARENA_LIMIT, limit);
+
+      // accesses back to back. In scan test both halves of the bridge run on clk, so the next request reaches the
+      // APB half while that half still waits for the last acknowledge to fall.
+      apb_queue(1'b1, REG_ARENA_LIMIT, limit, ids[0]);
+      apb_queue(1'b0, REG_ARENA_LIMIT, '0, ids[1]);
+      apb_queue(1'b0, REG_ID, '0, ids[2]);
+      foreach (ids[i]) begin
+        apb_wait(ids[i], results[i]);
+        if (results[i].error || results[i].abandoned) fail($sformatf("access %0d of three back to back in scan test failed", i));
+      end
+      note_config(REG_ARENA_LIMIT, limit);
+      if (results[1].data !== limit) fail($sformatf("ARENA_LIMIT reads %h right after its write in scan test", results[1].data));
+      if (results[2].data !== ID_VALUE) fail($sformatf("ID reads %h after two accesses back to back in scan test", results[2].data));
       reg_expect(REG_ARENA_LIMIT, limit, 32'hFFFF_FFFF, "ARENA_LIMIT written in scan test");
       wait_cycles(20);
       pulse_reset(1'b1, 1'b0, 50.0);

@@ -32,6 +32,9 @@ package ddu_tb_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h4444_5501;
 
+  // bits 31:27 of each way's field in a meta word, unused and written 0
+  localparam logic [127:0] META_UNUSED = {4{32'hF800_0000}};
+
   localparam logic [31:0] CTRL_ENABLE     = 32'h1;
   localparam logic [31:0] CTRL_CLEAR      = 32'h2;
   localparam logic [31:0] CTRL_BIST_START = 32'h4;

@@ -5,6 +5,12 @@ package ddu_ram_fault_pkg;
   int unsigned fault_bit   = 0;
   bit          fault_value = 1'b1;
 
+  // a model under zero_scope counts every write that sets a bit of zero_mask
+  string        zero_scope  = "";
+  logic [127:0] zero_mask   = '0;
+  int unsigned  zero_writes = 0;
+  string        zero_where  = "";
+
   function automatic bit path_has(string path, string word);
     if (word.len() == 0) return 1'b1;
     for (int i = 0; i + word.len() <= path.len(); i++) begin
@@ -14,19 +20,28 @@ package ddu_ram_fault_pkg;
   endfunction
 
   // words are parted by dots, so flattened and hierarchical names both match
-  function automatic bit is_target(string path);
+  function automatic bit in_scope(string path, string scope);
     string word;
-    if (fault_scope.len() == 0) return 1'b0;
+    if (scope.len() == 0) return 1'b0;
     word = "";
-    for (int i = 0; i < fault_scope.len(); i++) begin
-      if (fault_scope[i] == ".") begin
+    for (int i = 0; i < scope.len(); i++) begin
+      if (scope[i] == ".") begin
         if (!path_has(path, word)) return 1'b0;
         word = "";
       end else begin
-        word = {word, fault_scope.substr(i, i)};
+        word = {word, scope.substr(i, i)};
       end
     end
     return path_has(path, word);
+  endfunction
+
+  function automatic bit is_target(string path);
+    return in_scope(path, fault_scope);
+  endfunction
+
+  function automatic void note_zero_write(string where);
+    zero_writes++;
+    zero_where = where;
   endfunction
 
 endpackage

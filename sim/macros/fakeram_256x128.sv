@@ -24,4 +24,11 @@ module fakeram_256x128 (
     end
   end
 
+  always @(posedge clk) begin
+    if (ce_in && we_in && (wd_in & ddu_ram_fault_pkg::zero_mask) != '0 &&
+        ddu_ram_fault_pkg::in_scope($sformatf("%m"), ddu_ram_fault_pkg::zero_scope)) begin
+      ddu_ram_fault_pkg::note_zero_write($sformatf("%m, address %0d, data %h", addr_in, wd_in));
+    end
+  end
+
 endmodule
