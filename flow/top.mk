@@ -109,7 +109,8 @@ top_corner_libs = $(foreach vt,RVT LVT SLVT,$(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)
 TOP_MODES := func mbist shift
 top_scene_env = FLOW_MODES="$(TOP_MODES)" FLOW_CORNERS="slow fast" FLOW_SDC=$(TOP_SDC) \
   FLOW_LIBS_slow="$(call top_corner_libs,SS) $(TOP_BANK_LIB)" FLOW_LIBS_fast="$(call top_corner_libs,FF) $(TOP_BANK_LIB_FAST)"
-TOP_REPORTING := flow/common/modes.tcl flow/common/stage_report.tcl flow/common/cell_report.tcl flow/common/clock_report.tcl
+TOP_REPORTING := flow/common/modes.tcl flow/common/stage_report.tcl flow/common/cell_report.tcl flow/common/clock_report.tcl \
+  $(TOP_FLOW)/clock_groups.tcl
 
 # a back-end stage: as a layout stage, with every scene loaded
 define top_scene_stage
@@ -131,17 +132,28 @@ $(eval $(call top_scene_stage,14_eco,eco,$(TOP_BUILD)/13_final.odb $(TOP_BUILD)/
   ECO_SPEF=$(TOP_BUILD)/13_final.spef))
 $(eval $(call top_scene_stage,15_final,final,$(TOP_BUILD)/14_eco.odb,14_eco,1))
 
-# a global route that overflows, or is this far off the period, is not taken on to detailed routing; the
-# overflow counts against the capacity less the layer adjustment, and up to TOP_ROUTE_OVERFLOW tracks of it are
-# taken on, because the routes of the top found every such edge within its real tracks (top-route-3: 349 tracks in
-# all, at most 4 over an edge, the tightest spot at 108% of what the detailed router can fill); a clean detailed
-# route is then the test
+# each stage's slack from one corner a session, with the constraints read after the parasitics, as sign-off
+# times it, for comparison with the stage's own summary from both corners in one session
+TOP_CORNER_TIMING := 9_cts:placement 10_grt:global_routing 15_final:$(TOP_BUILD)/15_final.spef
+define top_corner_timing
+$(TOP_REPORTS)/corners/$(1)_$(3).rpt: $(TOP_BUILD)/$(1).odb $(TOP_FLOW)/corner_timing.tcl
+	@mkdir -p $$(@D)
+	@$(top_env) $(top_scene_env) FLOW_CORNERS=$(3) CLOCK_TREE_BUILT=1 STAGE_IN=$(TOP_BUILD)/$(1).odb \
+	  TIMING_PARASITICS=$(2) TIMING_REPORT=$$@ $(PNR_RUN) $(TOP_FLOW)/corner_timing.tcl > $$(@D)/$(1)_$(3).log 2>&1 \
+	  || { tail -20 $$(@D)/$(1)_$(3).log; exit 1; }
+endef
+$(foreach entry,$(TOP_CORNER_TIMING),$(foreach corner,slow fast,$(eval $(call top_corner_timing,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(corner)))))
+.PHONY: top-corner-timing
+top-corner-timing: $(foreach entry,$(TOP_CORNER_TIMING),$(foreach corner,slow fast,$(TOP_REPORTS)/corners/$(word 1,$(subst :, ,$(entry)))_$(corner).rpt))
+	@for report in $^; do echo "$$report"; cat $$report; done
+
+# a global route that overflows, or misses the period, is not taken on to detailed routing; the overflow counts
+# against the capacity less the layer adjustment, and up to TOP_ROUTE_OVERFLOW tracks of it are taken on, because
+# every such edge of the top's routes lay within its real tracks and the detailed route was clean; hold is repaired
+# by the eco on the extracted layout and may miss here by a little
 TOP_CHECK := python3 flow/scripts/check_reports.py
-# the flow's timer counts the input ports from a port latency some 110 ps later than sign-off's mean of the port
-# registers, so its view of the input paths is pessimistic: the final top read -47.3 ps on fld_data paths where
-# sign-off met every setup check (top-route-3); the setup floor allows for that
-TOP_ROUTE_FLOORS ?= --setup-floor -60 --hold-floor -5
-TOP_ROUTE_OVERFLOW ?= 400
+TOP_ROUTE_FLOORS ?= --setup-floor 0 --hold-floor -5
+TOP_ROUTE_OVERFLOW ?= 100
 $(TOP_BUILD)/10_grt.ok: $(TOP_BUILD)/10_grt.odb
 	$(TOP_CHECK) overflow $(TOP_REPORTS)/10_grt_route.rpt --most $(TOP_ROUTE_OVERFLOW)
 	$(TOP_CHECK) slack $(TOP_REPORTS)/10_grt_summary.rpt $(TOP_ROUTE_FLOORS)

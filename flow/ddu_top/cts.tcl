@@ -25,6 +25,15 @@ foreach inst [$block getInsts] {
 # deep gated branch leaves its registers far behind the rest of the tree
 unset_dont_use $clock_gate_cells
 set_wire_rc -clock -layer $clock_wire_layer
+# the logic regions guide placement only, and are dropped here: the builder
+# legalizes its buffers outside every region that they are no member of, so
+# the branch points of the column and of the band's regions went to the regions'
+# edges, up to 80 um from their registers, and the column was clocked up to
+# 120 ps after the band
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # the sink slew is held below the typical corner's limit of 60 ps, which the slow corner's tree exceeds by a third
 clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_leaf_fanout \
   -clone_clock_gates -max_sink_slew $clock_sink_slew
@@ -151,16 +160,17 @@ foreach {iterm root} $sram_clocks {
 }
 # the builder stacks the buffers of a branch point side by side, whose current then drops the rails there
 set_placement_padding -masters $clock_buffers -left $clock_buffer_padding -right $clock_buffer_padding
-join_regions
 detailed_placement -max_displacement $dpl_max_displacement_um
 set_placement_padding -masters $clock_buffers -left 0 -right 0
 global_connect
 
-# port budgets follow the tree from here on
+# port budgets follow the tree from here on; the constraints pick the register
+# nearest the mean clock arrival as the ports' reference, so they are read
+# after each new set of parasitics: read before the wires, the choice fell on a
+# register 114 ps after the mean, and repair worked on input paths that met
 set ::clock_tree_built 1
-source flow/common/modes.tcl
-
 estimate_parasitics -placement
+source flow/common/modes.tcl
 source flow/common/clock_report.tcl
 file rename -force $reports/${stage}_clock.rpt $reports/${stage}_clock_tree.rpt
 
@@ -173,6 +183,7 @@ foreach port $test_controls {
   insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+estimate_parasitics -placement
 source flow/common/modes.tcl
 repair_timing -setup -setup_margin $cts_setup_margin
 
@@ -180,12 +191,13 @@ repair_timing -setup -setup_margin $cts_setup_margin
 # stands for several hold buffers on the scan paths between gated and free branches
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin
-join_regions
 detailed_placement -max_displacement $dpl_max_displacement_um
 global_connect
 check_placement -verbose
 
 estimate_parasitics -placement
+source flow/common/modes.tcl
 source flow/common/stage_report.tcl
+source $::env(TOP_FLOW)/clock_groups.tcl
 
 save_stage

@@ -9,6 +9,7 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 # repair on the extracted wires of the routed layout
 read_spef $::env(ECO_SPEF)
+source flow/common/modes.tcl
 source flow/common/stage_report.tcl
 file rename -force $reports/${stage}_summary.rpt $reports/${stage}_before.rpt
 
@@ -20,7 +21,6 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
-join_regions
 detailed_placement -max_displacement $dpl_max_displacement_um
 
 # the wires of every net on a new or moved cell are routed again

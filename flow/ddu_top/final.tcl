@@ -17,6 +17,8 @@ drt::check_drc -output_file $reports/${stage}_drc.rpt
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(STAGE_OUT).spef
 read_spef $::env(STAGE_OUT).spef
+source flow/common/modes.tcl
 
 source flow/common/stage_report.tcl
 source flow/common/clock_report.tcl
+source $::env(TOP_FLOW)/clock_groups.tcl

@@ -28,8 +28,6 @@ set fp_band_margin_um 1.08
 # the top's bist controller stands beside its two srams, so that its wide data and compare buses stay off the band;
 # the result fifos stand with the reassembler, whose pop and head would else cross the band and back in one cycle
 set fp_utilization 0.46
-# payload stage 1 stands where the band's long nets are densest, so it is spread wider to leave them tracks
-set fp_region_utilization {payload1 0.30}
 set fp_groups {
   {ingest   {u_ingest.*}                                                        west}
   {payload1 {u_payload.pay_stage1*}                                             0.333}
@@ -137,7 +135,6 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 
 # global route
 set route_setup_margin 5
-set route_hold_margin 3
 
 # eco on the routed layout
 set eco_setup_margin 5
