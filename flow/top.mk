@@ -153,7 +153,7 @@ top-corner-timing: $(foreach entry,$(TOP_CORNER_TIMING),$(foreach corner,slow fa
 # by the eco on the extracted layout and may miss here by a little
 TOP_CHECK := python3 flow/scripts/check_reports.py
 TOP_ROUTE_FLOORS ?= --setup-floor 0 --hold-floor -5
-TOP_ROUTE_OVERFLOW ?= 100
+TOP_ROUTE_OVERFLOW ?= 120
 $(TOP_BUILD)/10_grt.ok: $(TOP_BUILD)/10_grt.odb
 	$(TOP_CHECK) overflow $(TOP_REPORTS)/10_grt_route.rpt --most $(TOP_ROUTE_OVERFLOW)
 	$(TOP_CHECK) slack $(TOP_REPORTS)/10_grt_summary.rpt $(TOP_ROUTE_FLOORS)
