@@ -37,8 +37,8 @@ unit-sizes:
 sizes_case = $(1) > $(SIZES_OUT)/selftest_$(2).log 2>&1; status=$$?; cat $(SIZES_OUT)/selftest_$(2).log; \
   test $$status -eq $(3) && grep -qF -e '$(4)' $(SIZES_OUT)/selftest_$(2).log \
   || { echo "sizes-selftest: $(2) did not end as expected"; exit 1; }
-GROWTH_CASE = $(CELL_GROWTH) --level tiny --run selftest --build $(SIZES_CASES)/cell_growth/build \
-  --netlist $(SIZES_CASES)/cell_growth/build/netlist.v $(addprefix --lef ,$(BANK_LEFS))
+GROWTH_CASE = $(CELL_GROWTH) --level tiny --run selftest --build $(SIZES_CASES)/cell_growth/layout \
+  --netlist $(SIZES_CASES)/cell_growth/layout/netlist.v $(addprefix --lef ,$(BANK_LEFS))
 UNITS_CASE = $(UNIT_SIZES) --netlist $(SIZES_CASES)/unit_sizes/netlist.v --top tiny $(addprefix --lef ,$(BANK_LEFS)) --title tiny
 
 sizes-selftest:
