@@ -101,6 +101,14 @@ $(TOP_REPORTS)/layout.png: $(TOP_BUILD)/8_report.odb $(TOP_FLOW)/pictures.tcl $(
 	  openroad -no_init -exit -threads $(NUM_THREADS) $(TOP_FLOW)/pictures.tcl < /dev/null > $(TOP_BUILD)/logs/pictures.log 2>&1 \
 	  || { tail -40 $(TOP_BUILD)/logs/pictures.log; exit 1; }
 
+# the routed top as a small picture, by the open tools from the final def; runs/pictures/ddu_top_routed.png is a copy
+$(TOP_REPORTS)/15_final.png: $(TOP_BUILD)/15_final.def flow/common/small_picture.tcl flow/common/small_picture_view.tcl
+	@FLOW_LEFS="$(TOP_TECH_LEF) $(TOP_LEFS) $(TOP_BANK_LEF)" PICTURE_DEF=$(TOP_BUILD)/15_final.def PICTURE_OUT=$@ \
+	  PICTURE_PIXELS=1500 QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(NUM_THREADS) \
+	  flow/common/small_picture.tcl < /dev/null > $(TOP_BUILD)/logs/15_final_picture.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/15_final_picture.log; exit 1; }
+top-routed-picture: $(TOP_REPORTS)/15_final.png
+
 # from the clock tree on, every mode at the slow and the fast corner
 TOP_BANK_LIB_FAST ?= $(subst _SS.lib,_FF.lib,$(TOP_BANK_LIB))
 top_corner_libs = $(foreach vt,RVT LVT SLVT,$(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
@@ -183,7 +191,7 @@ $(TOP_BUILD)/15_final.gds: $(TOP_BUILD)/15_final.ok flow/scripts/stream.py $(TOP
 	  --out $@ > $(TOP_BUILD)/logs/15_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/15_gds.log; exit 1; }
 	@tail -3 $(TOP_BUILD)/logs/15_gds.log
 
-.PHONY: top-synth top-floorplan top-place top-pictures top-early ci-top top-cts top-route top-final top-gds
+.PHONY: top-routed-picture top-synth top-floorplan top-place top-pictures top-early ci-top top-cts top-route top-final top-gds
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/3_pins.odb
 top-place: $(TOP_BUILD)/8_report.odb $(TOP_REPORTS)/layout.png
