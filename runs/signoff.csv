@@ -17,16 +17,16 @@ ddu_bank,wire_length_um,258063
 ddu_top,bench_fields_per_kcycle,1000
 ddu_top,bench_hit_latency_cycles,16
 ddu_top,bench_mbist_cycles,5131
-ddu_top,cell_area_um2,8825.11
+ddu_top,cell_area_um2,8286.91
 ddu_top,core_area_um2,109944
 ddu_top,die_area_um2,109944
-ddu_top,excepted_endpoints,768
+ddu_top,excepted_endpoints,792
 ddu_top,exceptions,11
-ddu_top,hold_slack_ns,0.008474
+ddu_top,hold_slack_ns,0.010246
 ddu_top,max_delays_ns,0.941
 ddu_top,period_ns,0.941
-ddu_top,power_mw,185.796
-ddu_top,setup_slack_ns,0.020927
+ddu_top,power_mw,185.128
+ddu_top,setup_slack_ns,0.047219
 ddu_top,synth_cells,28664
 ddu_top,timed_endpoints,80581
-ddu_top,wire_length_um,821641
+ddu_top,wire_length_um,796779
