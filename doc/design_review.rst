@@ -184,10 +184,40 @@ The first routed top and its sign-off runs found two faults of the RTL, one of t
    * - 24
      - The clock plan puts every port register on an early branch of about 200 ps and claims that registers of the free part take up the difference. The output registers of ``pat_`` and ``m_axi_`` are loaded from deep logic of the patch queue and the AXI engine in one cycle, so an early capture clock would take over 300 ps from paths that meet the period by only 20 ps.
      - moderate
-     - open: the tree keeps the port registers with the rest of the top's registers, within 32 ps of their mean, at about 530 ps at SS. An early branch needs a register stage ahead of each output register, which is an RTL change.
-     - top clock report, ``signoff/pending`` (top_clock_budget)
+     - The plan was revised to one common tree (Specification, Clock latency budget): the port registers stay with the rest of the top's registers, within 30 ps of their mean, and the banks' pins are early by the bank's insertion delay. No register stage is added. As built the port registers lie within 16.0 ps of the registers' mean of 478.8 ps at SS (run top-route-4).
+     - top clock report by group (``*_clock_groups.rpt``), view check of handoff-2, review of the revised plan below
    * - 25
      - The tree builder left leaf buffers up to 75 µm from their registers, above all those of cloned clock gates, and used BUFx6f on long branches. At the typical corner 860 clock pins of the routed top saw edges of up to 104 ps against sign-off's 60 ps, and the registers near the SRAM column were clocked 200 ps after the mean.
      - moderate
      - The tree uses BUFx12f and BUFx16f only, in leaves of at most 16 registers, and after the builder every leaf buffer farther than 12.5 µm from the centre of its registers is moved there, and a leaf longer than 25 µm is cut in pieces. The skew at SS after global route went from 174 to 127 ps.
      - sign-off clocks check of the routed top (clock-pin slew at TT), runs top-route-2 and top-cts-trials
+
+Review of the revised clock plan
+--------------------------------
+
+The revised clock plan was reviewed against the requirements alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - A chip that balances its peers' clock against the block's insertion delay runs about 480 ps of clock path on its own branch that shares nothing with the block's tree, and a 5% derate on it costs some 24 ps at SS and 13.5 ps at FF that neither the block's budgets nor the peers' hold. With that share charged to the block, setup at SS still meets on every interface (by the view check of handoff-2: field 41.5, payload 71.4, patch 59.3, AXI 48.1 ps, each less 24 ps), but hold of the patch interface at FF, 7.3 ps, would miss by about 6 ps.
+     - serious
+     - open: the block's port paths are timed to the locked budgets, which do not give the chip's share of variation. Integration notes state the margin that each interface leaves for it, and ``signoff/pending`` lists the patch interface's hold.
+     - view check of ``make handoff`` (handoff-2)
+   * - 27
+     - The plan told the chip to balance the mean over all of the top's registers, while the budgets count from the mean of the port registers, and it gave neither a figure at TT nor a tolerance. A chip balanced to the wrong mean, or off by its own scaling between corners, is late or early at every port by that difference.
+     - moderate
+     - Integration notes give the insertion delay at SS, TT and FF from the block's Liberty view, which the chip balances, the port registers' mean and spread, and each interface's margin at SS and FF, which bounds the chip's balance error.
+     - handoff-2 (``ddu_top_insertion.rpt``, view check), top-route-4 clock groups
+   * - 28
+     - Hold across the bank boundary is closed on each side against an aligned clock, while the plan lets the banks' registers stand up to 30 ps from the band registers over them and the two share only the trunk up to the bank's pin, some 16 ps of variation at FF that neither side's budget holds.
+     - moderate
+     - covered: flat timing of the assembled block, with each bank's netlist and extraction and the same derates, meets hold across the boundary by 61.0 ps into the banks and 25.0 ps out of them at FF, and the band registers lie within 23 ps of the banks' registers at SS and 11 ps at FF.
+     - flat timing of top-route-4 (``make flat-timing``)

@@ -1,95 +1,371 @@
 Integration notes
 =================
 
-Geirrod-DDU is delivered to chip integration as one hard block, ``ddu_top``, into which the four bank partitions and the SRAM macros are merged. The chip holds two instances, one for each 400 Gb/s port, and each is integrated alike. The block's ports, registers and behaviour are specified in Interface, and its design, floorplan and clock plan in the Specification. These notes give what chip integration needs besides.
+Geirrod-DDU is delivered to chip integration as one hard block, ``ddu_top``, into which the four bank partitions and the SRAM macros are merged. The chip holds two instances, one for each 400 Gb/s port, and each is integrated alike. The block's ports, registers and behaviour are specified in Interface, and its design, floorplan and clock plan in the Specification. These notes give what chip integration and test need besides.
 
 Hand-off views
 --------------
 
-Every view is built by make from a clean checkout of the repository and the installed tools (``make route views`` for the bank, ``make top-gds`` for the top, or ``make signoff`` for both levels and their sign-off). Both levels are routed to GDS from the frozen RTL, and the figures below name the runs in the runs record that made them. The block's own abstract and timing views are not built yet.
+``make handoff`` builds every view of both levels into ``build/handoff/``, one folder for each level, from a clean checkout of the repository and the installed tools. It routes the bank and the top to GDS first where they are not built yet (as ``make route views`` and ``make top-gds`` do), and with both levels routed it takes about two minutes (run handoff-2). Each file in the table stands in ``build/handoff/ddu_top/`` for the top and, named for ``ddu_bank``, in ``build/handoff/ddu_bank/`` for the bank.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
-     - Status
    * - GDS
-     - ``ddu_top`` with the banks and the cells merged; the SRAM macros stay as their abstracts, since the kit gives them no layout
-     - built: ``build/ddu_top/15_final.gds`` with ``build/ddu_bank/6_final.gds`` inside (run top-route-3)
+     - ``ddu_top.gds``
+     - the layout with the banks and the cells merged; the SRAM macros stay as their abstracts, since the kit gives them no layout
    * - LEF abstract
-     - outline, pins, routing blockages on M1 to M7, supply pins on M9
-     - not built (the bank's abstract is built, ``build/ddu_bank/views/ddu_bank.lef``)
+     - ``ddu_top.lef``
+     - outline, every signal pin with its layer and shape, routing blockages over the whole outline on M1 to M8, supply pins ``VDD`` and ``VSS`` on M9
    * - Liberty
-     - timing views of ``ddu_top`` at SS, TT and FF, from the routed design
-     - not built (the bank's views are built, one session a corner)
+     - ``ddu_top_SS.lib``, ``ddu_top_TT.lib``, ``ddu_top_FF.lib``
+     - timing model of the routed block at each corner, mode ``func``
+   * - clock insertion delay
+     - ``ddu_top_insertion.rpt``
+     - the arrival of ``clk`` at the registers and the macros at each corner
    * - netlist
+     - ``ddu_top.v``
      - final gate-level netlist with the scan chains, the banks as instances of ``ddu_bank``
-     - built: ``build/ddu_top/15_final.v`` and ``build/ddu_bank/6_final.v``
    * - SPEF
-     - extracted parasitics of the top and of the bank
-     - built: ``build/ddu_top/15_final.spef`` and ``build/ddu_bank/6_final.spef`` (one extraction each, from the kit's single rule set)
+     - ``ddu_top.spef``
+     - extracted parasitics, one extraction from the kit's single rule set
    * - SDC
-     - one file for the modes ``func``, ``mbist`` and ``shift``, the mode taken from ``SIGNOFF_MODE``
-     - written: ``constraints/ddu_top.sdc``
-   * - BIST and scan port description
-     - these notes, with Interface (Memory BIST and Scan)
-     - written
+     - ``ddu_top_func.sdc``, ``ddu_top_mbist.sdc``, ``ddu_top_shift.sdc``
+     - the constraints of each mode as plain SDC, in ps and fF
+   * - scan description
+     - ``build/handoff/scan_chains.txt`` (the bank's own chains in ``ddu_bank_scan_chains.txt``)
+     - every chain with its ports, length, inversion and flip-flops in shift order (Scan)
 
-The outline follows from the bank's size and the band's height, which the floorplan derives from the synthesized netlists (Specification, Floorplan). On the bank's own views it is 400.788 x 274.320 µm (run top-route-3). The pin sides are given in Specification, Channels and pins.
+Each Liberty view is written in a session of its own from the final database and its parasitics, with the constraints of the mode ``func`` less the port drivers, whose delay the model would otherwise count into every arc. The arcs count from the ``clk`` pin and include the clock tree (Clocks and resets). The views hold nominal delays, so the chip must apply its derates to the block's arcs as to its own cells, as the view check does. A chip that times scan shift reads the netlist and parasitics with ``ddu_top_shift.sdc``, since in shift the APB ports are timed on ``clk``.
+
+The SDC files are written by the timer, each in a session of its mode at SS after the clock tree with the extracted parasitics, and not by a generator. The timer resolves ``constraints/ddu_top.sdc`` as sign-off reads it: the BIST select registers of the mode's case analysis, the port groups and the register nearest the mean clock arrival, from which the port budgets count (``-reference_pin``). Only the timer knows that register on the built tree. Sign-off picks it again at each corner, and at FF the file's register for ``clk`` (``u_slot_ram.wdata_q[21]``) is clocked 3.3 ps later than sign-off's, midway between early and late arrival (handoff-2). The driving cell is named without its library, so that a file reads at every corner.
+
+The abstract blocks M8 as well as M1 to M7, because M8 carries the block's own straps under the M9 supply pins. The supply pins are the 19 M9 straps of each rail alone, and the ends of the rails and straps on M1, M2, M6 and M8 at the die's edge are left out of them. The M9 straps reach 9 nm past the north and south edges of the outline and the blockages 23 nm, as the grid does in the layout. The outline follows from the bank's size and the band's height, which the floorplan derives from the synthesized netlists (Specification, Floorplan). It is 400.788 x 274.320 µm with 1,661 signal pins (runs top-route-4 and handoff-2), and the pin sides are given in Specification, Channels and pins.
+
+Two checks end ``make handoff``, and each fails on a mismatch:
+
+* The abstract against the netlist and the final DEF: pin names, directions and count, each pin's layer and shape within 1 nm, the outline, the supply pins and the blockages.
+* The block timed by its own Liberty view at SS and at FF, in a wrapper netlist that instantiates it as a cell, against the routed block in a session of the corner. The wrapper takes the port delays of ``ddu_top_func.sdc``, moved from the reference register to the ``clk`` pin by that register's arrival at the corner, with the same drivers, loads, uncertainty and derates. The worst port slack of each interface (field, payload, patch, AXI, APB and scan, setup and hold) must agree within 5 ps. The table is written to ``build/handoff/view_check.rpt`` (the bank's to ``view_check_bank.rpt``).
+
+The routed block's slack is counted twice there, as sign-off counts it and again without the credit for the clock path that a port register shares with the reference register. A register outside the block shares none of the block's tree, so the view is held to the second figure. In run handoff-2 the top's views agree with the layout within 2.2 ps and the bank's within 1.4 ps. Without the credit every interface still meets its budget at both corners, and the credit is worth at most 15.5 ps (the scan interface's setup at SS). The slack by the view is the margin that each interface leaves for the chip's own variation on the clock path to its peers, which the budgets do not include. The least is the patch interface's hold at FF, 7.3 ps.
+
+.. list-table:: Top, worst port slack of each interface in ps (handoff-2)
+   :header-rows: 1
+
+   * - Interface
+     - Setup at SS, as sign-off counts it
+     - Setup at SS without the shared clock path
+     - Setup at SS by the view
+     - Hold at FF, as sign-off counts it
+     - Hold at FF without the shared clock path
+     - Hold at FF by the view
+   * - field
+     - 43.2
+     - 43.2
+     - 41.5
+     - 24.9
+     - 24.9
+     - 24.6
+   * - payload
+     - 73.6
+     - 73.6
+     - 71.4
+     - 24.6
+     - 24.6
+     - 24.8
+   * - patch
+     - 61.2
+     - 61.2
+     - 59.3
+     - 14.4
+     - 7.5
+     - 7.3
+   * - AXI
+     - 49.9
+     - 49.9
+     - 48.1
+     - 22.6
+     - 15.7
+     - 15.3
+   * - APB
+     - 5138.2
+     - 5138.2
+     - 5137.7
+     - 77.1
+     - 77.1
+     - 78.9
+   * - scan
+     - 47.3
+     - 31.8
+     - 29.8
+     - 29.2
+     - 29.2
+     - 29.4
 
 Clocks and resets
 -----------------
 
-``clk`` enters at the centre of the north edge and ``pclk`` on the south edge with the APB ports. The two are asynchronous, and the block needs no phase relation between them. The plan puts the registers of every ``clk`` port on an early branch of the block's clock tree, at most about 200 ps from the ``clk`` pin (Specification, Clock latency budget). As built they are not on an early branch: at SS they are clocked at a mean of about 484 ps from the ``clk`` pin, within 38.8 ps of that mean by sign-off (run top-signoff-1; Design review, row 24). The port budgets count from that mean arrival, so the block's side of each interface is later than the ``clk`` pin by that latency. The arcs of the Liberty view count from the ``clk`` pin and include it, and the chip times the parser, the DMA engine and the memory fabric against them.
+``clk`` enters at the centre of the north edge (M5, x 201.852 µm) and ``pclk`` on the south edge with the APB ports (M7, x 177.296 µm). The two are asynchronous, and the block needs no phase relation between them. ``pclk`` runs at 100 MHz. Every transfer between the clocks crosses the register bridge's handshake, and the paths between them are bounded by a maximum delay without a hold check (Specification, Clocks).
 
-``rst_n`` is also the reset of the block's peers on ``clk``, which are the parser's field stream, the DMA engine's patch stream and the AXI port (its ARESETn), and the chip must reset them together (Interface, Clocks and resets). ``presetn`` belongs to the APB peer. Each reset may be asserted asynchronously, alone or with the other, and must be held low for the minimum length given in Interface. After ``rst_n`` the block clears its tables before it takes fields, and software then sets ``CTRL.ENABLE``.
+``clk`` drives one common tree for the top's registers, the port registers among them, the two SRAMs and the four banks' ``clk`` pins. The tree is balanced at the registers inside the banks, so each bank's pin is reached earlier by the bank's own insertion delay (Specification, Clock latency budget). The chip must balance the block's insertion delay, which the Liberty view carries in its clock arcs and ``ddu_top_insertion.rpt`` states with no driver at the ``clk`` pin. The figures of run handoff-2 are below, each register taken midway between its early and late arrival with 5% derates on the extracted parasitics.
+
+.. list-table:: Arrival of ``clk`` at the top's 12,294 registers in ps (handoff-2)
+   :header-rows: 1
+
+   * - Corner
+     - Mean
+     - Earliest
+     - Latest
+     - Spread
+   * - SS
+     - 463.7
+     - 447.6
+     - 491.3
+     - 43.7
+   * - TT
+     - 335.0
+     - 321.7
+     - 354.4
+     - 32.7
+   * - FF
+     - 262.4
+     - 250.8
+     - 277.0
+     - 26.2
+
+The port budgets count from the register nearest the mean arrival of ``clk``, so the block's side of each interface is later than the ``clk`` pin by that insertion delay, and the chip times the parser, the DMA engine and the memory fabric against the clock at the pin delayed by it. With sign-off's ``BUFx2_ASAP7_75t_R`` at the pin the flow's extraction gives a mean of 478.8 ps at SS and 269.4 ps at FF, and every one of the 1,708 clocked port registers lies within 16.0 ps of that mean at SS and within 9.5 ps at FF (run top-route-4). Sign-off measured a clock latency of 485.2 ps and a skew of 43.7 ps at SS, and the port registers within 15.3 ps of their mean (run top-signoff-2). A chip clock that reaches the pin off the mean moves every interface's setup and hold margin by that error (Hand-off views).
+
+``rst_n`` is also the reset of the block's peers on ``clk``, which are the parser's field stream, the DMA engine's patch stream and the AXI port (its ARESETn), and the chip must reset them together (Interface, Clocks and resets). ``presetn`` belongs to the APB peer. Each reset may be asserted asynchronously, alone or with the other, and must be held low for at least 50 ns, which covers 53 cycles of ``clk`` and 5 of ``pclk``. Its release takes four more edges of its own clock through the synchronizer. After ``rst_n`` the block clears its tables for about 260 cycles before it takes fields, and software then sets ``CTRL.ENABLE``.
 
 Memory BIST over APB
 --------------------
 
-The memory BIST runs at speed on ``clk`` and is driven over APB on ``pclk``. A run over all 22 macros goes as follows.
+The memory BIST runs at speed on ``clk`` and is driven over APB on ``pclk``. It uses four registers of the map in Interface (APB slave).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Register
+     - Bits used by the BIST
+   * - 0x004
+     - ``CTRL``
+     - bit 0 ``ENABLE``, 0 during the run. Bit 2 ``BIST_START``, write 1 to start (reads 0)
+   * - 0x008
+     - ``STATUS``
+     - bit 0 ``IDLE``. Bit 1 ``CLEARING``. Bit 2 ``BIST_BUSY``. Bit 3 ``BIST_DONE``, sticky until the next start. Bit 4 ``BIST_REFUSED``, sticky, write 1 to clear
+   * - 0x00C
+     - ``BIST_FAIL``
+     - bits 21:0, one for each macro, 1 when the macro returned a wrong value in the last run
+   * - 0x03C
+     - ``BIST_CYCLES``
+     - ``clk`` cycles from the start of the last run to its end
+
+A run over all 22 macros goes as follows.
 
 #. Write ``CTRL`` with ``ENABLE`` at 0, so that no field is accepted.
 #. Read ``STATUS`` until ``IDLE`` is 1 and ``CLEARING`` is 0.
 #. Write ``CTRL`` with ``ENABLE`` at 0 and ``BIST_START`` at 1.
 #. Read ``STATUS``. If ``BIST_REFUSED`` is 1 the block was not idle, so write 1 to that bit to clear it and go back to step 2.
 #. Read ``STATUS`` until ``BIST_BUSY`` is 0 and ``BIST_DONE`` is 1.
-#. Read ``BIST_FAIL``, which holds one bit for each macro (Interface, Memory BIST), and ``BIST_CYCLES``.
+#. Read ``BIST_FAIL`` and ``BIST_CYCLES``.
 #. Read ``STATUS`` until ``CLEARING`` is 0, since the tables are cleared after the run, and set ``CTRL.ENABLE`` to resume traffic.
 
-A run lasts about 5 µs at the packet clock. Each register access takes several ``pclk`` cycles, because it crosses into the ``clk`` domain and back. A macro passes when its bit of ``BIST_FAIL`` is 0.
+A run takes 5131 cycles of ``clk``, 4.83 µs at the packet clock, against a limit of 15,000 (Specification, Targets). The count is the same on the RTL in sign-off's bench (run bank-signoff-5) and on the routed netlists of run top-route-4. Each register access takes several ``pclk`` cycles, because it crosses into the ``clk`` domain and back. A macro passes when its bit of ``BIST_FAIL`` is 0. A bit that is 1 names the failing macro by the table below. The bank macros' positions are given from the bank's south-west corner, and the banks stand at x 0, 92.016, 184.032 and 276.048 µm in the block, all R0. Bit 20 is the slot FIFO's macro ``u_slot_ram.u_macro`` and bit 21 the patch queue's ``u_patch_ram.u_macro``, both in the east column of the top (Specification, Floorplan). The run reports neither the address nor the data bit of a failure.
+
+.. list-table:: ``BIST_FAIL`` bits of the bank macros, with their positions in run bank-signoff-5
+   :header-rows: 1
+
+   * - Macro
+     - Instance in ``ddu_bank``
+     - South-west corner in the bank (µm)
+     - ``u_bank0``
+     - ``u_bank1``
+     - ``u_bank2``
+     - ``u_bank3``
+   * - key way 0
+     - ``u_key0.u_macro``
+     - 10.260, 113.328
+     - 0
+     - 5
+     - 10
+     - 15
+   * - key way 1
+     - ``u_key1.u_macro``
+     - 36.234, 113.328
+     - 1
+     - 6
+     - 11
+     - 16
+   * - key way 2
+     - ``g_key2.u_key2.u_macro``
+     - 62.154, 113.328
+     - 2
+     - 7
+     - 12
+     - 17
+   * - key way 3
+     - ``g_key3.u_key3.u_macro``
+     - 23.220, 1.104
+     - 3
+     - 8
+     - 13
+     - 18
+   * - meta
+     - ``u_meta.u_macro``
+     - 62.154, 1.104
+     - 4
+     - 9
+     - 14
+     - 19
+
+The procedure was simulated through the block's ports on the routed netlists of both levels of run top-route-4, with the project's macro models and at zero delay (``make bist-sim-top``). Of its 23 runs, the passing run read ``BIST_FAIL`` as 0 and ``BIST_CYCLES`` as 5131, as on the RTL, and a read data bit held at a fixed value in any one of the 22 macros set exactly that macro's bit. Keys sent before the run were all inserted again after it, from handle 1, which shows that the run ends with the tables cleared. The passing run with the delays of the extraction at SS (``make bist-sim-top-sdf``) was made on the earlier layout of d97df9f and has not been repeated on top-route-4.
 
 Scan
 ----
 
-Scan test uses the south-edge ports ``test_mode``, ``scan_en``, ``scan_in[19:0]`` and ``scan_out[19:0]``. With ``test_mode`` and ``scan_en`` at 1, every scanned flip-flop shifts on ``clk`` at up to 100 MHz, those of the ``pclk`` domain included, which the test clock mux then clocks from ``clk``. ``test_mode`` holds the synchronized resets inactive, and ``rst_n`` and ``presetn`` should be held high throughout. ``pclk`` has no effect in shift.
+Scan test uses the south-edge ports ``test_mode``, ``scan_en``, ``scan_in[19:0]`` and ``scan_out[19:0]``. ``test_mode`` is on M7 at x 177.360 µm and ``scan_en`` on M7 at x 173.840 µm. With ``test_mode`` and ``scan_en`` at 1, every scanned flip-flop shifts on ``clk`` at up to 100 MHz, the gated ones included, since each clock gate's test enable is ``scan_en``. ``test_mode`` holds the synchronized resets inactive, so ``rst_n`` and ``presetn`` change no register and should be held high throughout. It also switches the test clock mux, which clocks the ``pclk`` registers from ``clk``, so ``pclk`` has no effect in scan test. In shift every port is timed to 40% of the 10 ns period (Port budgets).
 
-.. list-table::
+Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. Every pin is a rectangle at y = 0, 0.032 x 0.069 µm on M7 or 0.024 x 0.084 µm on M5, and its x is that of its centre. The last column gives ``scan_out`` against the bit shifted in as many cycles before as the chain is long. The figures are those of the scan description of run handoff-2 and of the abstract.
+
+.. list-table:: Scan chains and their pins (handoff-2)
    :header-rows: 1
 
-   * - Ports
-     - Chains
+   * - Chain
+     - ``scan_in`` pin (µm)
+     - ``scan_out`` pin (µm)
+     - Segment
      - Flip-flops
-   * - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - top chains 0 to 3
-     - 3,102, 3,103, 3,102 and 3,103
-   * - ``scan_in[7:4]``, ``scan_out[7:4]``
-     - chains 0 to 3 of bank 0
-     - 1,643 each
-   * - ``scan_in[11:8]``, ``scan_out[11:8]``
-     - chains 0 to 3 of bank 1
-     - 1,643 each
-   * - ``scan_in[15:12]``, ``scan_out[15:12]``
-     - chains 0 to 3 of bank 2
-     - 1,643 each
-   * - ``scan_in[19:16]``, ``scan_out[19:16]``
-     - chains 0 to 3 of bank 3
-     - 1,643 each
+     - ``scan_out``
+   * - 0
+     - M7 at x 80.720
+     - M5 at x 91.404
+     - top chain 0
+     - 3,102
+     - true
+   * - 1
+     - M5 at x 80.748
+     - M5 at x 91.308
+     - top chain 1
+     - 3,103
+     - inverted
+   * - 2
+     - M5 at x 275.292
+     - M5 at x 264.732
+     - top chain 2
+     - 3,102
+     - true
+   * - 3
+     - M5 at x 275.340
+     - M5 at x 264.780
+     - top chain 3
+     - 3,103
+     - inverted
+   * - 4
+     - M5 at x 80.508
+     - M5 at x 80.604
+     - ``u_bank0`` chain 0
+     - 1,643
+     - inverted
+   * - 5
+     - M7 at x 80.528
+     - M5 at x 80.652
+     - ``u_bank0`` chain 1
+     - 1,643
+     - inverted
+   * - 6
+     - M5 at x 80.556
+     - M7 at x 80.656
+     - ``u_bank0`` chain 2
+     - 1,643
+     - inverted
+   * - 7
+     - M7 at x 80.592
+     - M5 at x 80.700
+     - ``u_bank0`` chain 3
+     - 1,643
+     - inverted
+   * - 8
+     - M5 at x 91.452
+     - M7 at x 91.280
+     - ``u_bank1`` chain 0
+     - 1,643
+     - inverted
+   * - 9
+     - M7 at x 91.408
+     - M5 at x 91.260
+     - ``u_bank1`` chain 1
+     - 1,643
+     - inverted
+   * - 10
+     - M5 at x 91.500
+     - M5 at x 91.356
+     - ``u_bank1`` chain 2
+     - 1,643
+     - inverted
+   * - 11
+     - M7 at x 91.472
+     - M7 at x 91.344
+     - ``u_bank1`` chain 3
+     - 1,643
+     - inverted
+   * - 12
+     - M7 at x 264.528
+     - M5 at x 264.636
+     - ``u_bank2`` chain 0
+     - 1,643
+     - inverted
+   * - 13
+     - M5 at x 264.540
+     - M7 at x 264.656
+     - ``u_bank2`` chain 1
+     - 1,643
+     - inverted
+   * - 14
+     - M5 at x 264.588
+     - M5 at x 264.684
+     - ``u_bank2`` chain 2
+     - 1,643
+     - inverted
+   * - 15
+     - M7 at x 264.592
+     - M7 at x 264.720
+     - ``u_bank2`` chain 3
+     - 1,643
+     - inverted
+   * - 16
+     - M7 at x 275.536
+     - M5 at x 275.436
+     - ``u_bank3`` chain 0
+     - 1,643
+     - inverted
+   * - 17
+     - M5 at x 275.532
+     - M7 at x 275.408
+     - ``u_bank3`` chain 1
+     - 1,643
+     - inverted
+   * - 18
+     - M5 at x 275.484
+     - M5 at x 275.388
+     - ``u_bank3`` chain 2
+     - 1,643
+     - inverted
+   * - 19
+     - M7 at x 275.472
+     - M7 at x 275.344
+     - ``u_bank3`` chain 3
+     - 1,643
+     - inverted
 
-The four banks are one hardened design, so their chains are alike. The top's chains hold the two payload stages. The chain lengths are fixed by the stitching after placement. No lockup latch stands in any chain, because no chain crosses between the levels.
+The four banks are one hardened design, so their chains are alike. The top's chains hold the two payload stages. The chain lengths are fixed by the stitching after placement. No lockup latch stands in any chain, because no chain crosses between the levels. The 38,698 scanned flip-flops are loaded in 3,103 shift cycles.
 
-Four flip-flops are not scanned, the two asynchronous-clear stages of the ``clk`` reset synchronizer and the two of the ``pclk`` reset synchronizer. The kit's only flip-flop with an asynchronous clear has no scan form. Test patterns are not part of the hand-off. The shift path of every chain was simulated on the routed netlists of both levels through the block's ports (``make scan-sim-top``, run top-route-3), and every chain shifted its pattern through.
+Four flip-flops are not scanned, the two asynchronous-clear stages of the ``clk`` reset synchronizer (``u_control.u_clk_reset_sync.release_sync[1:0]``) and the two of the ``pclk`` reset synchronizer (``u_control.u_apb_reset_sync.release_sync[1:0]``). The kit's only flip-flop with an asynchronous clear (DFFASRHQNx1) has no scan form. The bank has no unscanned flip-flop, and the clock gates (241 at the top and 34 in each bank) are on no chain. Test patterns are not part of the hand-off.
+
+The scan description ``build/handoff/scan_chains.txt`` is written by ``make handoff`` and is a plain table. A line ``chain`` gives a chain's number, its ``scan_in`` and ``scan_out`` ports, its length, whether ``scan_out`` is inverted against the bit shifted in that many cycles before, and its segment (``top``, or the bank instance and the bank's own chain). A line ``cell`` gives the chain, the position from ``scan_in``, the flip-flop's instance (a bank's as ``u_bank0/NAME``) and its polarity against ``scan_in``. The table is traced in the final netlists and held to the stitching's reports, and the scan shift simulations take their expected lengths and inversions from it. On the routed netlists of both levels of run top-route-4, 3,303 shift cycles through the block's ports passed every chain with its length and inversion (``make scan-sim-top``).
 
 Port budgets
 ------------
@@ -121,26 +397,60 @@ Port budgets
      - south
      - ``pclk``
      - 0 to 4.0 ns
+   * - ``scan_in``, ``scan_out`` in ``func`` and ``mbist``
+     - south
+     - ``clk``
+     - 0 to 0.376 ns
    * - every port in ``shift``
      - all
      - ``clk`` at 10 ns
-     - 0 to 40% of the period
+     - 0 to 4.0 ns
+   * - every port of ``ddu_bank`` but ``clk``, inside the block, in ``func`` and ``mbist``
+     - north edge of each bank
+     - ``clk``
+     - 0 to 0.30 ns outside the bank
+   * - every port of ``ddu_bank`` but ``clk``, in ``shift``
+     - north edge of each bank
+     - ``clk`` at 10 ns
+     - 0 to 4.0 ns outside the bank
 
-A budget applies to inputs and outputs alike, so ``fld_ready`` has an output delay of up to 0.376 ns. The budgets count from the mean arrival of the clock at the block's port registers. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF. The corners, uncertainty and derates of sign-off are given in the Specification (Modes and case analysis, and Targets). The payload bus crosses the block in two register stages and has no reset (Interface, Payload bus).
+A budget applies to inputs and outputs alike, so ``fld_ready`` has an output delay of up to 0.376 ns. The budgets of the block's ports count from the register nearest the mean arrival of ``clk`` (Clocks and resets). Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF, at both levels. The bank's budgets are closed inside the block and concern the chip only where it reuses the bank's own views (Specification, Timing budgets between the levels). The corners, uncertainty and derates of sign-off are given in the Specification (Modes and case analysis, and Targets). The payload bus crosses the block in two register stages and has no reset (Interface, Payload bus).
+
+Sign-off meets every budget of the top, with setup slack of +47.2 ps at SS and hold slack of +10.2 ps at FF in every mode (run top-signoff-2), and flat timing across both levels with each bank's own extraction meets setup by 43.2 ps at SS and hold by 8.4 ps at FF (run top-route-4). Timed by its Liberty view, as the chip sees it, the block leaves the margins of the table in Hand-off views.
 
 Power and IR drop
 -----------------
 
 The block's supplies are VDD and VSS, with pins on M9 over the whole die. The block's static IR-drop limit is 3% per rail, measured from those pins and shared between the banks and the top's grid (Specification, Power grid and IR drop). The chip's own drop up to the block's pins comes on top of it.
 
-The power of the SRAM macros is estimated in Specification, Memories. Sign-off measures the power of the workload run: 36.9 mW for each bank (bank-signoff-4) and 185.8 mW for the block with its banks, 160.3 mW of it in the macros (top-signoff-1). The top's drop analysis adds each bank's power from the bank's own sign-off run.
+Sign-off measures the power of the workload run. Each bank takes 36.9 mW, 30.0 mW of it in its five macros (run bank-signoff-5), and the block with its banks takes 185.1 mW, 160.3 mW of it in the macros (run top-signoff-2). The top's drop analysis adds each bank's power from the bank's own sign-off run. The power of each SRAM macro is estimated in Specification, Memories.
+
+.. list-table:: Static IR drop of each level
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3% limit
+     - Measured
+     - Run
+   * - ``ddu_bank``
+     - 1%
+     - 0.635% (4.4 mV)
+     - bank-signoff-5
+   * - ``ddu_top``, the banks' power included
+     - 2%
+     - 1.702% (11.9 mV)
+     - top-signoff-2
+   * - block, the sum of both
+     - 3%
+     - 2.337%
+     - bank-signoff-5 and top-signoff-2
 
 What is estimated
 -----------------
 
 The following figures are estimates or are not measured yet.
 
-* Timing through every SRAM macro rests on the kit's typical view with a 10% derate, so every path that starts or ends at a macro is an estimate.
+* The kit gives the SRAM macros a typical timing view only, so the Liberty views of both levels hold the macros' typical timing at SS and FF as at TT. Sign-off derates the macros by 10%, and every path that starts or ends at a macro is an estimate.
 * SRAM power is the figure per macro in Specification, Memories, and the macros' behaviour in simulation is the project's own model of each.
-* Throughput, hit latency and BIST duration are measured by the testbench on the RTL; sign-off's gate-level simulation runs the bench's runs on the final netlists and checks their results, not these figures.
-* The block's own Liberty view is not built, so the port timing that the chip sees is given by the budgets above, which sign-off and the flat timing check hold the block to.
+* Throughput and hit latency are measured by the testbench on the RTL. Sign-off's gate-level simulation runs the bench's runs on the final netlists and checks their results, not these figures. The BIST duration is also measured on the routed netlists (Memory BIST over APB).
+* The views have not been read in a chip's own flow, and the margins of Hand-off views hold only the chip's clock balance and variation, which the budgets leave out.
