@@ -222,7 +222,7 @@ A run takes 5131 cycles of ``clk``, 4.83 µs at the packet clock, against a limi
      - 14
      - 19
 
-The procedure was simulated through the block's ports on the routed netlists of both levels of run top-route-4, with the project's macro models and at zero delay (``make bist-sim-top``). Of its 23 runs, the passing run read ``BIST_FAIL`` as 0 and ``BIST_CYCLES`` as 5131, as on the RTL, and a read data bit held at a fixed value in any one of the 22 macros set exactly that macro's bit. Keys sent before the run were all inserted again after it, from handle 1, which shows that the run ends with the tables cleared. The passing run with the delays of the extraction at SS (``make bist-sim-top-sdf``) was made on the earlier layout of d97df9f and has not been repeated on top-route-4.
+The procedure was simulated through the block's ports on the routed netlists of both levels of run top-route-4, with the project's macro models and at zero delay (``make bist-sim-top``). Of its 23 runs, the passing run read ``BIST_FAIL`` as 0 and ``BIST_CYCLES`` as 5131, as on the RTL, and a read data bit held at a fixed value in any one of the 22 macros set exactly that macro's bit. Keys sent before the run were all inserted again after it, from handle 1, which shows that the run ends with the tables cleared. The passing run was repeated on the same netlists with the delays of their extraction at SS (``make bist-sim-top-sdf``) and passed with the same figures. The fault runs and the FF corner were not simulated with delays.
 
 Scan
 ----
