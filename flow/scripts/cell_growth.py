@@ -4,13 +4,12 @@
 import argparse
 import collections
 import fnmatch
-import gzip
 import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from flowlib import read_lef_macros  # noqa: E402
+from flowlib import read_lef_macros, read_pin_directions  # noqa: E402
 
 KINDS = ["taps", "design", "clock", "setup", "hold", "eco", "other"]
 HEADINGS = {"taps": "Taps", "design": "Design repair", "clock": "Clock tree", "setup": "Setup repair",
@@ -255,29 +254,6 @@ def list_table(title, header, rows):
         lines.append(f"   * - {row[0]}")
         lines.extend(f"     - {cell}" for cell in row[1:])
     return lines
-
-
-def read_pin_directions(paths):
-    """(cell, pin) -> direction, from LEF files."""
-    directions = {}
-    for path in paths:
-        opener = gzip.open if path.endswith(".gz") else open
-        master = None
-        pin = None
-        with opener(path, "rt") as handle:
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    master = words[1]
-                elif words[0] == "PIN" and master:
-                    pin = words[1]
-                elif words[0] == "DIRECTION" and master and pin:
-                    directions[(master, pin)] = words[1]
-                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
-                    pin = None
-    return directions
 
 
 def hold_classes(nets, components, masters, directions, kinds):

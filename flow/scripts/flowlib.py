@@ -47,6 +47,30 @@ def read_lef_macros(paths):
     return {key: tuple(value) for key, value in macros.items()}
 
 
+def read_pin_directions(paths):
+    """(MACRO name, pin) -> direction from LEF files, each bus pin under its full name and under its bus name."""
+    directions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        master = None
+        pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master = words[1]
+                elif words[0] == "PIN" and master:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and master and pin:
+                    directions[(master, pin)] = words[1]
+                    directions[(master, pin.split("[")[0])] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return directions
+
+
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+|logic\s+)?(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*([^;]+);")
 

@@ -4,13 +4,12 @@
 import argparse
 import collections
 import fnmatch
-import gzip
 import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from flowlib import read_lef_macros  # noqa: E402
+from flowlib import read_lef_macros, read_pin_directions  # noqa: E402
 
 FLOP = re.compile(r"^(DFF|SDF)")
 GATE = re.compile(r"^_\d+_$")
@@ -32,32 +31,6 @@ def read_text(path):
             return handle.read()
     except OSError as error:
         fail(f"cannot read {path}", [str(error)])
-
-
-def read_pin_directions(paths):
-    directions = {}
-    for path in paths:
-        opener = gzip.open if path.endswith(".gz") else open
-        master = None
-        pin = None
-        try:
-            handle = opener(path, "rt")
-        except OSError as error:
-            fail(f"cannot read {path}", [str(error)])
-        with handle:
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    master = words[1]
-                elif words[0] == "PIN" and master:
-                    pin = words[1]
-                elif words[0] == "DIRECTION" and master and pin:
-                    directions[(master, pin.split("[")[0])] = words[1]
-                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
-                    pin = None
-    return directions
 
 
 def read_netlist(path, top):
@@ -186,7 +159,10 @@ def main():
     args = parser.parse_args()
 
     masters = read_lef_macros(args.lef)
-    directions = read_pin_directions(args.lef)
+    try:
+        directions = read_pin_directions(args.lef)
+    except OSError as error:
+        fail("cannot read a LEF file", [str(error)])
     units = read_units(args.units)
     instances = read_netlist(args.netlist, args.top)
     missing = sorted({master for master, _ in instances.values() if master not in masters})
