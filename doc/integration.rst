@@ -6,7 +6,7 @@ Geirrod-DDU is delivered to chip integration as one hard block, ``ddu_top``, int
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels into ``build/handoff/``, one folder for each level, from a clean checkout of the repository and the installed tools. It routes the bank and the top to GDS first where they are not built yet (as ``make route views`` and ``make top-gds`` do), and with both levels routed it takes about two minutes (run handoff-2). Each file in the table stands in ``build/handoff/ddu_top/`` for the top and, named for ``ddu_bank``, in ``build/handoff/ddu_bank/`` for the bank.
+``make handoff`` builds every view of both levels into ``build/handoff/``, one folder for each level, from a clean checkout of the repository and the installed tools. It routes the bank and the top to GDS first where they are not built yet (as ``make route views`` and ``make top-gds`` do), and with both levels routed it took 1 minute 32 seconds on 4 threads (run handoff-1). Each file in the table stands in ``build/handoff/ddu_top/`` for the top and, named for ``ddu_bank``, in ``build/handoff/ddu_bank/`` for the bank.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ Each Liberty view is written in a session of its own from the final database and
 
 The SDC files are written by the timer, each in a session of its mode at SS after the clock tree with the extracted parasitics, and not by a generator. The timer resolves ``constraints/ddu_top.sdc`` as sign-off reads it: the BIST select registers of the mode's case analysis, the port groups and the register nearest the mean clock arrival, from which the port budgets count (``-reference_pin``). Only the timer knows that register on the built tree. Sign-off picks it again at each corner, and at FF the file's register for ``clk`` (``u_slot_ram.wdata_q[21]``) is clocked 3.3 ps later than sign-off's, midway between early and late arrival (handoff-2). The driving cell is named without its library, so that a file reads at every corner.
 
-The abstract blocks M8 as well as M1 to M7, because M8 carries the block's own straps under the M9 supply pins. The supply pins are the 19 M9 straps of each rail alone, and the ends of the rails and straps on M1, M2, M6 and M8 at the die's edge are left out of them. The M9 straps reach 9 nm past the north and south edges of the outline and the blockages 23 nm, as the grid does in the layout. The outline follows from the bank's size and the band's height, which the floorplan derives from the synthesized netlists (Specification, Floorplan). It is 400.788 x 274.320 µm with 1,661 signal pins (runs top-route-4 and handoff-2), and the pin sides are given in Specification, Channels and pins.
+The abstract blocks M8 as well as M1 to M7, because M8 carries the block's own straps under the M9 supply pins. In the abstract of run handoff-2 the supply pins are the 19 M9 straps of each rail alone, and the ends of the rails and straps on M1, M2, M6 and M8 at the die's edge are left out of them. The M9 straps reach 9 nm past the north and south edges of the outline and the blockages 23 nm, as the grid does in the layout. The outline follows from the bank's size and the band's height, which the floorplan derives from the synthesized netlists (Specification, Floorplan). It is 400.788 x 274.320 µm with 1,661 signal pins (runs top-route-4 and handoff-2), and the pin sides are given in Specification, Channels and pins.
 
 Two checks end ``make handoff``, and each fails on a mismatch:
 
@@ -108,7 +108,7 @@ The routed block's slack is counted twice there, as sign-off counts it and again
 Clocks and resets
 -----------------
 
-``clk`` enters at the centre of the north edge (M5, x 201.852 µm) and ``pclk`` on the south edge with the APB ports (M7, x 177.296 µm). The two are asynchronous, and the block needs no phase relation between them. ``pclk`` runs at 100 MHz. Every transfer between the clocks crosses the register bridge's handshake, and the paths between them are bounded by a maximum delay without a hold check (Specification, Clocks).
+``clk`` enters at the centre of the north edge (M5, x 201.852 µm) and ``pclk`` on the south edge with the APB ports (M7, x 177.296 µm), as the abstract of run handoff-2 places them. The two are asynchronous, and the block needs no phase relation between them. ``pclk`` runs at 100 MHz. Every transfer between the clocks crosses the register bridge's handshake, and the paths between them are bounded by a maximum delay without a hold check (Specification, Clocks).
 
 ``clk`` drives one common tree for the top's registers, the port registers among them, the two SRAMs and the four banks' ``clk`` pins. The tree is balanced at the registers inside the banks, so each bank's pin is reached earlier by the bank's own insertion delay (Specification, Clock latency budget). The chip must balance the block's insertion delay, which the Liberty view carries in its clock arcs and ``ddu_top_insertion.rpt`` states with no driver at the ``clk`` pin. The figures of run handoff-2 are below, each register taken midway between its early and late arrival with 5% derates on the extracted parasitics.
 
@@ -227,7 +227,7 @@ The procedure was simulated through the block's ports on the routed netlists of 
 Scan
 ----
 
-Scan test uses the south-edge ports ``test_mode``, ``scan_en``, ``scan_in[19:0]`` and ``scan_out[19:0]``. ``test_mode`` is on M7 at x 177.360 µm and ``scan_en`` on M7 at x 173.840 µm. With ``test_mode`` and ``scan_en`` at 1, every scanned flip-flop shifts on ``clk`` at up to 100 MHz, the gated ones included, since each clock gate's test enable is ``scan_en``. ``test_mode`` holds the synchronized resets inactive, so ``rst_n`` and ``presetn`` change no register and should be held high throughout. It also switches the test clock mux, which clocks the ``pclk`` registers from ``clk``, so ``pclk`` has no effect in scan test. In shift every port is timed to 40% of the 10 ns period (Port budgets).
+Scan test uses the south-edge ports ``test_mode``, ``scan_en``, ``scan_in[19:0]`` and ``scan_out[19:0]``. In the abstract of run handoff-2, ``test_mode`` is on M7 at x 177.360 µm and ``scan_en`` on M7 at x 173.840 µm. With ``test_mode`` and ``scan_en`` at 1, every scanned flip-flop shifts on ``clk`` at up to 100 MHz, the gated ones included, since each clock gate's test enable is ``scan_en``. ``test_mode`` holds the synchronized resets inactive, so ``rst_n`` and ``presetn`` change no register and should be held high throughout. It also switches the test clock mux, which clocks the ``pclk`` registers from ``clk``, so ``pclk`` has no effect in scan test. In shift every port is timed to 40% of the 10 ns period (Port budgets).
 
 Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. Every pin is a rectangle at y = 0, 0.032 x 0.069 µm on M7 or 0.024 x 0.084 µm on M5, and its x is that of its centre. The last column gives ``scan_out`` against the bit shifted in as many cycles before as the chain is long. The figures are those of the scan description of run handoff-2 and of the abstract.
 
@@ -363,7 +363,7 @@ Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. Every pin is a rectangle
 
 The four banks are one hardened design, so their chains are alike. The top's chains hold the two payload stages. The chain lengths are fixed by the stitching after placement. No lockup latch stands in any chain, because no chain crosses between the levels. The 38,698 scanned flip-flops are loaded in 3,103 shift cycles.
 
-Four flip-flops are not scanned, the two asynchronous-clear stages of the ``clk`` reset synchronizer (``u_control.u_clk_reset_sync.release_sync[1:0]``) and the two of the ``pclk`` reset synchronizer (``u_control.u_apb_reset_sync.release_sync[1:0]``). The kit's only flip-flop with an asynchronous clear (DFFASRHQNx1) has no scan form. The bank has no unscanned flip-flop, and the clock gates (241 at the top and 34 in each bank) are on no chain. Test patterns are not part of the hand-off.
+Four flip-flops are not scanned, the two asynchronous-clear stages of the ``clk`` reset synchronizer (``u_control.u_clk_reset_sync.release_sync[1:0]``) and the two of the ``pclk`` reset synchronizer (``u_control.u_apb_reset_sync.release_sync[1:0]``). The kit's only flip-flop with an asynchronous clear (DFFASRHQNx1) has no scan form. The bank has no unscanned flip-flop, and the clock gates (241 at the top and 34 in each bank, in the final netlists of top-route-4 and bank-signoff-5) are on no chain. Test patterns are not part of the hand-off.
 
 The scan description ``build/handoff/scan_chains.txt`` is written by ``make handoff`` and is a plain table. A line ``chain`` gives a chain's number, its ``scan_in`` and ``scan_out`` ports, its length, whether ``scan_out`` is inverted against the bit shifted in that many cycles before, and its segment (``top``, or the bank instance and the bank's own chain). A line ``cell`` gives the chain, the position from ``scan_in``, the flip-flop's instance (a bank's as ``u_bank0/NAME``) and its polarity against ``scan_in``. The table is traced in the final netlists and held to the stitching's reports, and the scan shift simulations take their expected lengths and inversions from it. On the routed netlists of both levels of run top-route-4, 3,303 shift cycles through the block's ports passed every chain with its length and inversion (``make scan-sim-top``).
 
