@@ -6,7 +6,7 @@ Geirrod-DDU is delivered to chip integration as one hard block, ``ddu_top``, int
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels into ``build/handoff/``, one folder for each level, from a clean checkout of the repository and the installed tools. It routes the bank and the top to GDS first where they are not built yet (as ``make route views`` and ``make top-gds`` do), and with both levels routed it took 1 minute 32 seconds on 4 threads (run handoff-1). Each file in the table stands in ``build/handoff/ddu_top/`` for the top and, named for ``ddu_bank``, in ``build/handoff/ddu_bank/`` for the bank.
+``make handoff`` builds every view of both levels into ``build/handoff/``, one folder for each level, from a clean checkout of the repository and the installed tools. It routes the bank and the top to GDS first where they are not built yet (as ``make route views`` and ``make top-gds`` do), and with both levels routed it took 81 seconds on 8 threads (run make-signoff-2). Each file in the table stands in ``build/handoff/ddu_top/`` for the top and, named for ``ddu_bank``, in ``build/handoff/ddu_bank/`` for the bank.
 
 .. list-table::
    :header-rows: 1
