@@ -21,6 +21,15 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# the chip's own clock variation on its branch to the patch interface's peer takes some 13.5 ps of hold at FF,
+# which the port budgets leave to no side: a delay cell ahead of each patch output's port buffer holds it
+foreach port [get_ports {pat_valid pat_data[*]}] {
+  set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+  set port_buffer [get_full_name [get_cells -of_objects $driver]]
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $port_buffer/A] -buffer_name patch_hold \
+    -net_name patch_hold_net
+}
 detailed_placement -max_displacement $dpl_max_displacement_um
 
 # the wires of every net on a new or moved cell are routed again
