@@ -209,8 +209,8 @@ The revised clock plan was reviewed against the requirements alone.
    * - 26
      - A chip that balances its peers' clock against the block's insertion delay runs about 480 ps of clock path on its own branch that shares nothing with the block's tree, and a 5% derate on it costs some 24 ps at SS and 13.5 ps at FF that neither the block's budgets nor the peers' hold. With that share charged to the block, setup at SS still meets on every interface (by the view check of handoff-2: field 41.5, payload 71.4, patch 59.3, AXI 48.1 ps, each less 24 ps), but hold of the patch interface at FF, 7.3 ps, would miss by about 6 ps.
      - serious
-     - open: the block's port paths are timed to the locked budgets, which do not give the chip's share of variation. Integration notes state the margin that each interface leaves for it, and ``signoff/pending`` lists the patch interface's hold.
-     - view check of ``make handoff`` (handoff-2)
+     - fixed: the ECO puts a delay cell ahead of each patch output's port buffer, which lifts the patch interface's hold at FF by the view to 16.5 ps. Every interface now leaves at least 24 ps of setup at SS and 13.5 ps of hold at FF by the block's view (least 29.8 ps, scan setup, and 15.3 ps, AXI hold), and Integration notes state each margin.
+     - view check of ``make handoff`` (handoff-2 before, handoff-3 after)
    * - 27
      - The plan told the chip to balance the mean over all of the top's registers, while the budgets count from the mean of the port registers, and it gave neither a figure at TT nor a tolerance. A chip balanced to the wrong mean, or off by its own scaling between corners, is late or early at every port by that difference.
      - moderate

@@ -50,9 +50,9 @@ Two checks end ``make handoff``, and each fails on a mismatch:
 * The abstract against the netlist and the final DEF: pin names, directions and count, each pin's layer and shape within 1 nm, the outline, the supply pins and the blockages.
 * The block timed by its own Liberty view at SS and at FF, in a wrapper netlist that instantiates it as a cell, against the routed block in a session of the corner. The wrapper takes the port delays of ``ddu_top_func.sdc``, moved from the reference register to the ``clk`` pin by that register's arrival at the corner, with the same drivers, loads, uncertainty and derates. The worst port slack of each interface (field, payload, patch, AXI, APB and scan, setup and hold) must agree within 5 ps. The table is written to ``build/handoff/view_check.rpt`` (the bank's to ``view_check_bank.rpt``).
 
-The routed block's slack is counted twice there, as sign-off counts it and again without the credit for the clock path that a port register shares with the reference register. A register outside the block shares none of the block's tree, so the view is held to the second figure. In run handoff-2 the top's views agree with the layout within 2.2 ps and the bank's within 1.4 ps. Without the credit every interface still meets its budget at both corners, and the credit is worth at most 15.5 ps (the scan interface's setup at SS). The slack by the view is the margin that each interface leaves for the chip's own variation on the clock path to its peers, which the budgets do not include. The least is the patch interface's hold at FF, 7.3 ps.
+The routed block's slack is counted twice there, as sign-off counts it and again without the credit for the clock path that a port register shares with the reference register. A register outside the block shares none of the block's tree, so the view is held to the second figure. In run handoff-3 the top's views agree with the layout within 2.2 ps and the bank's within 1.4 ps. Without the credit every interface still meets its budget at both corners, and the credit is worth at most 15.5 ps (the scan interface's setup at SS). The slack by the view is the margin that each interface leaves for the chip's own variation on the clock path to its peers, which the budgets do not include. A 5% variation on the chip's branch of about 480 ps at SS and 270 ps at FF takes 24 ps of setup and 13.5 ps of hold. Every interface leaves more, the least being the scan interface's setup at SS (29.8 ps) and the AXI interface's hold at FF (15.3 ps). The patch outputs carry a delay cell each ahead of their port buffers for this margin, which lifted the patch interface's hold at FF by the view from 7.3 ps (handoff-2) to 16.5 ps.
 
-.. list-table:: Top, worst port slack of each interface in ps (handoff-2)
+.. list-table:: Top, worst port slack of each interface in ps (handoff-3)
    :header-rows: 1
 
    * - Interface
@@ -73,16 +73,16 @@ The routed block's slack is counted twice there, as sign-off counts it and again
      - 73.6
      - 73.6
      - 71.4
-     - 24.6
-     - 24.6
-     - 24.8
+     - 24.5
+     - 24.5
+     - 24.7
    * - patch
-     - 61.2
-     - 61.2
-     - 59.3
-     - 14.4
-     - 7.5
-     - 7.3
+     - 61.3
+     - 61.3
+     - 59.4
+     - 16.8
+     - 16.8
+     - 16.5
    * - AXI
      - 49.9
      - 49.9
@@ -416,7 +416,7 @@ Port budgets
 
 A budget applies to inputs and outputs alike, so ``fld_ready`` has an output delay of up to 0.376 ns. The budgets of the block's ports count from the register nearest the mean arrival of ``clk`` (Clocks and resets). Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF, at both levels. The bank's budgets are closed inside the block and concern the chip only where it reuses the bank's own views (Specification, Timing budgets between the levels). The corners, uncertainty and derates of sign-off are given in the Specification (Modes and case analysis, and Targets). The payload bus crosses the block in two register stages and has no reset (Interface, Payload bus).
 
-Sign-off meets every budget of the top, with setup slack of +47.2 ps at SS and hold slack of +10.2 ps at FF in every mode (run top-signoff-2), and flat timing across both levels with each bank's own extraction meets setup by 43.2 ps at SS and hold by 8.4 ps at FF (run top-route-4). Timed by its Liberty view, as the chip sees it, the block leaves the margins of the table in Hand-off views.
+Sign-off meets every budget of the top, with setup slack of +47.2 ps at SS and hold slack of +10.2 ps at FF in every mode (run top-signoff-2, and again in make-signoff-3 on release 1.0), and flat timing across both levels with each bank's own extraction meets setup by 43.2 ps at SS and hold by 8.4 ps at FF (run top-route-4). Timed by its Liberty view, as the chip sees it, the block leaves the margins of the table in Hand-off views.
 
 Power and IR drop
 -----------------
@@ -453,4 +453,4 @@ The following figures are estimates or are not measured yet.
 * The kit gives the SRAM macros a typical timing view only, so the Liberty views of both levels hold the macros' typical timing at SS and FF as at TT. Sign-off derates the macros by 10%, and every path that starts or ends at a macro is an estimate.
 * SRAM power is the figure per macro in Specification, Memories, and the macros' behaviour in simulation is the project's own model of each.
 * Throughput and hit latency are measured by the testbench on the RTL. Sign-off's gate-level simulation runs the bench's runs on the final netlists and checks their results, not these figures. The BIST duration is also measured on the routed netlists (Memory BIST over APB).
-* The views have not been read in a chip's own flow, and the margins of Hand-off views hold only the chip's clock balance and variation, which the budgets leave out.
+* The views have not been read in a chip's own flow. The margins of Hand-off views must hold the chip's clock balance error as well as its variation, which the budgets leave out.
