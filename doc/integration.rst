@@ -416,7 +416,7 @@ Port budgets
 
 A budget applies to inputs and outputs alike, so ``fld_ready`` has an output delay of up to 0.376 ns. The budgets of the block's ports count from the register nearest the mean arrival of ``clk`` (Clocks and resets). Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF, at both levels. The bank's budgets are closed inside the block and concern the chip only where it reuses the bank's own views (Specification, Timing budgets between the levels). The corners, uncertainty and derates of sign-off are given in the Specification (Modes and case analysis, and Targets). The payload bus crosses the block in two register stages and has no reset (Interface, Payload bus).
 
-Sign-off meets every budget of the top, with setup slack of +47.2 ps at SS and hold slack of +10.2 ps at FF in every mode (run top-signoff-2, and again in make-signoff-3 on release 1.0), and flat timing across both levels with each bank's own extraction meets setup by 43.2 ps at SS and hold by 8.4 ps at FF (run top-route-4). Timed by its Liberty view, as the chip sees it, the block leaves the margins of the table in Hand-off views.
+Sign-off meets every budget of the top, with setup slack of +47.2 ps at SS and hold slack of +10.2 ps at FF in every mode (run top-signoff-2, and again in make-signoff-3 on release 1.0), and flat timing across both levels with each bank's own extraction meets setup by 43.1 ps at SS and hold by 8.4 ps at FF (runs top-route-5 and make-signoff-3). Timed by its Liberty view, as the chip sees it, the block leaves the margins of the table in Hand-off views.
 
 Power and IR drop
 -----------------
