@@ -15,7 +15,7 @@ include tools/tools.mk
 
 SIGNOFF ?= signoff
 
-.PHONY: ci signoff bench-top bench-bank model
+.PHONY: ci signoff bench-top bench-bank model replay-proof
 
 # the test command of CI
 ci:
@@ -34,3 +34,7 @@ bench-bank:
 # protocol models, outside CI
 model:
 	$(MAKE) -C formal model
+
+# equivalence of the bank's replay_q mutant, outside CI
+replay-proof:
+	$(MAKE) -C formal replay

@@ -14,6 +14,7 @@ TARGETS_BANK_CHAINS ?= $(BANK_BUILD)/reports/3_2_scan_stitch_chains.rpt
 TARGETS_TOP_STITCH_LOG ?= $(TOP_BUILD)/logs/6_scan_stitch.log
 TARGETS_BANK_FLOORPLAN ?= $(BANK_BUILD)/reports/floorplan.rpt
 TARGETS_TOP_DERIVATION ?= $(TOP_BUILD)/floorplan/derivation.txt
+TARGETS_TOP_SETTINGS ?= flow/ddu_top/settings.tcl
 TARGETS_TOP_START ?= $(TOP_BUILD)/4_scan_swap.odb
 TARGETS_TOP_REGIONS ?= $(TOP_BUILD)/reports/region_utilization.rpt
 TARGETS_BANK_IR ?= build/signoff/ddu_bank/report.json
@@ -54,6 +55,7 @@ targets: $(if $(filter top,$(TARGETS_SKIP)),,$(TARGETS_TOP_REGIONS))
 	  $(call targets_option,top-stitch-log,$(TARGETS_TOP_STITCH_LOG)) \
 	  $(call targets_option,bank-floorplan,$(TARGETS_BANK_FLOORPLAN)) \
 	  $(call targets_option,top-derivation,$(TARGETS_TOP_DERIVATION)) \
+	  $(call targets_option,top-settings,$(TARGETS_TOP_SETTINGS)) \
 	  $(call targets_option,top-regions,$(TARGETS_TOP_REGIONS)) \
 	  --bank-ir $(TARGETS_BANK_IR) --top-ir $(TARGETS_TOP_IR) $(addprefix --skip ,$(TARGETS_SKIP))
 
@@ -84,13 +86,24 @@ targets-selftest:
 	  --bank-floorplan $(TARGETS_CASES)/floorplan.rpt)
 	@$(call targets_case,utilization_top,1,outside: centre 58.4%,--only utilization --skip bank \
 	  --top-regions $(TARGETS_CASES)/region_utilization.rpt --top-summary $(TARGETS_CASES)/top_summary.rpt \
-	  --top-derivation $(TARGETS_CASES)/derivation.txt)
+	  --top-derivation $(TARGETS_CASES)/derivation.txt --top-settings $(TARGETS_CASES)/settings_055.tcl)
 	@$(call targets_case,utilization_top_absent,1,FAIL utilization_top not measured,--only utilization --skip bank \
 	  --top-regions $(TARGETS_CASES)/absent.rpt --top-summary $(TARGETS_CASES)/top_summary.rpt \
-	  --top-derivation $(TARGETS_CASES)/derivation.txt)
+	  --top-derivation $(TARGETS_CASES)/derivation.txt --top-settings $(TARGETS_CASES)/settings_055.tcl)
 	@$(call targets_case,band_height,1,FAIL band_height band 51.56 um,--only utilization --skip bank \
 	  --top-regions $(TARGETS_CASES)/region_utilization.rpt --top-summary $(TARGETS_CASES)/top_summary.rpt \
-	  --top-derivation $(TARGETS_CASES)/derivation.txt)
+	  --top-derivation $(TARGETS_CASES)/derivation.txt --top-settings $(TARGETS_CASES)/settings_055.tcl)
+# a band sized for 70% of the tracks fails at the floorplan's 55%, and passes where the settings allow 70%
+	@$(call targets_case,band_height_at_70,1,FAIL band_height band 54.81 um,\
+	  --only utilization --skip bank --top-regions $(TARGETS_CASES)/region_utilization_good.rpt \
+	  --top-summary $(TARGETS_CASES)/top_summary.rpt --top-derivation $(TARGETS_CASES)/derivation_70.txt \
+	  --top-settings $(TARGETS_CASES)/settings_055.tcl)
+	@$(call targets_case,band_height_share_070,0,PASS band_height band 54.81 um,--only utilization --skip bank \
+	  --top-regions $(TARGETS_CASES)/region_utilization_good.rpt --top-summary $(TARGETS_CASES)/top_summary.rpt \
+	  --top-derivation $(TARGETS_CASES)/derivation_70.txt --top-settings $(TARGETS_CASES)/settings_070.tcl)
+	@$(call targets_case,band_height_no_share,1,FAIL band_height not measured: no fp_track_share,--only utilization \
+	  --skip bank --top-regions $(TARGETS_CASES)/region_utilization_good.rpt --top-summary $(TARGETS_CASES)/top_summary.rpt \
+	  --top-derivation $(TARGETS_CASES)/derivation_70.txt --top-settings $(TARGETS_CASES)/settings_no_share.tcl)
 	@$(call targets_case,ir_drop,1,FAIL ir_drop bank 1.200%,--only ir_drop \
 	  --bank-ir $(TARGETS_CASES)/ir_bank.json --top-ir $(TARGETS_CASES)/ir_top.json)
 	@$(call targets_case,ir_drop_top,1,FAIL ir_drop top not measured,--only ir_drop \

@@ -82,3 +82,64 @@ model.$(1): | $(BUILD)
 endef
 
 $(foreach r,$(runs),$(eval $(call run_template,$(r))))
+
+# replay control of the bank against its replay_q mutant: sby task, expected result
+# the two wrong mutants must each fail on the ports, so the miter is seen to tell a real difference
+SBY ?= sby
+BANK_RTL ?= ../rtl/ddu_bank.sv
+
+replay_q_at_1.expect := PASS
+replay_q_at_0.expect := FAIL
+stale_q_at_0.expect := FAIL
+
+replay_tasks := replay_q_at_1 replay_q_at_0 stale_q_at_0
+replay_runs := replay_extract replay_extract_changed $(replay_tasks:%=replay_%)
+
+.PHONY: replay $(replay_runs:%=replay.%)
+
+replay: $(replay_runs:%=replay.%)
+	@cat $(replay_runs:%=$(BUILD)/%.result)
+	@! grep -q '^FAIL' $(replay_runs:%=$(BUILD)/%.result)
+
+# the miter's copy of the replay control, from its replay assign to the end of its register block
+replay_block = awk '/^  assign replay    = /{on=1} on{print} on && /^  end$$/{exit}' $(1)
+
+replay.replay_extract: | $(BUILD)
+	rm -f $(BUILD)/replay_extract.result
+	$(call replay_block,replay.sv) > $(BUILD)/replay_extract.miter.sv
+	$(call replay_block,$(BANK_RTL)) > $(BUILD)/replay_extract.bank.sv
+	lines=$$(wc -l < $(BUILD)/replay_extract.miter.sv); \
+	if [ $$lines -gt 0 ] && diff $(BUILD)/replay_extract.miter.sv $(BUILD)/replay_extract.bank.sv > $(BUILD)/replay_extract.diff; \
+	then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict replay_extract: $$lines lines of replay.sv against $(BANK_RTL), expected equal" > $(BUILD)/replay_extract.result; \
+	cat $(BUILD)/replay_extract.result
+
+# one changed line of the bank must be seen
+replay.replay_extract_changed: | $(BUILD)
+	rm -f $(BUILD)/replay_extract_changed.result
+	sed 's/(phase_q == 2.d2)/(phase_q == 2'"'"'d1)/' $(BANK_RTL) > $(BUILD)/replay_extract_changed.rtl.sv
+	$(call replay_block,replay.sv) > $(BUILD)/replay_extract_changed.miter.sv
+	$(call replay_block,$(BUILD)/replay_extract_changed.rtl.sv) > $(BUILD)/replay_extract_changed.bank.sv
+	changed=$$(diff $(BUILD)/replay_extract_changed.miter.sv $(BUILD)/replay_extract_changed.bank.sv | grep -c '^>'); \
+	if [ $$changed -eq 1 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict replay_extract_changed: $$changed changed line seen, expected 1" > $(BUILD)/replay_extract_changed.result; \
+	cat $(BUILD)/replay_extract_changed.result
+
+# a run expected to fail must fail on the ports assertion with a counterexample
+define replay_template
+replay.replay_$(1): | $(BUILD)
+	rm -f $(BUILD)/replay_$(1).result
+	start=$$$$(date +%s); \
+	timeout $(SECONDS_LIMIT) $(SBY) -f -d $(BUILD)/replay_$(1) replay.sby $(1) > $(BUILD)/replay_$(1).log 2>&1; \
+	status=$$$$?; \
+	seconds=$$$$(( $$$$(date +%s) - start )); \
+	result=$$$$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' $(BUILD)/replay_$(1).log); \
+	detail=$$$$(grep -o -e 'successful proof by k-induction' -e 'failed assertion replay_miter.ports .* step [0-9]*' \
+	  $(BUILD)/replay_$(1).log | head -1 | sed 's/ at replay.sv:[0-9.-]*//'); \
+	if [ "$$$$result" = "$($(1).expect)" ] && [ -n "$$$$detail" ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$$$verdict replay_$(1): sby $$$${result:-no result}, exit $$$$status, $$$${detail:-no proof or port counterexample}, $$$$seconds s, expected $($(1).expect)" \
+	  > $(BUILD)/replay_$(1).result; \
+	cat $(BUILD)/replay_$(1).result
+endef
+
+$(foreach t,$(replay_tasks),$(eval $(call replay_template,$(t))))

@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from flowlib import read_settings
+
 SLVT_LIMIT = 0.25
 SRAM_SLACK_PS = 40.0
 BALANCE = 0.10
@@ -16,7 +18,6 @@ BANK_UTILIZATION = 54.0
 BANK_UTILIZATION_TOLERANCE = 1.0
 TOP_UTILIZATION = 46.0
 TOP_UTILIZATION_TOLERANCE = 5.0
-BAND_TRACK_SHARE = 0.70
 BAND_TRACKS_PER_UM = 35.35
 IR_DROP_PCT = 3.0
 REGION_COLUMNS = ["region", "cells_um2", "free_um2", "utilization"]
@@ -500,7 +501,7 @@ def check_utilization(result, options, levels):
                                                                              for region, value in placed), path)
     except NotMeasured as error:
         result.info("utilization_top_placed", str(error), path)
-    check_band(result, options.top_derivation)
+    check_band(result, options.top_derivation, options.top_settings)
 
 
 def start_regions(path):
@@ -523,24 +524,43 @@ def start_regions(path):
     return regions
 
 
-def check_band(result, path):
+def track_share(path):
+    """The floorplan's own share of the band's tracks for the long nets."""
+    if not os.path.isfile(path):
+        raise NotMeasured(f"not measured: no {path}")
+    value = read_settings(path).get("fp_track_share")
     try:
+        share = float(value)
+    except (TypeError, ValueError):
+        raise NotMeasured(f"not measured: no fp_track_share in {path}")
+    if not 0 < share <= 1:
+        raise NotMeasured(f"not measured: fp_track_share {value} in {path} is not a share")
+    return share
+
+
+def check_band(result, path, settings):
+    paths = f"{path}, {settings}"
+    try:
+        share = track_share(settings)
         text = read(path)
         crossings = [int(value) for value in re.findall(r"^\s+across the channel .*: (\d+)$", text, re.M)]
         band = re.search(r"^\s+\d+ nets / .* band ([\d.]+) um", text, re.M)
         if not crossings or not band:
             raise NotMeasured(f"not measured: no channel nets or band in {path}")
     except NotMeasured as error:
-        result.report("band_height", False, str(error), path)
+        result.report("band_height", False, str(error), paths)
         return
-    needed = max(crossings) / (BAND_TRACK_SHARE * BAND_TRACKS_PER_UM)
+    nets = max(crossings)
+    needed = nets / (share * BAND_TRACKS_PER_UM)
     height = float(band.group(1))
     die = re.search(r"^die [\d.]+ x ([\d.]+) um", text, re.M)
     bank = re.search(r"^bank abstract \S+ [\d.]+ x ([\d.]+) um", text, re.M)
     built = float(die.group(1)) - float(bank.group(1)) if die and bank else height
+    used = nets / (min(height, built) * BAND_TRACKS_PER_UM) if min(height, built) > 0 else float("inf")
     good = min(height, built) >= needed - 0.005
-    result.report("band_height", good, f"band {height:.2f} um, die less bank {built:.2f} um, needs {needed:.2f} um for "
-                  f"{max(crossings)} nets at {100 * BAND_TRACK_SHARE:.0f}% of {BAND_TRACKS_PER_UM} tracks per um", path)
+    result.report("band_height", good, f"band {height:.2f} um, die less bank {built:.2f} um, {nets} nets on "
+                  f"{100 * used:.1f}% of its {BAND_TRACKS_PER_UM} tracks per um, needs {needed:.2f} um "
+                  f"(limit {100 * share:g}%, fp_track_share)", paths)
 
 
 def ir_drop(path):
@@ -602,6 +622,7 @@ def main():
     parser.add_argument("--top-stitch-log")
     parser.add_argument("--bank-floorplan")
     parser.add_argument("--top-derivation")
+    parser.add_argument("--top-settings", default="flow/ddu_top/settings.tcl", help="the settings with fp_track_share")
     parser.add_argument("--bank-ir", default="build/signoff/ddu_bank/report.json")
     parser.add_argument("--top-ir", default="build/signoff/ddu_top/report.json")
     parser.add_argument("--skip", action="append", default=[], choices=["bank", "top"], help="a level left out")
