@@ -1,5 +1,27 @@
 import gzip
 import re
+import sys
+
+# the head of a generator's failure message; each generator sets its own
+failure_title = "FAILED"
+
+
+def fail(what, lines=()):
+    print(f"{failure_title}: {what}", file=sys.stderr)
+    lines = list(lines)
+    for line in lines[:20]:
+        print(f"  {line}", file=sys.stderr)
+    if len(lines) > 20:
+        print(f"  ... and {len(lines) - 20} more", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_text(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        fail(f"cannot read {path}", [str(error)])
 
 
 def read_settings(path):
@@ -117,3 +139,8 @@ def snap_up(value, grid):
     if steps * grid < value - 1e-9:
         steps += 1
     return round(steps * grid, 6)
+
+
+def is_hold_buffer(name):
+    """A hold buffer, by the name that hold repair and the eco give the buffers they insert."""
+    return re.match(r"hold[0-9]", name) is not None

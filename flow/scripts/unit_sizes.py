@@ -9,28 +9,13 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from flowlib import read_lef_macros, read_pin_directions  # noqa: E402
+import flowlib  # noqa: E402
+from flowlib import fail, read_lef_macros, read_pin_directions, read_text  # noqa: E402
+
+flowlib.failure_title = "UNIT SIZES FAILED"
 
 FLOP = re.compile(r"^(DFF|SDF)")
 GATE = re.compile(r"^_\d+_$")
-
-
-def fail(what, lines=()):
-    print(f"UNIT SIZES FAILED: {what}", file=sys.stderr)
-    lines = list(lines)
-    for line in lines[:20]:
-        print(f"  {line}", file=sys.stderr)
-    if len(lines) > 20:
-        print(f"  ... and {len(lines) - 20} more", file=sys.stderr)
-    sys.exit(1)
-
-
-def read_text(path):
-    try:
-        with open(path) as handle:
-            return handle.read()
-    except OSError as error:
-        fail(f"cannot read {path}", [str(error)])
 
 
 def read_netlist(path, top):
