@@ -17,6 +17,10 @@ TARGETS_TOP_DERIVATION ?= $(TOP_BUILD)/floorplan/derivation.txt
 TARGETS_TOP_SETTINGS ?= flow/ddu_top/settings.tcl
 TARGETS_TOP_START ?= $(TOP_BUILD)/4_scan_swap.odb
 TARGETS_TOP_REGIONS ?= $(TOP_BUILD)/reports/region_utilization.rpt
+TARGETS_BANK_DEF ?= $(BANK_BUILD)/6_final.def
+TARGETS_TOP_DEF ?= $(TOP_BUILD)/15_final.def
+TARGETS_BANK_ROUTE ?= $(BANK_BUILD)/reports/5_1_grt_route.rpt
+TARGETS_TOP_ROUTE ?= $(TOP_BUILD)/reports/10_grt_route.rpt
 TARGETS_BANK_IR ?= build/signoff/ddu_bank/report.json
 TARGETS_TOP_IR ?= build/signoff/ddu_top/report.json
 # levels left out, bank or top; their items print as not checked
@@ -57,6 +61,10 @@ targets: $(if $(filter top,$(TARGETS_SKIP)),,$(TARGETS_TOP_REGIONS))
 	  $(call targets_option,top-derivation,$(TARGETS_TOP_DERIVATION)) \
 	  $(call targets_option,top-settings,$(TARGETS_TOP_SETTINGS)) \
 	  $(call targets_option,top-regions,$(TARGETS_TOP_REGIONS)) \
+	  $(call targets_option,bank-def,$(TARGETS_BANK_DEF)) \
+	  $(call targets_option,top-def,$(TARGETS_TOP_DEF)) \
+	  $(call targets_option,bank-route,$(TARGETS_BANK_ROUTE)) \
+	  $(call targets_option,top-route,$(TARGETS_TOP_ROUTE)) \
 	  --bank-ir $(TARGETS_BANK_IR) --top-ir $(TARGETS_TOP_IR) $(addprefix --skip ,$(TARGETS_SKIP))
 
 # each bad case must fail with its message, and a left-out level must not fail
@@ -64,8 +72,18 @@ targets_case = $(TARGETS_CHECK) $(4) > $(TARGETS_OUT)/selftest_$(1).log; status=
   cat $(TARGETS_OUT)/selftest_$(1).log; test $$status -eq $(2) && grep -qF '$(3)' $(TARGETS_OUT)/selftest_$(1).log \
   || { echo "targets-selftest: $(1) did not end as expected"; exit 1; }
 
+# a final DEF of COUNT cells, the first HOLD of them hold buffers, since a case over the cell limits is too long to keep
+targets_def = awk -v count=$(2) -v hold=$(3) 'BEGIN { print "VERSION 5.8 ;"; print "DESIGN limit ;"; \
+  print "UNITS DISTANCE MICRONS 1000 ;"; print "COMPONENTS " count " ;"; for (i = 1; i <= count; i++) \
+  print "    - " (i <= hold ? "hold" i " HB1xp67_ASAP7_75t_R" : "_" i "_ INVx1_ASAP7_75t_R") " + PLACED ( 0 0 ) N ;"; \
+  print "END COMPONENTS"; print "END DESIGN" }' > $(TARGETS_OUT)/$(1).def
+
 targets-selftest:
 	@mkdir -p $(TARGETS_OUT)
+	@$(call targets_def,bank_at_limit,23500,1500)
+	@$(call targets_def,bank_over_limit,23501,1501)
+	@$(call targets_def,top_at_limit,40000,3000)
+	@$(call targets_def,top_over_limit,40001,3001)
 	@$(call targets_case,slvt,1,FAIL slvt_bank 30.00% SLVT,--only slvt --skip top --bank-summary $(TARGETS_CASES)/summary.rpt)
 	@$(call targets_case,sram_slack,1,FAIL sram_slack_bank worst setup slack in 30.0 ps,--only sram_slack --skip top \
 	  --bank-sram-in $(TARGETS_CASES)/sram_in.rpt --bank-sram-out $(TARGETS_CASES)/sram_out.rpt)
@@ -110,4 +128,34 @@ targets-selftest:
 	  --bank-ir $(TARGETS_CASES)/ir_bank.json --top-ir $(TARGETS_CASES)/absent.json)
 	@$(call targets_case,skip,0,SKIP sram_slack_top not checked,--only sram_slack --skip top \
 	  --bank-sram-in $(TARGETS_CASES)/sram_out.rpt --bank-sram-out $(TARGETS_CASES)/sram_out.rpt)
+	@$(call targets_case,cells_at_limit,0,PASS cells_block 134000 cells,--only cells --only hold_buffers \
+	  --bank-def $(TARGETS_OUT)/bank_at_limit.def --top-def $(TARGETS_OUT)/top_at_limit.def)
+	@$(call targets_case,cells_bank,1,FAIL cells_bank 23501 cells,--only cells --skip top \
+	  --bank-def $(TARGETS_OUT)/bank_over_limit.def)
+	@$(call targets_case,cells_top,1,FAIL cells_top 40001 cells,--only cells --skip bank \
+	  --top-def $(TARGETS_OUT)/top_over_limit.def)
+	@$(call targets_case,cells_block,1,FAIL cells_block 134001 cells,--only cells \
+	  --bank-def $(TARGETS_OUT)/bank_at_limit.def --top-def $(TARGETS_OUT)/top_over_limit.def)
+	@$(call targets_case,cells_rule,0,PASS hold_buffers_bank 2 hold buffers (hold*) of 7 cells,--only cells \
+	  --only hold_buffers --skip top --bank-def $(TARGETS_CASES)/final/bank.def)
+	@$(call targets_case,cells_summary,1,does not agree with $(TARGETS_CASES)/final/reports/top_summary.rpt: cells 3 against 4,\
+	  --only cells --skip bank --top-def $(TARGETS_CASES)/final/top.def)
+	@$(call targets_case,cells_cut,1,FAIL cells_bank not measured: no complete COMPONENTS section,--only cells \
+	  --skip top --bank-def $(TARGETS_CASES)/final/cut.def)
+	@$(call targets_case,cells_block_absent,1,FAIL cells_block not measured,--only cells \
+	  --bank-def $(TARGETS_CASES)/final/bank.def --top-def $(TARGETS_CASES)/final/absent.def)
+	@$(call targets_case,hold_buffers_bank,1,FAIL hold_buffers_bank 1501 hold buffers,--only hold_buffers --skip top \
+	  --bank-def $(TARGETS_OUT)/bank_over_limit.def)
+	@$(call targets_case,hold_buffers_top,1,FAIL hold_buffers_top 3001 hold buffers,--only hold_buffers --skip bank \
+	  --top-def $(TARGETS_OUT)/top_over_limit.def)
+	@$(call targets_case,hold_buffers_other,1,FAIL hold_buffers_top not measured: ddu_lane,--only hold_buffers \
+	  --skip bank --top-def $(TARGETS_CASES)/final/other.def)
+	@$(call targets_case,overflow_top,1,FAIL overflow_top the last of 2 global routes ends with an overflow of 3,\
+	  --only overflow --skip bank --top-route $(TARGETS_CASES)/route_top.rpt)
+	@$(call targets_case,overflow_bank,1,FAIL overflow_bank not measured: no congestion report,--only overflow \
+	  --skip top --bank-route $(TARGETS_CASES)/route_cut.rpt)
+	@$(call targets_case,overflow_unread,1,FAIL overflow_bank not measured: the last Total row,--only overflow \
+	  --skip top --bank-route $(TARGETS_CASES)/route_unread.rpt)
+	@$(call targets_case,overflow_absent,1,FAIL overflow_top not measured: no,--only overflow --skip bank \
+	  --top-route $(TARGETS_CASES)/absent.rpt)
 	@echo "targets-selftest: every bad case failed with its message"

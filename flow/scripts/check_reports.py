@@ -169,12 +169,17 @@ def check_electrical(paths):
         print(f"electrical: no slew, capacitance or fanout violation in {path}")
 
 
+def route_overflow(lines):
+    """The Total rows of the congestion reports of a global route log, and the overflow of the last, or None."""
+    totals = [line.split() for line in lines if line.startswith("Total ")]
+    return totals, int(totals[-1][-1]) if totals else None
+
+
 def check_overflow(paths, most):
     for path in paths:
-        totals = [line.split() for line in read(path) if line.startswith("Total ")]
+        totals, overflow = route_overflow(read(path))
         if not totals:
             fail(f"{path} holds no congestion report of a global route", [])
-        overflow = int(totals[-1][-1])
         if overflow > most:
             fail(f"the last global route in {path} ends with overflow", [" ".join(totals[-1])])
         if overflow:

@@ -2,13 +2,17 @@
 """Targets of the specification that sign-off does not measure, read from the
 flow's reports and netlists of the bank and the top."""
 import argparse
+import collections
+import functools
 import glob
 import json
 import os
 import re
 import sys
 
-from flowlib import read_settings
+from check_reports import route_overflow
+from defread import read_def_text
+from flowlib import is_hold_buffer, read_settings
 
 SLVT_LIMIT = 0.25
 SRAM_SLACK_PS = 40.0
@@ -22,10 +26,17 @@ BAND_TRACKS_PER_UM = 35.35
 IR_DROP_PCT = 3.0
 REGION_COLUMNS = ["region", "cells_um2", "free_um2", "utilization"]
 BANKS = 4
+CELLS = {"bank": 23500, "top": 40000}
+CELLS_BLOCK = 134000
+HOLD_BUFFERS = {"bank": 1500, "top": 3000}
 
 SRAM_READ_PINS = {"fakeram_256x128": "rd_out", "fakeram7_64x256": "rd_out", "fakeregfile_128x64": "rdata_out"}
 BANK_SRAMS = {"fakeram_256x128"}
 TOP_SRAMS = {"u_slot_ram.u_macro": "fakeram7_64x256", "u_patch_ram.u_macro": "fakeregfile_128x64"}
+MACRO_MASTERS = set(SRAM_READ_PINS) | {"ddu_bank"}
+KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+TAP_MASTERS = re.compile(r"^TAPCELL")
+FILL_MASTERS = re.compile(r"^(FILLER|DECAP)")
 FLOP_MASTERS = re.compile(r"^(SDFH|DFFHQN)")
 # hold buffers count as buffers
 BUFFER_MASTERS = re.compile(r"^(BUF|HB)")
@@ -595,6 +606,129 @@ def check_ir(result, options, levels):
                   paths)
 
 
+@functools.lru_cache(maxsize=None)
+def final_cells(path):
+    """Cells, taps, fill, macros and hold buffers among the components of a final DEF, and the stage summary that
+    agrees with them, if there is one."""
+    if not path or not os.path.isfile(path):
+        raise NotMeasured(f"not measured: no {path or 'file given'}")
+    lines = []
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            lines.append(line)
+            if line.startswith("END COMPONENTS"):
+                break
+        else:
+            raise NotMeasured(f"not measured: no complete COMPONENTS section in {path}")
+    text = "".join(lines)
+    declared = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
+    try:
+        components = read_def_text(text).components
+    except (IndexError, ValueError):
+        raise NotMeasured(f"not measured: a line of {path} cannot be read")
+    if not declared or int(declared.group(1)) != len(components):
+        raise NotMeasured(f"not measured: {path} declares {declared.group(1) if declared else 'no'} components "
+                          f"and lists {len(components)}")
+
+    counts = collections.Counter()
+    unknown = set()
+    for name, (master, _, _) in components.items():
+        if master in MACRO_MASTERS:
+            counts["macros"] += 1
+        elif not KIT_CELL.search(master):
+            unknown.add(master)
+        elif TAP_MASTERS.match(master):
+            counts["taps"] += 1
+        elif FILL_MASTERS.match(master):
+            counts["fill"] += 1
+        else:
+            counts["cells"] += 1
+            counts["hold"] += is_hold_buffer(name)
+    if unknown:
+        raise NotMeasured(f"not measured: {', '.join(sorted(unknown))} in {path} is neither a cell of the kit "
+                          f"nor a known macro")
+    if not counts["cells"]:
+        raise NotMeasured(f"not measured: no cells in {path}")
+
+    # the stage summary counts the same cells from the database, so a difference means a rule here is wrong
+    stem = os.path.splitext(os.path.basename(path))[0]
+    summary = os.path.join(os.path.dirname(path), "reports", f"{stem}_summary.rpt")
+    if not os.path.isfile(summary):
+        return counts, None
+    reported = {}
+    for line in read(summary).splitlines():
+        words = line.split()
+        if len(words) == 2 and words[0] in ("cells", "taps", "macros", "fill") and words[1].isdigit():
+            reported[words[0]] = int(words[1])
+    if "cells" not in reported:
+        raise NotMeasured(f"not measured: no cells in {summary}")
+    different = [f"{key} {counts[key]} against {value}" for key, value in reported.items() if counts[key] != value]
+    if different:
+        raise NotMeasured(f"not measured: {path} does not agree with {summary}: {', '.join(different)}")
+    return counts, summary
+
+
+def check_cells(result, options, levels):
+    counts = {}
+    for level, path in (("bank", options.bank_def), ("top", options.top_def)):
+        name = f"cells_{level}"
+        if level not in levels:
+            result.skip(name, level)
+            continue
+        try:
+            figures, summary = final_cells(path)
+        except NotMeasured as error:
+            result.report(name, False, str(error), path)
+            continue
+        counts[level] = figures["cells"]
+        agreed = f"as {os.path.basename(summary)} counts them" if summary else "no stage summary to compare"
+        result.report(name, figures["cells"] <= CELLS[level], f"{figures['cells']} cells without taps, fill and "
+                      f"{figures['macros']} macros, {agreed} (limit {CELLS[level]})", path)
+    if len(levels) < 2:
+        result.skip("cells_block", "bank" if "bank" not in levels else "top")
+    elif len(counts) < 2:
+        result.report("cells_block", False, "not measured: a level has no cell count", "-")
+    else:
+        cells = BANKS * counts["bank"] + counts["top"]
+        result.report("cells_block", cells <= CELLS_BLOCK, f"{cells} cells, {BANKS} banks of {counts['bank']} and "
+                      f"the top's {counts['top']} (limit {CELLS_BLOCK})", f"{options.bank_def}, {options.top_def}")
+
+
+def check_hold_buffers(result, options, levels):
+    for level, path in (("bank", options.bank_def), ("top", options.top_def)):
+        name = f"hold_buffers_{level}"
+        if level not in levels:
+            result.skip(name, level)
+            continue
+        try:
+            figures, _ = final_cells(path)
+        except NotMeasured as error:
+            result.report(name, False, str(error), path)
+            continue
+        result.report(name, figures["hold"] <= HOLD_BUFFERS[level], f"{figures['hold']} hold buffers (hold*) of "
+                      f"{figures['cells']} cells (limit {HOLD_BUFFERS[level]})", path)
+
+
+def check_overflow(result, options, levels):
+    for level, path in (("bank", options.bank_route), ("top", options.top_route)):
+        name = f"overflow_{level}"
+        if level not in levels:
+            result.skip(name, level)
+            continue
+        try:
+            totals, overflow = route_overflow(read(path).splitlines())
+            if not totals:
+                raise NotMeasured(f"not measured: no congestion report of a global route in {path}")
+        except (IndexError, ValueError):
+            result.report(name, False, f"not measured: the last Total row of {path} ends in no number", path)
+            continue
+        except NotMeasured as error:
+            result.report(name, False, str(error), path)
+            continue
+        result.report(name, overflow == 0, f"the last of {len(totals)} global routes ends with an overflow of "
+                      f"{overflow} (limit 0)", path)
+
+
 CHECKS = {
     "slvt": check_slvt,
     "sram_slack": check_sram_slack,
@@ -602,6 +736,9 @@ CHECKS = {
     "scan_balance": check_scan,
     "utilization": check_utilization,
     "ir_drop": check_ir,
+    "cells": check_cells,
+    "hold_buffers": check_hold_buffers,
+    "overflow": check_overflow,
 }
 
 
@@ -623,6 +760,10 @@ def main():
     parser.add_argument("--bank-floorplan")
     parser.add_argument("--top-derivation")
     parser.add_argument("--top-settings", default="flow/ddu_top/settings.tcl", help="the settings with fp_track_share")
+    parser.add_argument("--bank-def", help="the final database, else 6_final.def")
+    parser.add_argument("--top-def", help="else 15_final.def")
+    parser.add_argument("--bank-route", help="the global route's report, else 5_1_grt_route.rpt")
+    parser.add_argument("--top-route", help="else 10_grt_route.rpt")
     parser.add_argument("--bank-ir", default="build/signoff/ddu_bank/report.json")
     parser.add_argument("--top-ir", default="build/signoff/ddu_top/report.json")
     parser.add_argument("--skip", action="append", default=[], choices=["bank", "top"], help="a level left out")
@@ -640,6 +781,10 @@ def main():
     options.top_stitch_log = options.top_stitch_log or os.path.join(options.top_build, "logs", "6_scan_stitch.log")
     options.bank_floorplan = options.bank_floorplan or os.path.join(options.bank_reports, "floorplan.rpt")
     options.top_derivation = options.top_derivation or os.path.join(options.top_build, "floorplan", "derivation.txt")
+    options.bank_def = options.bank_def or os.path.join(options.bank_build, "6_final.def")
+    options.top_def = options.top_def or os.path.join(options.top_build, "15_final.def")
+    options.bank_route = options.bank_route or os.path.join(options.bank_reports, "5_1_grt_route.rpt")
+    options.top_route = options.top_route or os.path.join(options.top_reports, "10_grt_route.rpt")
     levels = [level for level in ("bank", "top") if level not in options.skip]
     result = Result()
     for name, check in CHECKS.items():
