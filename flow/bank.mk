@@ -47,6 +47,7 @@ BANK_ENV = FLOW_SETTINGS=$(BANK_SETTINGS) FLOW_SDC=$(BANK_SDC) FLOW_LIBS="$(BANK
 # from the clock tree on, every mode is timed and repaired at the slow and the fast corner
 BANK_MODES := func mbist shift
 BANK_SCENE_ENV = FLOW_MODES="$(BANK_MODES)" FLOW_CORNERS="slow fast" FLOW_LIBS_slow="$(BANK_LIBS)" FLOW_LIBS_fast="$(BANK_LIBS_FAST)"
+BANK_SCAN_ORDER := flow/common/scan_order.tcl flow/common/scan_procs.tcl
 BANK_REPORTING := flow/common/stage_report.tcl flow/common/cell_report.tcl flow/common/clock_report.tcl \
   flow/common/supply_report.tcl
 
@@ -110,7 +111,7 @@ $(eval $(call bank_stage,3_3_detail_place,flow/common/detail_place.tcl,$(BANK_OU
 # a global route this far off the period is not taken on to detailed routing
 BANK_ROUTE_FLOORS := --setup-floor -25 --hold-floor -5
 
-$(eval $(call bank_stage,4_1_cts,flow/common/cts.tcl,$(BANK_OUT)/3_3_detail_place.odb,$(BANK_REPORTING),\
+$(eval $(call bank_stage,4_1_cts,flow/common/cts.tcl,$(BANK_OUT)/3_3_detail_place.odb,$(BANK_REPORTING) $(BANK_SCAN_ORDER),\
   $(BANK_SCENE_ENV) CLOCK_TREE_BUILT=0,$(BANK_CHECK) supply $(BANK_OUT)/reports/4_1_cts_supply.rpt))
 $(eval $(call bank_stage,5_1_grt,flow/common/global_route.tcl,$(BANK_OUT)/4_1_cts.odb,$(BANK_REPORTING),\
   $(BANK_SCENE_ENV) CLOCK_TREE_BUILT=1,$(BANK_CHECK) supply $(BANK_OUT)/reports/5_1_grt_supply.rpt && \
@@ -118,7 +119,9 @@ $(eval $(call bank_stage,5_1_grt,flow/common/global_route.tcl,$(BANK_OUT)/4_1_ct
   $(BANK_CHECK) slack $(BANK_OUT)/reports/5_1_grt_summary.rpt $(BANK_ROUTE_FLOORS)))
 $(eval $(call bank_stage,5_2_route,flow/common/detail_route.tcl,$(BANK_OUT)/5_1_grt.odb,,\
   $(BANK_SCENE_ENV) CLOCK_TREE_BUILT=1,$(BANK_CHECK) drc $(BANK_OUT)/reports/5_2_route_drc.rpt))
-$(eval $(call bank_stage,6_1_fill,flow/common/fill.tcl,$(BANK_OUT)/5_2_route.odb,flow/common/supply_report.tcl,\
+$(eval $(call bank_stage,5_3_eco,flow/common/eco.tcl,$(BANK_OUT)/5_2_route.odb,$(BANK_REPORTING) flow/common/eco_reroute.tcl,\
+  $(BANK_SCENE_ENV) CLOCK_TREE_BUILT=1,$(BANK_CHECK) drc $(BANK_OUT)/reports/5_3_eco_drc.rpt))
+$(eval $(call bank_stage,6_1_fill,flow/common/fill.tcl,$(BANK_OUT)/5_3_eco.odb,flow/common/supply_report.tcl,\
   $(BANK_SCENE_ENV) CLOCK_TREE_BUILT=1,$(BANK_CHECK) supply $(BANK_OUT)/reports/6_1_fill_supply.rpt))
 $(eval $(call bank_stage,6_final,flow/common/final.tcl,$(BANK_OUT)/6_1_fill.odb,$(BANK_REPORTING),\
   $(BANK_SCENE_ENV) CLOCK_TREE_BUILT=1,$(BANK_CHECK) drc $(BANK_OUT)/reports/6_final_drc.rpt))

@@ -80,7 +80,7 @@ $(eval $(call top_stage,2_pdn,pdn,$(TOP_BUILD)/1_floorplan.odb,1_floorplan))
 $(eval $(call top_stage,3_pins,pins,$(TOP_BUILD)/2_pdn.odb $(TOP_GEOMETRY),2_pdn))
 $(eval $(call top_stage,4_scan_swap,scan_swap,$(TOP_BUILD)/3_pins.odb,3_pins))
 $(eval $(call top_stage,5_global_place,global_place,$(TOP_BUILD)/4_scan_swap.odb,4_scan_swap))
-$(eval $(call top_stage,6_scan_stitch,scan_stitch,$(TOP_BUILD)/5_global_place.odb,5_global_place))
+$(eval $(call top_stage,6_scan_stitch,scan_stitch,$(TOP_BUILD)/5_global_place.odb flow/common/scan_procs.tcl,5_global_place))
 $(eval $(call top_stage,7_detail_place,detail_place,$(TOP_BUILD)/6_scan_stitch.odb,6_scan_stitch))
 $(eval $(call top_stage,8_report,report,$(TOP_BUILD)/7_detail_place.odb,7_detail_place))
 
@@ -131,12 +131,12 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1).sha
 	  || { tail -40 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-$(eval $(call top_scene_stage,9_cts,cts,$(TOP_BUILD)/7_detail_place.odb $(TOP_BANK_LIB_FAST),7_detail_place,0))
+$(eval $(call top_scene_stage,9_cts,cts,$(TOP_BUILD)/7_detail_place.odb $(TOP_BANK_LIB_FAST) flow/common/scan_order.tcl flow/common/scan_procs.tcl,7_detail_place,0))
 $(eval $(call top_scene_stage,10_grt,global_route,$(TOP_BUILD)/9_cts.odb,9_cts,1))
 $(eval $(call top_scene_stage,11_route,detail_route,$(TOP_BUILD)/10_grt.odb,10_grt,1))
 $(eval $(call top_scene_stage,12_fill,fill,$(TOP_BUILD)/11_route.odb flow/common/supply_report.tcl,11_route,1))
 $(eval $(call top_scene_stage,13_final,final,$(TOP_BUILD)/12_fill.odb,12_fill,1))
-$(eval $(call top_scene_stage,14_eco,eco,$(TOP_BUILD)/13_final.odb $(TOP_BUILD)/13_final.spef flow/common/supply_report.tcl,13_final,1,\
+$(eval $(call top_scene_stage,14_eco,eco,$(TOP_BUILD)/13_final.odb $(TOP_BUILD)/13_final.spef flow/common/supply_report.tcl flow/common/eco_reroute.tcl,13_final,1,\
   ECO_SPEF=$(TOP_BUILD)/13_final.spef))
 $(eval $(call top_scene_stage,15_final,final,$(TOP_BUILD)/14_eco.odb,14_eco,1))
 

@@ -71,6 +71,8 @@ source flow/common/modes.tcl
 estimate_parasitics -placement
 source flow/common/clock_report.tcl
 file rename -force $reports/${stage}_clock.rpt $reports/${stage}_clock_tree.rpt
+source flow/common/scan_order.tcl
+estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
 

@@ -2,7 +2,9 @@ source flow/common/open.tcl
 unset_dont_use [dict values $scan_flop_map]
 
 # without the routability pass the corners of the sram pin columns overflow at global route
-global_placement -timing_driven -routability_driven -density $place_density
+# buffers and sizes are left to the repair on the final placement: those of the placer's own passes
+# stood on cells that were still moving, and took a third more cells for the same slack
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
 
 estimate_parasitics -placement
 report_worst_slack -max > $reports/${stage}_slack.rpt

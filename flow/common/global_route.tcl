@@ -12,8 +12,8 @@ global_route -start_incremental
 free_test_controls
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 source flow/common/modes.tcl
+# hold is repaired once, behind the tree
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_connect
 tee -append -file $reports/${stage}_route.rpt [list global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_repair.rpt -verbose]

@@ -32,6 +32,9 @@ if {[info exists ::env(FLOW_MODES)]} {
   read_sdc $::env(FLOW_SDC)
 }
 source $::env(FLOW_RC)
+# estimates by the extraction rules, layer by layer, since the platform's one value for signal wires prices
+# the long nets on the upper layers at twice their resistance, and placement buffered them for it
+set_extraction_rules_file $::env(FLOW_RCX)
 set_dont_use $::env(FLOW_DONT_USE)
 if {!$routing_layers_pending} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer

@@ -48,10 +48,17 @@ set max_routing_layer M6
 set scan_chains 4
 set scan_flop_map {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
 set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_flop_pattern SDFH*
+set flop_pattern {DFF* SDF*}
+set clock_root_hops 32
+# chains are ordered again behind the tree, leaf by leaf, by their hold at the fast corner in shift
+set scan_order_scene shift_fast
+set scan_order_skew_weight 1.0
 
 # placement
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.62
+set place_keep_resize 0
 
 # timing
 set test_controls {scan_en test_mode}
@@ -72,7 +79,11 @@ set routing_adjustment 0.25
 set route_slew_margin 10
 set route_cap_margin 10
 set route_setup_margin 10
-set route_hold_margin 3
+
+# eco on the routed layout
+# the flow's timer read hold at FF within 0.4 ps of sign-off on the extracted layout; the rest of the guard
+# band covers the wires that the eco itself routes again
+set eco_hold_margin 2
 
 # fill and final
 # each threshold flavour has its own implant, and a gap takes fill of its neighbours' flavour

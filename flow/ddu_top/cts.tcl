@@ -173,6 +173,8 @@ estimate_parasitics -placement
 source flow/common/modes.tcl
 source flow/common/clock_report.tcl
 file rename -force $reports/${stage}_clock.rpt $reports/${stage}_clock_tree.rpt
+source flow/common/scan_order.tcl
+estimate_parasitics -placement
 
 # a buffer at every port, put in behind the tree so that the tree is built on the placement as it stood; the test
 # controls are held by case analysis, which port buffering skips, and test_mode runs from its pin on the south

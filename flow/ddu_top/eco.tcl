@@ -1,4 +1,5 @@
 source $::env(TOP_FLOW)/load.tcl
+source flow/common/eco_reroute.tcl
 load_scenes
 
 set block [ord::get_db_block]
@@ -14,42 +15,25 @@ source flow/common/stage_report.tcl
 file rename -force $reports/${stage}_summary.rpt $reports/${stage}_before.rpt
 
 remove_fillers
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
-}
+set places [eco_record_places]
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # the chip's own clock variation on its branch to the patch interface's peer takes some 13.5 ps of hold at FF,
 # which the port budgets leave to no side: a delay cell ahead of each patch output's port buffer holds it
-foreach port [get_ports {pat_valid pat_data[*]}] {
+if {![info exists ::patch_out]} {
+  error "eco: the constraints define no patch_out port group"
+}
+foreach port $::patch_out {
   set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
   set port_buffer [get_full_name [get_cells -of_objects $driver]]
-  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $port_buffer/A] -buffer_name patch_hold \
+  insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [get_pins $port_buffer/A] -buffer_name patch_hold \
     -net_name patch_hold_net
 }
 detailed_placement -max_displacement $dpl_max_displacement_um
 
-# the wires of every net on a new or moved cell are routed again
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $nets] nets routed again"
+eco_unroute_moved $places
 global_connect
 global_route -end_incremental -congestion_iterations $grt_congestion_iterations
 lassign [split $routing_layers -] bottom_layer top_layer

@@ -45,6 +45,9 @@ proc load_design {} {
   }
   read_sdc $::env(TOP_SDC)
   source $platform/setRC.tcl
+  # estimates by the extraction rules, layer by layer: the platform's one value for signal wires prices the
+  # long nets on M4 to M7 at twice their resistance, and placement buffered them for it
+  set_extraction_rules_file $platform/rcx_patterns.rules
   set_dont_use $layout_dont_use
 }
 
@@ -61,6 +64,7 @@ proc load_scenes {} {
   set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
   source flow/common/modes.tcl
   source $platform/setRC.tcl
+  set_extraction_rules_file $platform/rcx_patterns.rules
   set_dont_use $layout_dont_use
 }
 

@@ -95,6 +95,10 @@ set scan_swap_prefixes {DFFHQN SDFH}
 set scan_flop_pattern SDFH*
 set flop_pattern {DFF* SDF*}
 set scan_balance 0.10
+set clock_root_hops 32
+# chains are ordered again behind the tree, leaf by leaf, by their hold at the fast corner in shift
+set scan_order_scene shift_fast
+set scan_order_skew_weight 4.0
 
 # global placement
 set gpl_density 0.55
@@ -138,7 +142,9 @@ set route_setup_margin 5
 
 # eco on the routed layout
 set eco_setup_margin 5
-set eco_hold_margin 8
+# the flow's timer read hold at FF within 0.4 ps of sign-off on the extracted layout; the rest of the guard
+# band covers the wires that the eco itself routes again
+set eco_hold_margin 2
 
 # fill and final
 # each threshold flavour has its own implant, and a gap takes fill of its neighbours' flavour
