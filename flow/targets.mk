@@ -26,6 +26,8 @@ TARGETS_TOP_IR ?= build/signoff/ddu_top/report.json
 # levels left out, bank or top; their items print as not checked
 TARGETS_SKIP ?=
 TARGETS_OUT ?= build/targets
+# a target that stays missed is listed there under its item's name, and prints as open
+TARGETS_PENDING ?= signoff/pending
 
 TARGETS_CHECK := PYTHONDONTWRITEBYTECODE=1 python3 flow/scripts/check_targets.py
 TARGETS_CASES := tests/cases/check_targets
@@ -65,7 +67,8 @@ targets: $(if $(filter top,$(TARGETS_SKIP)),,$(TARGETS_TOP_REGIONS))
 	  $(call targets_option,top-def,$(TARGETS_TOP_DEF)) \
 	  $(call targets_option,bank-route,$(TARGETS_BANK_ROUTE)) \
 	  $(call targets_option,top-route,$(TARGETS_TOP_ROUTE)) \
-	  --bank-ir $(TARGETS_BANK_IR) --top-ir $(TARGETS_TOP_IR) $(addprefix --skip ,$(TARGETS_SKIP))
+	  --bank-ir $(TARGETS_BANK_IR) --top-ir $(TARGETS_TOP_IR) $(addprefix --skip ,$(TARGETS_SKIP)) \
+	  --pending $(TARGETS_PENDING)
 
 # each bad case must fail with its message, and a left-out level must not fail
 targets_case = $(TARGETS_CHECK) $(4) > $(TARGETS_OUT)/selftest_$(1).log; status=$$?; \
@@ -158,4 +161,14 @@ targets-selftest:
 	  --skip top --bank-route $(TARGETS_CASES)/route_unread.rpt)
 	@$(call targets_case,overflow_absent,1,FAIL overflow_top not measured: no,--only overflow --skip bank \
 	  --top-route $(TARGETS_CASES)/absent.rpt)
+	@$(call targets_case,pending_open,0,OPEN overflow_top the last of 2 global routes ends with an overflow of 3,\
+	  --only overflow --skip bank --top-route $(TARGETS_CASES)/route_top.rpt --pending $(TARGETS_CASES)/pending_open.txt)
+	@$(call targets_case,pending_met,1,but signoff/pending still lists it: remove the row,--only overflow --skip top \
+	  --bank-route $(TARGETS_CASES)/route_clear.rpt --pending $(TARGETS_CASES)/pending_met.txt)
+	@$(call targets_case,pending_unmeasured,1,FAIL overflow_top not measured: no,--only overflow --skip bank \
+	  --top-route $(TARGETS_CASES)/absent.rpt --pending $(TARGETS_CASES)/pending_open.txt)
+	@$(call targets_case,pending_unknown,1,FAIL overflow_middle is listed in,--only overflow --skip bank \
+	  --top-route $(TARGETS_CASES)/route_clear.rpt --pending $(TARGETS_CASES)/pending_unknown.txt)
+	@$(call targets_case,pending_absent,1,FAIL pending not measured: no,--only overflow --skip bank \
+	  --top-route $(TARGETS_CASES)/route_clear.rpt --pending $(TARGETS_CASES)/absent.txt)
 	@echo "targets-selftest: every bad case failed with its message"

@@ -49,17 +49,28 @@ class NotMeasured(Exception):
 
 
 class Result:
-    def __init__(self):
+    def __init__(self, listed=None):
         self.passed = 0
         self.failed = 0
         self.skipped = 0
+        self.open = 0
+        self.listed = listed or {}
+        self.reported = set()
 
     def report(self, name, good, text, path):
-        print(f"{'PASS' if good else 'FAIL'} {name} {text} ({path})")
-        if good:
-            self.passed += 1
-        else:
+        self.reported.add(name)
+        if name in self.listed and good:
+            print(f"FAIL {name} {text} ({path}), but signoff/pending still lists it: remove the row")
             self.failed += 1
+        elif name in self.listed and not text.startswith("not measured"):
+            print(f"OPEN {name} {text} ({path}), listed in signoff/pending")
+            self.open += 1
+        else:
+            print(f"{'PASS' if good else 'FAIL'} {name} {text} ({path})")
+            if good:
+                self.passed += 1
+            else:
+                self.failed += 1
 
     def info(self, name, text, path):
         print(f"INFO {name} {text} ({path})")
@@ -67,6 +78,18 @@ class Result:
     def skip(self, name, level):
         print(f"SKIP {name} not checked: the {level} is left out")
         self.skipped += 1
+
+
+def read_pending(path):
+    """The project's own rows of a pending list, those whose key has no colon."""
+    listed = {}
+    for line in read(path).splitlines():
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        key, _, reason = line.strip().partition(" ")
+        if ":" not in key:
+            listed[key] = reason.strip()
+    return listed
 
 
 def read(path):
@@ -768,6 +791,7 @@ def main():
     parser.add_argument("--top-ir", default="build/signoff/ddu_top/report.json")
     parser.add_argument("--skip", action="append", default=[], choices=["bank", "top"], help="a level left out")
     parser.add_argument("--only", action="append", default=[], choices=sorted(CHECKS))
+    parser.add_argument("--pending", help="a pending list whose rows without a colon name target items that stay open")
     options = parser.parse_args()
     options.bank_reports = os.path.join(options.bank_build, "reports")
     options.top_reports = os.path.join(options.top_build, "reports")
@@ -786,12 +810,23 @@ def main():
     options.bank_route = options.bank_route or os.path.join(options.bank_reports, "5_1_grt_route.rpt")
     options.top_route = options.top_route or os.path.join(options.top_reports, "10_grt_route.rpt")
     levels = [level for level in ("bank", "top") if level not in options.skip]
-    result = Result()
+    try:
+        listed = read_pending(options.pending) if options.pending else {}
+    except NotMeasured as error:
+        print(f"FAIL pending {error}")
+        return 1
+    result = Result(listed)
     for name, check in CHECKS.items():
         if not options.only or name in options.only:
             check(result, options, levels)
+    run = [name for name in CHECKS if not options.only or name in options.only]
+    for name in sorted(set(listed) - result.reported):
+        if any(name.startswith(check) for check in run) and not any(name.endswith(f"_{level}") for level in options.skip):
+            print(f"FAIL {name} is listed in {options.pending}, but no target of that name was checked")
+            result.failed += 1
     skipped = f", {result.skipped} not checked" if result.skipped else ""
-    print(f"targets: {result.passed} passed, {result.failed} failed{skipped}")
+    listed_open = f", {result.open} open and listed" if result.open else ""
+    print(f"targets: {result.passed} passed, {result.failed} failed{listed_open}{skipped}")
     return 1 if result.failed else 0
 
 
