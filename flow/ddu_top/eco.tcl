@@ -31,6 +31,22 @@ foreach port $::patch_out {
   insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [get_pins $port_buffer/A] -buffer_name patch_hold \
     -net_name patch_hold_net
 }
+
+# every at-speed interface keeps 13.5 ps of hold at FF by the block's timing view for the chip's own clock variation
+# (design review row 26), and the view gives no credit for the clock path that a port register shares with the
+# reference register: a delay cell behind each input's port buffer or ahead of each output's where the path holds
+# less without that credit, a larger one where the first is short
+source $::env(TOP_FLOW)/port_hold.tcl
+set ::sta_crpr_enabled 0
+foreach cell $hold_cells {
+  port_hold_cells [concat $::field_in $::field_out $::payload_in $::payload_out $::patch_in $::axi_in $::axi_out] \
+    $port_hold_target $cell
+}
+set ::sta_crpr_enabled 1
+
+# thresholds back to the regular flavour where setup slack allows
+source flow/common/thresholds.tcl
+recover_thresholds $threshold_setup_margin $threshold_floors
 detailed_placement -max_displacement $dpl_max_displacement_um
 
 eco_unroute_moved $places

@@ -145,6 +145,12 @@ set eco_setup_margin 5
 # the flow's timer read hold at FF within 0.4 ps of sign-off on the extracted layout; the rest of the guard
 # band covers the wires that the eco itself routes again
 set eco_hold_margin 2
+# hold of the interfaces at FF without the common clock path's credit: 13.5 ps and the eco's guard band
+set port_hold_target 15.5
+# low-threshold cells go back to the regular flavour while every path through them keeps 45 ps of setup, which
+# covers the 40 ps of the functional sram paths and the 24 ps that the interfaces keep for the chip's clock
+set threshold_setup_margin 45
+set threshold_floors {100 70}
 
 # fill and final
 # each threshold flavour has its own implant, and a gap takes fill of its neighbours' flavour
