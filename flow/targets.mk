@@ -139,7 +139,7 @@ targets-selftest:
 	  --top-def $(TARGETS_OUT)/top_over_limit.def)
 	@$(call targets_case,cells_block,1,FAIL cells_block 134001 cells,--only cells \
 	  --bank-def $(TARGETS_OUT)/bank_at_limit.def --top-def $(TARGETS_OUT)/top_over_limit.def)
-	@$(call targets_case,cells_rule,0,PASS hold_buffers_bank 2 hold buffers (hold*) of 7 cells,--only cells \
+	@$(call targets_case,cells_rule,0,PASS hold_buffers_bank 2 hold buffers (hold*, patch_hold*, port_hold*) of 7 cells,--only cells \
 	  --only hold_buffers --skip top --bank-def $(TARGETS_CASES)/final/bank.def)
 	@$(call targets_case,cells_summary,1,does not agree with $(TARGETS_CASES)/final/reports/top_summary.rpt: cells 3 against 4,\
 	  --only cells --skip bank --top-def $(TARGETS_CASES)/final/top.def)

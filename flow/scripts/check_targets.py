@@ -728,7 +728,7 @@ def check_hold_buffers(result, options, levels):
         except NotMeasured as error:
             result.report(name, False, str(error), path)
             continue
-        result.report(name, figures["hold"] <= HOLD_BUFFERS[level], f"{figures['hold']} hold buffers (hold*) of "
+        result.report(name, figures["hold"] <= HOLD_BUFFERS[level], f"{figures['hold']} hold buffers (hold*, patch_hold*, port_hold*) of "
                       f"{figures['cells']} cells (limit {HOLD_BUFFERS[level]})", path)
 
 

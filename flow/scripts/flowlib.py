@@ -142,5 +142,6 @@ def snap_up(value, grid):
 
 
 def is_hold_buffer(name):
-    """A hold buffer, by the name that hold repair and the eco give the buffers they insert."""
-    return re.match(r"hold[0-9]", name) is not None
+    """A hold buffer, by the name that hold repair gives the buffers it inserts, or a delay cell that the top's eco
+    puts on a port path for hold."""
+    return re.match(r"(hold|patch_hold|port_hold)[0-9]", name) is not None
