@@ -171,4 +171,7 @@ targets-selftest:
 	  --top-route $(TARGETS_CASES)/route_clear.rpt --pending $(TARGETS_CASES)/pending_unknown.txt)
 	@$(call targets_case,pending_absent,1,FAIL pending not measured: no,--only overflow --skip bank \
 	  --top-route $(TARGETS_CASES)/route_clear.rpt --pending $(TARGETS_CASES)/absent.txt)
+	@$(call targets_case,power_high,1,FAIL power_block 185.1 mW at the workload,--only power --top-ir $(TARGETS_CASES)/power_high.json)
+	@$(call targets_case,power_none,1,FAIL power_block not measured: no power_mw,--only power \
+	  --top-ir $(TARGETS_CASES)/power_none.json)
 	@echo "targets-selftest: every bad case failed with its message"

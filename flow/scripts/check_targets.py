@@ -28,6 +28,8 @@ REGION_COLUMNS = ["region", "cells_um2", "free_um2", "utilization"]
 BANKS = 4
 CELLS = {"bank": 23500, "top": 40000}
 CELLS_BLOCK = 134000
+# the block with its four banks at the workload, as the top's sign-off gives it
+POWER_MW = 182.0
 HOLD_BUFFERS = {"bank": 1500, "top": 3000}
 
 SRAM_READ_PINS = {"fakeram_256x128": "rd_out", "fakeram7_64x256": "rd_out", "fakeregfile_128x64": "rdata_out"}
@@ -629,6 +631,26 @@ def check_ir(result, options, levels):
                   paths)
 
 
+def check_power(result, options, levels):
+    if "top" not in levels:
+        result.skip("power_block", "top")
+        return
+    try:
+        figures = json.loads(read(options.top_ir)).get("figures", {})
+    except ValueError:
+        result.report("power_block", False, f"not measured: {options.top_ir} is not json", options.top_ir)
+        return
+    except NotMeasured as error:
+        result.report("power_block", False, str(error), options.top_ir)
+        return
+    value = figures.get("power_mw")
+    if not isinstance(value, (int, float)):
+        result.report("power_block", False, f"not measured: no power_mw in {options.top_ir}", options.top_ir)
+        return
+    result.report("power_block", value <= POWER_MW, f"{value:.1f} mW at the workload, the banks' included, "
+                  f"by the top's sign-off (limit {POWER_MW:.0f} mW)", options.top_ir)
+
+
 @functools.lru_cache(maxsize=None)
 def final_cells(path):
     """Cells, taps, fill, macros and hold buffers among the components of a final DEF, and the stage summary that
@@ -762,6 +784,7 @@ CHECKS = {
     "cells": check_cells,
     "hold_buffers": check_hold_buffers,
     "overflow": check_overflow,
+    "power": check_power,
 }
 
 
