@@ -51,7 +51,7 @@ BANK_SCAN_ORDER := flow/common/scan_order.tcl flow/common/scan_procs.tcl
 BANK_REPORTING := flow/common/stage_report.tcl flow/common/cell_report.tcl flow/common/clock_report.tcl \
   flow/common/supply_report.tcl
 
-.PHONY: synth floorplan place route views bank-signoff bank-route-checks ci-bank bank-checks bank-equivalence bank-early bank-floorplan-check bank-floorplan-selftest bank-pictures bank-force
+.PHONY: bank-routed-picture synth floorplan place route views bank-signoff bank-route-checks ci-bank bank-checks bank-equivalence bank-early bank-floorplan-check bank-floorplan-selftest bank-pictures bank-force
 
 synth: $(BANK_OUT)/1_synth.v
 floorplan: $(BANK_OUT)/2_4_scan_swap.odb
@@ -204,6 +204,12 @@ $(BANK_OUT)/3_3_detail_place_layout.png: $(BANK_OUT)/3_3_detail_place.odb flow/c
 	env QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(BANK_LEFS)" PICTURE_DEF=$(BANK_OUT)/3_3_detail_place.def \
 	  PICTURE_OUT=$(BANK_OUT)/3_3_detail_place PICTURE_LAYERS=M2-M6 \
 	  openroad -exit -no_init -threads $(NUM_THREADS) -log $(BANK_OUT)/logs/picture.log flow/common/picture.tcl < /dev/null > /dev/null
+
+# the routed bank as a small picture, by the open tools from the final def; runs/pictures/ddu_bank_routed.png is a copy
+$(BANK_OUT)/reports/6_final.png: $(BANK_OUT)/6_final.odb flow/common/small_picture.tcl flow/common/small_picture_view.tcl
+	env QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(BANK_LEFS)" PICTURE_DEF=$(BANK_OUT)/6_final.def PICTURE_OUT=$@ PICTURE_PIXELS=1500 \
+	  openroad -exit -no_init -threads $(NUM_THREADS) -log $(BANK_OUT)/logs/6_final_picture.log flow/common/small_picture.tcl < /dev/null > /dev/null
+bank-routed-picture: $(BANK_OUT)/reports/6_final.png
 
 # checks of CI
 bank-checks: $(BANK_OUT)/reports/3_4_report_summary.rpt
