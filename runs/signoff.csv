@@ -2,31 +2,31 @@ name,figure,value
 ddu_bank,bench_fields_per_kcycle,1000
 ddu_bank,bench_hit_latency_cycles,16
 ddu_bank,bench_mbist_cycles,5131
-ddu_bank,cell_area_um2,4262.23
+ddu_bank,cell_area_um2,4059.01
 ddu_bank,core_area_um2,15778.3
 ddu_bank,die_area_um2,16389.1
 ddu_bank,excepted_endpoints,0
 ddu_bank,exceptions,5
-ddu_bank,hold_slack_ns,0.008114
+ddu_bank,hold_slack_ns,0.007964
 ddu_bank,period_ns,0.941
-ddu_bank,power_mw,36.9363
-ddu_bank,setup_slack_ns,0.096597
+ddu_bank,power_mw,36.8047
+ddu_bank,setup_slack_ns,0.117675
 ddu_bank,synth_cells,19102
 ddu_bank,timed_endpoints,42219
-ddu_bank,wire_length_um,258063
+ddu_bank,wire_length_um,266843
 ddu_top,bench_fields_per_kcycle,1000
 ddu_top,bench_hit_latency_cycles,16
 ddu_top,bench_mbist_cycles,5131
-ddu_top,cell_area_um2,8286.91
-ddu_top,core_area_um2,109944
-ddu_top,die_area_um2,109944
-ddu_top,excepted_endpoints,792
+ddu_top,cell_area_um2,7563.74
+ddu_top,core_area_um2,110052
+ddu_top,die_area_um2,110052
+ddu_top,excepted_endpoints,392
 ddu_top,exceptions,11
-ddu_top,hold_slack_ns,0.010246
+ddu_top,hold_slack_ns,0.010411
 ddu_top,max_delays_ns,0.941
 ddu_top,period_ns,0.941
-ddu_top,power_mw,185.128
-ddu_top,setup_slack_ns,0.047219
-ddu_top,synth_cells,28664
+ddu_top,power_mw,182.832
+ddu_top,setup_slack_ns,0.035553
+ddu_top,synth_cells,28686
 ddu_top,timed_endpoints,80581
-ddu_top,wire_length_um,796779
+ddu_top,wire_length_um,731766

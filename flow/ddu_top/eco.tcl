@@ -18,7 +18,17 @@ remove_fillers
 set places [eco_record_places]
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+# the repair aims about 1% of the period above any margin it is given, which padded some 1,400 ends that met hold
+# (top-route-8); a margin just under 0 repairs only the ends that miss, and the guard band is then held as a floor
+repair_timing -hold -hold_margin -0.01
+foreach scene [get_scenes] {
+  set hold [worst_slack -min -scene [get_name $scene]]
+  puts "eco: hold in [get_name $scene] at [format %.1f $hold] ps"
+  if {$hold < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+    break
+  }
+}
 
 # the chip's own clock variation on its branch to the patch interface's peer takes some 13.5 ps of hold at FF,
 # which the port budgets leave to no side: a delay cell ahead of each patch output's port buffer holds it
@@ -34,7 +44,7 @@ foreach port $::patch_out {
 
 # every at-speed interface keeps 13.5 ps of hold at FF by the block's timing view for the chip's own clock variation
 # (design review row 26), and the view gives no credit for the clock path that a port register shares with the
-# reference register: a delay cell behind each input's port buffer or ahead of each output's where the path holds
+# reference register: a delay cell ahead of the register behind each input, or ahead of each output's port buffer, where the path holds
 # less without that credit, a larger one where the first is short
 source $::env(TOP_FLOW)/port_hold.tcl
 set ::sta_crpr_enabled 0

@@ -8,40 +8,40 @@ proc port_hold_slack {port} {
   get_property [lindex $ends 0] slack
 }
 
-# a delay cell of the given kind on each port path short of the target; a port that already has one of these
-# cells has it changed to the given kind instead
+# a delay cell of the given kind on each port path short of the target, ahead of the register that an input's
+# short path reaches or of an output's port buffer; where one of these cells stands there already, it takes the
+# given kind instead
 proc port_hold_cells {ports target cell} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set added 0
   set changed 0
   foreach port $ports {
-    if {[port_hold_slack $port] >= $target} continue
-    set name [get_full_name $port]
-    set net [get_nets -of_objects $port]
-    if {[get_property $port direction] eq "input"} {
-      set port_buffer [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
-      if {[llength $port_buffer] != 1} {
-        error "port_hold: $name has [llength $port_buffer] loads, not its port buffer alone"
+    # an input may reach several registers by short paths, each taken in turn
+    for {set round 0} {$round < 8 && [port_hold_slack $port] < $target} {incr round} {
+      set net [get_nets -of_objects $port]
+      if {[get_property $port direction] eq "input"} {
+        # at the register that the short path reaches, so that the port's long paths keep their setup
+        set end [find_timing_paths -from $port -path_delay min -group_path_count 1 -endpoint_path_count 1]
+        set loads [get_property [lindex $end 0] endpoint]
+      } else {
+        set port_buffer [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+        set loads [get_pins [get_full_name $port_buffer]/A]
       }
-      set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]] \
-        -filter "direction == input"]
-    } else {
-      set port_buffer [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-      set loads [get_pins [get_full_name $port_buffer]/A]
-    }
-    set cells [lsort -unique [lmap pin $loads { get_full_name [get_cells -of_objects $pin] }]]
-    if {[get_property $port direction] ne "input"} {
       set cells [lmap pin [get_pins -of_objects [get_nets -of_objects $loads] -filter "direction == output"] {
         get_full_name [get_cells -of_objects $pin] }]
+      if {[llength $cells] == 1 && [string match port_hold* [lindex $cells 0]]} {
+        set existing [$block findInst [lindex $cells 0]]
+        if {[[$existing getMaster] getName] eq $cell} {
+          break
+        }
+        $existing swapMaster $master
+        incr changed
+        continue
+      }
+      insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name port_hold -net_name port_hold_net
+      incr added
     }
-    if {[llength $cells] == 1 && [string match port_hold* [lindex $cells 0]]} {
-      [$block findInst [lindex $cells 0]] swapMaster $master
-      incr changed
-      continue
-    }
-    insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name port_hold -net_name port_hold_net
-    incr added
   }
-  puts "port_hold: $added ports given a $cell, $changed changed to it, for $target ps of hold"
+  puts "port_hold: $added cells of $cell added, $changed changed to it, for $target ps of hold"
 }

@@ -23,7 +23,9 @@ set fp_bank_halo_um 0.5
 set fp_long_net_layers {M4 M6}
 # the centre's own wiring shares the band's tracks at its east end, where at 70% the global route overflowed
 set fp_track_share 0.55
-set fp_band_margin_um 1.08
+# three rows of margin: with four, the band's rounding up to whole rows took the die 52 um2 over its outline
+# goal of 110,000 um2 once synthesis gave 1,329 long nets in place of 1,326
+set fp_band_margin_um 0.81
 # logic regions: name, instance patterns (registers; the logic between them follows), anchor
 # the top's bist controller stands beside its two srams, so that its wide data and compare buses stay off the band;
 # the result fifos stand with the reassembler, whose pop and head would else cross the band and back in one cycle
