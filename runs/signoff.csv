@@ -20,7 +20,7 @@ ddu_top,bench_mbist_cycles,5131
 ddu_top,cell_area_um2,7536.08
 ddu_top,core_area_um2,109944
 ddu_top,die_area_um2,109944
-ddu_top,excepted_endpoints,392
+ddu_top,excepted_endpoints,368
 ddu_top,exceptions,11
 ddu_top,hold_slack_ns,0.005656
 ddu_top,max_delays_ns,0.941
