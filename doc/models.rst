@@ -142,6 +142,8 @@ Running
 
 ``make model`` in ``formal/`` (or from the top through its ``model`` target) builds each run with rumur, compiles it with ``cc -O2 -mcx16`` and ``-lpthread``, and runs it with 4 threads, 300 s and 8 GB of virtual memory. A run that fails to build, runs out of time or memory, or ends otherwise than expected is a FAIL, and the target exits non-zero. Each faulty rule of the table below is a constant of the model that the target sets with ``sed``, and its run must end with the named error. The logs and traces are written to ``build/formal/``.
 
+A third, smaller proof stands beside the models. ``formal/replay.sv`` holds the bank's replay control with every input from the rest of the bank free, twice, and ``make replay-proof`` (``make -C formal replay``, outside CI) proves by k-induction with SBY that the copy whose ``replay_q`` is tied to 1 agrees with the other on every signal that the bank reads. The same target first compares the copy with ``rtl/ddu_bank.sv`` and sees two wrong ties (``replay_q`` or ``stale_q`` at 0) fail. It settles one surviving mutant of sign-off's mutant check as equivalent (runs rtl-mutants-4 and replay-proof-1).
+
 .. list-table:: Results of ``make model`` (4 threads)
    :header-rows: 1
 
