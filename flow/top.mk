@@ -132,7 +132,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1).sha
 endef
 
 $(eval $(call top_scene_stage,9_cts,cts,$(TOP_BUILD)/7_detail_place.odb $(TOP_BANK_LIB_FAST) flow/common/scan_order.tcl flow/common/scan_procs.tcl,7_detail_place,0))
-$(eval $(call top_scene_stage,10_grt,global_route,$(TOP_BUILD)/9_cts.odb,9_cts,1))
+$(eval $(call top_scene_stage,10_grt,global_route,$(TOP_BUILD)/9_cts.odb flow/common/downsize.tcl flow/common/thresholds.tcl,9_cts,1))
 $(eval $(call top_scene_stage,11_route,detail_route,$(TOP_BUILD)/10_grt.odb,10_grt,1))
 $(eval $(call top_scene_stage,12_fill,fill,$(TOP_BUILD)/11_route.odb flow/common/supply_report.tcl,11_route,1))
 $(eval $(call top_scene_stage,13_final,final,$(TOP_BUILD)/12_fill.odb,12_fill,1))

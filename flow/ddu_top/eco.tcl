@@ -56,7 +56,7 @@ set ::sta_crpr_enabled 1
 
 # thresholds back to the regular flavour where setup slack allows
 source flow/common/thresholds.tcl
-recover_thresholds $threshold_setup_margin $threshold_floors
+recover_thresholds $threshold_setup_margin $threshold_floors $recovery_slew_ceiling
 detailed_placement -max_displacement $dpl_max_displacement_um
 
 eco_unroute_moved $places

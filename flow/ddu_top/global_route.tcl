@@ -22,10 +22,25 @@ global_route -start_incremental
 # endpoints from -0.1 ps to +9 ps, by estimates that put the tree about 95 ps later than the extraction does
 # (at SS, 596 against 500 ps on the tree of top-route-3)
 repair_timing -setup -setup_margin $route_setup_margin
+# cells with setup to spare one drive smaller for power, before the detailed route lays their wires
+source flow/common/downsize.tcl
+set resized [recover_sizes $downsize_setup_margin $downsize_floors $recovery_slew_ceiling $layout_dont_use \
+  $downsize_keep]
 detailed_placement -max_displacement $dpl_max_displacement_um
 global_connect
 tee -append -file $reports/${stage}_route.rpt [list global_route -end_incremental -congestion_iterations $grt_congestion_iterations \
   -congestion_report_file $reports/${stage}_congestion_repair.rpt -verbose]
+
+# a smaller flip-flop has its pins elsewhere, and the new routes of some of their nets broke the slew limit
+# (sizing-2): those cells go back to their sizes
+estimate_parasitics -global_routing
+source flow/common/modes.tcl
+global_route -start_incremental
+downsize_restore_limits $resized
+detailed_placement -max_displacement $dpl_max_displacement_um
+global_connect
+tee -append -file $reports/${stage}_route.rpt [list global_route -end_incremental -congestion_iterations $grt_congestion_iterations \
+  -congestion_report_file $reports/${stage}_congestion_restore.rpt -verbose]
 check_placement -verbose
 
 estimate_parasitics -global_routing

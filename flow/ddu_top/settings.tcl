@@ -141,6 +141,15 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 
 # global route
 set route_setup_margin 5
+# after the repair at global route, cells go one drive smaller where every path through them keeps the margin of
+# the threshold recovery, except the delay cells of the hold repair and the cells without logic
+set downsize_setup_margin 45
+set downsize_floors {100 70 55}
+set downsize_keep {HB* TIE* FILL* DECAP* TAP*}
+# neither the smaller drives nor the regular flavour may raise a net's slew over 80% of the kit's 320 ps limit:
+# the extraction of the routed wires read 379 ps on a net that the eco's own parasitics had kept under 320 ps
+# (sizing-2)
+set recovery_slew_ceiling 256
 
 # eco on the routed layout
 set eco_setup_margin 5
