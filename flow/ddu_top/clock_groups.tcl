@@ -1,18 +1,13 @@
 # clock arrival by group of sinks at each corner of the main mode: the port
 # registers, the band registers over each bank, the other logic regions, the
-# banks' and srams' clock pins, and the registers behind a clock gate; each pin
-# counts midway between its early and late arrival, as in clock_report.tcl
+# banks' and srams' clock pins, and the registers behind a clock gate; it follows
+# clock_report.tcl and takes from it the registers on port paths and the arrival
+# of each pin, midway between its early and late arrival
+if {![info exists port_names] || [info procs clock_arrival] eq ""} {
+  error "clock_groups.tcl: clock_report.tcl has not run in this session"
+}
 set group_report [open $reports/${stage}_clock_groups.rpt w]
 set main_mode [lindex $::env(FLOW_MODES) 0]
-
-# registers on port paths
-set port_cells {}
-foreach {side ports} [list endpoint [list -from [all_inputs -no_clocks]] startpoint [list -to [all_outputs]]] {
-  foreach end [find_timing_paths {*}$ports -path_delay max -group_path_count 100000 -endpoint_path_count 100] {
-    set pin [get_full_name [get_property $end $side]]
-    dict set port_cells [string range $pin 0 [expr {[string last / $pin] - 1}]] 1
-  }
-}
 
 # a register is gated when a clock gate stands on the way up from its clock pin
 proc behind_gate {iterm} {
@@ -59,7 +54,7 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     continue
   }
   dict lappend members region_[region_of $inst] $pin
-  if {[dict exists $port_cells $cell_name]} {
+  if {[dict exists $port_names $cell_name]} {
     dict lappend members port_registers $pin
   }
   set clock_iterm [$inst findITerm CLK]
@@ -68,19 +63,11 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   }
 }
 
-proc group_arrival {pin scene} {
-  with_output_to_variable arrival {report_arrival -scene $scene -digits 3 $pin}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> early late]} {
-    return {}
-  }
-  expr {($early + $late) / 2}
-}
-
 foreach scene_name $::flow_scenes($main_mode) {
   foreach group [lsort [dict keys $members]] {
     set times {}
     foreach pin [dict get $members $group] {
-      set time [group_arrival $pin $scene_name]
+      set time [lindex [clock_arrival $pin $scene_name] 2]
       if {$time ne ""} {
         lappend times $time
       }

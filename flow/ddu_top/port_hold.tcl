@@ -1,11 +1,8 @@
-proc port_hold_slack {port} {
+# the shortest path of a port, to the register or from the register at its other end
+proc port_hold_path {port} {
   set direction [get_property $port direction]
-  set ends [find_timing_paths [expr {$direction eq "input" ? "-from" : "-to"}] $port -path_delay min \
-    -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $ends]} {
-    return Inf
-  }
-  get_property [lindex $ends 0] slack
+  find_timing_paths [expr {$direction eq "input" ? "-from" : "-to"}] $port -path_delay min \
+    -group_path_count 1 -endpoint_path_count 1
 }
 
 # a delay cell of the given kind on each port path short of the target, ahead of the register that an input's
@@ -16,15 +13,21 @@ proc port_hold_cells {ports target cell} {
   set master [[ord::get_db] findMaster $cell]
   set added 0
   set changed 0
+  set short {}
   foreach port $ports {
+    set input [expr {[get_property $port direction] eq "input"}]
+    set left_short 0
     # an input may reach several registers by short paths, each taken in turn
-    for {set round 0} {$round < 8 && [port_hold_slack $port] < $target} {incr round} {
-      set net [get_nets -of_objects $port]
-      if {[get_property $port direction] eq "input"} {
+    for {set round 0} {$round < 8} {incr round} {
+      set ends [port_hold_path $port]
+      if {![llength $ends] || [get_property [lindex $ends 0] slack] >= $target} {
+        break
+      }
+      if {$input} {
         # at the register that the short path reaches, so that the port's long paths keep their setup
-        set end [find_timing_paths -from $port -path_delay min -group_path_count 1 -endpoint_path_count 1]
-        set loads [get_property [lindex $end 0] endpoint]
+        set loads [get_property [lindex $ends 0] endpoint]
       } else {
+        set net [get_nets -of_objects $port]
         set port_buffer [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
         set loads [get_pins [get_full_name $port_buffer]/A]
       }
@@ -33,6 +36,7 @@ proc port_hold_cells {ports target cell} {
       if {[llength $cells] == 1 && [string match port_hold* [lindex $cells 0]]} {
         set existing [$block findInst [lindex $cells 0]]
         if {[[$existing getMaster] getName] eq $cell} {
+          set left_short 1
           break
         }
         $existing swapMaster $master
@@ -42,6 +46,16 @@ proc port_hold_cells {ports target cell} {
       insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name port_hold -net_name port_hold_net
       incr added
     }
+    if {$round == 8} {
+      set ends [port_hold_path $port]
+      set left_short [expr {[llength $ends] && [get_property [lindex $ends 0] slack] < $target}]
+    }
+    if {$left_short} {
+      lappend short [get_full_name $port]
+    }
   }
   puts "port_hold: $added cells of $cell added, $changed changed to it, for $target ps of hold"
+  if {[llength $short]} {
+    puts "port_hold: [llength $short] ports still under $target ps after the cells of $cell: [lrange $short 0 9]"
+  }
 }

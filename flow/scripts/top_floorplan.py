@@ -303,8 +303,6 @@ def main():
         else:
             free_area += width * height
     utilization = number("fp_utilization")
-    words = tcl_words(settings.get("fp_region_utilization", ""))
-    region_utilization = {name: float(value) for name, value in zip(words[::2], words[1::2])}
     band_low = snap(bank_height, ROW_HEIGHT, up=True)
     # rows start above the keep-out that the taps leave over the banks
     strip_low = snap(bank_height + number("tap_halo_um"), ROW_HEIGHT, up=True)
@@ -322,7 +320,7 @@ def main():
     main_high = snap(band_low + band - margin, ROW_HEIGHT)
     main_height = main_high - main_low
     for name, _, anchor in groups:
-        needed = area[name] / region_utilization.get(name, utilization)
+        needed = area[name] / utilization
         if anchor in bank_names:
             x0 = bank_x[bank_names.index(anchor)]
             width = snap(needed / edge_height, SITE_WIDTH, up=True)
