@@ -17,16 +17,16 @@ ddu_bank,wire_length_um,266843
 ddu_top,bench_fields_per_kcycle,1000
 ddu_top,bench_hit_latency_cycles,16
 ddu_top,bench_mbist_cycles,5131
-ddu_top,cell_area_um2,7536.08
+ddu_top,cell_area_um2,7337.94
 ddu_top,core_area_um2,109944
 ddu_top,die_area_um2,109944
 ddu_top,excepted_endpoints,368
 ddu_top,exceptions,11
-ddu_top,hold_slack_ns,0.005656
+ddu_top,hold_slack_ns,0.004159
 ddu_top,max_delays_ns,0.941
 ddu_top,period_ns,0.941
-ddu_top,power_mw,182.66
-ddu_top,setup_slack_ns,0.039107
+ddu_top,power_mw,181.878
+ddu_top,setup_slack_ns,0.037225
 ddu_top,synth_cells,28686
 ddu_top,timed_endpoints,80581
-ddu_top,wire_length_um,731297
+ddu_top,wire_length_um,734078
