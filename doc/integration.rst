@@ -50,9 +50,9 @@ Two checks end ``make handoff``, and each fails on a mismatch:
 * The abstract against the netlist and the final DEF: pin names, directions and count, each pin's layer and shape within 1 nm, the outline, the supply pins and the blockages.
 * The block timed by its own Liberty view at SS and at FF, in a wrapper netlist that instantiates it as a cell, against the routed block in a session of the corner. The wrapper takes the port delays of ``ddu_top_func.sdc``, moved from the reference register to the ``clk`` pin by that register's arrival at the corner, with the same drivers, loads, uncertainty and derates. The worst port slack of each interface (field, payload, patch, AXI, APB and scan, setup and hold) must agree within 5 ps. The table is written to ``build/handoff/view_check.rpt`` (the bank's to ``view_check_bank.rpt``).
 
-The routed block's slack is counted twice there, as sign-off counts it and again without the credit for the clock path that a port register shares with the reference register. A register outside the block shares none of the block's tree, so the view is held to the second figure. In run handoff-4 the top's views agree with the layout within 2.7 ps. The slack by the view is the margin that each interface leaves for the chip's own variation on the clock path to its peers, which the budgets do not include. A 5% variation on the chip's branch of about 470 ps at SS and 265 ps at FF takes 24 ps of setup and 13.5 ps of hold. Every interface leaves more, the least being 30.9 ps of setup at SS (field) and 15.9 ps of hold at FF (field). The top's eco holds this margin: each at-speed port whose hold at FF without the shared clock path is under 15.5 ps gets a delay cell behind its input buffer or ahead of its output buffer, and the patch outputs carry one in any case (Specification, Layout repair).
+The routed block's slack is counted twice there, as sign-off counts it and again without the credit for the clock path that a port register shares with the reference register. A register outside the block shares none of the block's tree, so the view is held to the second figure. In run make-signoff-6 the top's views agree with the layout within 2.3 ps. The slack by the view is the margin that each interface leaves for the chip's own variation on the clock path to its peers, which the budgets do not include. A 5% variation on the chip's branch of about 470 ps at SS and 265 ps at FF takes 24 ps of setup and 13.5 ps of hold. Every interface leaves more, the least being 27.3 ps of setup at SS (scan) and 16.4 ps of hold at FF (field). The top's eco holds this margin: each at-speed port whose hold at FF without the shared clock path is under 15.5 ps gets a delay cell behind its input buffer or ahead of its output buffer, and the patch outputs carry one in any case (Specification, Layout repair).
 
-.. list-table:: Top, worst port slack of each interface in ps (handoff-4)
+.. list-table:: Top, worst port slack of each interface in ps (make-signoff-6)
    :header-rows: 1
 
    * - Interface
@@ -63,56 +63,56 @@ The routed block's slack is counted twice there, as sign-off counts it and again
      - Hold at FF without the shared clock path
      - Hold at FF by the view
    * - field
-     - 30.8
-     - 30.8
-     - 30.9
-     - 16.2
-     - 16.2
+     - 30.6
+     - 30.6
+     - 31.2
      - 15.9
-   * - payload
-     - 95.5
-     - 95.5
-     - 95.5
-     - 16.2
-     - 16.2
-     - 16.1
-   * - patch
-     - 103.0
-     - 103.0
-     - 103.1
-     - 22.6
-     - 22.6
-     - 22.4
-   * - AXI
-     - 99.2
-     - 99.2
-     - 99.3
-     - 20.3
+     - 15.9
      - 16.4
+   * - payload
+     - 86.8
+     - 64.8
+     - 64.8
+     - 16.0
+     - 16.0
+     - 16.6
+   * - patch
+     - 72.2
+     - 72.2
+     - 72.8
+     - 21.8
+     - 21.8
+     - 22.2
+   * - AXI
+     - 95.1
+     - 95.1
+     - 95.7
      - 16.1
+     - 16.0
+     - 16.5
    * - APB
-     - 5183.4
-     - 5183.4
-     - 5180.9
-     - 72.0
-     - 72.0
-     - 72.6
+     - 5118.8
+     - 5118.8
+     - 5116.6
+     - 84.1
+     - 84.1
+     - 84.9
    * - scan
-     - 48.2
-     - 43.6
-     - 43.4
-     - 54.0
-     - 54.0
-     - 54.2
+     - 47.6
+     - 27.2
+     - 27.3
+     - 64.5
+     - 64.5
+     - 65.4
 
 Clocks and resets
 -----------------
 
 ``clk`` enters at the centre of the north edge (M5, x 201.852 µm) and ``pclk`` on the south edge with the APB ports (M7, x 177.296 µm), as the abstract of run handoff-2 places them. The two are asynchronous, and the block needs no phase relation between them. ``pclk`` runs at 100 MHz. Every transfer between the clocks crosses the register bridge's handshake, and the paths between them are bounded by a maximum delay without a hold check (Specification, Clocks).
 
-``clk`` drives one common tree for the top's registers, the port registers among them, the two SRAMs and the four banks' ``clk`` pins. The tree is balanced at the registers inside the banks, so each bank's pin is reached earlier by the bank's own insertion delay (Specification, Clock latency budget). The chip must balance the block's insertion delay, which the Liberty view carries in its clock arcs and ``ddu_top_insertion.rpt`` states with no driver at the ``clk`` pin. The figures of run handoff-4 are below, each register taken midway between its early and late arrival with 5% derates on the extracted parasitics.
+``clk`` drives one common tree for the top's registers, the port registers among them, the two SRAMs and the four banks' ``clk`` pins. The tree is balanced at the registers inside the banks, so each bank's pin is reached earlier by the bank's own insertion delay (Specification, Clock latency budget). The chip must balance the block's insertion delay, which the Liberty view carries in its clock arcs and ``ddu_top_insertion.rpt`` states with no driver at the ``clk`` pin. The figures of run make-signoff-6 are below, each register taken midway between its early and late arrival with 5% derates on the extracted parasitics.
 
-.. list-table:: Arrival of ``clk`` at the top's 12,294 registers in ps (handoff-4)
+.. list-table:: Arrival of ``clk`` at the top's 12,294 registers in ps (make-signoff-6)
    :header-rows: 1
 
    * - Corner
@@ -121,22 +121,22 @@ Clocks and resets
      - Latest
      - Spread
    * - SS
-     - 447.2
-     - 433.2
-     - 465.2
-     - 32.1
+     - 449.6
+     - 436.2
+     - 466.6
+     - 30.4
    * - TT
-     - 323.6
-     - 312.8
-     - 339.7
-     - 26.9
+     - 325.6
+     - 315.1
+     - 343.4
+     - 28.2
    * - FF
-     - 254.0
-     - 244.4
-     - 271.3
-     - 26.9
+     - 255.8
+     - 246.3
+     - 274.5
+     - 28.2
 
-The port budgets count from the register nearest the mean arrival of ``clk``, so the block's side of each interface is later than the ``clk`` pin by that insertion delay, and the chip times the parser, the DMA engine and the memory fabric against the clock at the pin delayed by it. With sign-off's ``BUFx2_ASAP7_75t_R`` at the pin the flow's extraction gives a mean of 462.0 ps at SS and 261.0 ps at FF, and every one of the 1,708 clocked port registers lies within 17.9 ps of that mean at SS and within 11.6 ps at FF (run top-route-10). Sign-off measured a clock latency of 470.0 ps and a skew of 36.2 ps at SS, and the port registers within 19.4 ps of their mean (run make-signoff-4). A chip clock that reaches the pin off the mean moves every interface's setup and hold margin by that error (Hand-off views).
+The port budgets count from the register nearest the mean arrival of ``clk``, so the block's side of each interface is later than the ``clk`` pin by that insertion delay, and the chip times the parser, the DMA engine and the memory fabric against the clock at the pin delayed by it. With sign-off's ``BUFx2_ASAP7_75t_R`` at the pin the flow's extraction gives a mean of 464.5 ps at SS and 262.8 ps at FF, and every one of the 1,708 clocked port registers lies within 16.8 ps of that mean at SS and within 12.7 ps at FF (run top-route-11). Sign-off measured a clock latency of 471.1 ps and a skew of 35.6 ps at SS, and the port registers within 18.8 ps of their mean (run make-signoff-6). A chip clock that reaches the pin off the mean moves every interface's setup and hold margin by that error (Hand-off views).
 
 ``rst_n`` is also the reset of the block's peers on ``clk``, which are the parser's field stream, the DMA engine's patch stream and the AXI port (its ARESETn), and the chip must reset them together (Interface, Clocks and resets). ``presetn`` belongs to the APB peer. Each reset may be asserted asynchronously, alone or with the other, and must be held low for at least 50 ns, which covers 53 cycles of ``clk`` and 5 of ``pclk``. Its release takes four more edges of its own clock through the synchronizer. After ``rst_n`` the block clears its tables for about 260 cycles before it takes fields, and software then sets ``CTRL.ENABLE``.
 
@@ -229,7 +229,7 @@ Scan
 
 Scan test uses the south-edge ports ``test_mode``, ``scan_en``, ``scan_in[19:0]`` and ``scan_out[19:0]``. In the abstract of run handoff-2, ``test_mode`` is on M7 at x 177.360 µm and ``scan_en`` on M7 at x 173.840 µm. With ``test_mode`` and ``scan_en`` at 1, every scanned flip-flop shifts on ``clk`` at up to 100 MHz, the gated ones included, since each clock gate's test enable is ``scan_en``. ``test_mode`` holds the synchronized resets inactive, so ``rst_n`` and ``presetn`` change no register and should be held high throughout. It also switches the test clock mux, which clocks the ``pclk`` registers from ``clk``, so ``pclk`` has no effect in scan test. In shift every port is timed to 40% of the 10 ns period (Port budgets).
 
-Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. Behind the clock tree the flip-flops of each chain are ordered by clock leaf between the chain's first and last flip-flop (Specification, Scan), so the order inside a chain is the one that the scan description of run handoff-4 gives, while the lengths, the ends and the pins below are unchanged from release 1.0. Every pin is a rectangle at y = 0, 0.032 x 0.069 µm on M7 or 0.024 x 0.084 µm on M5, and its x is that of its centre. The last column gives ``scan_out`` against the bit shifted in as many cycles before as the chain is long. The figures are those of the scan description of run handoff-2 and of the abstract.
+Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. Behind the clock tree the flip-flops of each chain are ordered by clock leaf between the chain's first and last flip-flop (Specification, Scan), so the order inside a chain is the one that the scan description of runs handoff-4 and make-signoff-6 gives (the two are identical, since the sizing of release 1.1 comes after the chains are ordered), while the lengths, the ends and the pins below are unchanged from release 1.0. Every pin is a rectangle at y = 0, 0.032 x 0.069 µm on M7 or 0.024 x 0.084 µm on M5, and its x is that of its centre. The last column gives ``scan_out`` against the bit shifted in as many cycles before as the chain is long. The figures are those of the scan description of run handoff-2 and of the abstract.
 
 .. list-table:: Scan chains and their pins (handoff-2)
    :header-rows: 1
@@ -416,14 +416,14 @@ Port budgets
 
 A budget applies to inputs and outputs alike, so ``fld_ready`` has an output delay of up to 0.376 ns. The budgets of the block's ports count from the register nearest the mean arrival of ``clk`` (Clocks and resets). Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF, at both levels. The bank's budgets are closed inside the block and concern the chip only where it reuses the bank's own views (Specification, Timing budgets between the levels). The corners, uncertainty and derates of sign-off are given in the Specification (Modes and case analysis, and Targets). The payload bus crosses the block in two register stages and has no reset (Interface, Payload bus).
 
-Sign-off meets every budget of the top, with setup slack of +39.1 ps at SS and hold slack of +5.7 ps at FF in every mode (run make-signoff-4), and flat timing across both levels with each bank's own extraction meets setup by 29.0 ps at SS and hold by 7.2 ps at FF (run make-signoff-4). Timed by its Liberty view, as the chip sees it, the block leaves the margins of the table in Hand-off views.
+Sign-off meets every budget of the top, with setup slack of +37.2 ps at SS and hold slack of +4.2 ps at FF in every mode (run make-signoff-6), and flat timing across both levels with each bank's own extraction meets setup by 32.7 ps at SS and hold by 4.8 ps at FF (run make-signoff-6). Timed by its Liberty view, as the chip sees it, the block leaves the margins of the table in Hand-off views.
 
 Power and IR drop
 -----------------
 
 The block's supplies are VDD and VSS, with pins on M9 over the whole die. The block's static IR-drop limit is 3% per rail, measured from those pins and shared between the banks and the top's grid (Specification, Power grid and IR drop). The chip's own drop up to the block's pins comes on top of it.
 
-Sign-off measures the power of the workload run. Each bank takes 36.8 mW, 30.0 mW of it in its five macros (run bank-signoff-6), and the block with its banks takes 182.7 mW (make-signoff-4), against 185.1 mW in release 1.0. The 22 SRAM macros take 132.5 mW of it, their Liberty figures and the estimates of Specification, Memories together, and the logic of the block 50.2 mW. The top's own logic takes 22.9 mW, of which its clock network takes 4.8 mW and its design and setup repair buffers 6.8 mW (run cell-account-2). The top's drop analysis adds each bank's power from the bank's own sign-off run. The power of each SRAM macro is estimated in Specification, Memories.
+Sign-off measures the power of the workload run. Each bank takes 36.8 mW, 30.0 mW of it in its five macros (run bank-signoff-6), and the block with its banks takes 181.9 mW (make-signoff-6), against 185.1 mW in release 1.0. The 22 SRAM macros take 132.6 mW of it, their Liberty figures and the estimates of Specification, Memories together, and the logic of the block 49.3 mW. The top's own logic takes 22.1 mW, of which its clock network takes 4.8 mW and its design and setup repair buffers 6.4 mW (run cell-account-3). The top's drop analysis adds each bank's power from the bank's own sign-off run. The power of each SRAM macro is estimated in Specification, Memories.
 
 .. list-table:: Static IR drop of each level
    :header-rows: 1
@@ -439,11 +439,11 @@ Sign-off measures the power of the workload run. Each bank takes 36.8 mW, 30.0 m
    * - ``ddu_top``, the banks' power included
      - 2%
      - 1.705% (11.9 mV)
-     - make-signoff-4
+     - make-signoff-6
    * - block, the sum of both
      - 3%
      - 2.375%
-     - bank-signoff-6 and make-signoff-4
+     - bank-signoff-6 and make-signoff-6
 
 What is estimated
 -----------------
