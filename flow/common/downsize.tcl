@@ -86,22 +86,15 @@ proc recover_sizes {margin floors slew_ceiling dont_use keep} {
         lappend swapped $entry
       }
     }
-    set round $swapped
-    set taken_back 0
-    set after [setup_slacks [lmap entry $round {lindex $entry 0}]]
-    set limited [limit_driver_insts]
-    foreach entry $round {
-      lassign $entry inst master slew_before
-      set slack [expr {[dict exists $after $inst] ? [dict get $after $inst] : ""}]
-      if {[swap_takes_back $inst $margin $slack $limited_before $limited $slew_before $slew_ceiling]} {
-        $inst swapMaster $master
-        incr taken_back
-      } elseif {![dict exists $resized [$inst getName]]} {
+    set kept [take_back_swaps $swapped $margin $limited_before $slew_ceiling]
+    foreach entry $kept {
+      lassign $entry inst master
+      if {![dict exists $resized [$inst getName]]} {
         dict set resized [$inst getName] [list $inst $master]
       }
     }
-    puts "downsize: [expr {[llength $round] - $taken_back}] cells one drive smaller at $floor ps of setup slack or\
-      more, $taken_back taken back"
+    puts "downsize: [llength $kept] cells one drive smaller at $floor ps of setup slack or more,\
+      [expr {[llength $swapped] - [llength $kept]}] taken back"
   }
   # a cell taken back in a later round keeps the change of an earlier one, and each keeps its first master
   puts "downsize: [dict size $resized] cells smaller in all"

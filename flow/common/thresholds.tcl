@@ -26,7 +26,7 @@ proc setup_slacks {insts} {
 proc limit_pins {} {
   set pins {}
   foreach kind {max_slew max_capacitance max_fanout} {
-    set report [sta::with_output_to_variable text {report_check_types -$kind -violators}]
+    sta::with_output_to_variable text {report_check_types -$kind -violators}
     foreach line [split $text "\n"] {
       if {[regexp {^\s*(\S+)\s+.*\(VIOLATED\)\s*$} $line -> pin]} {
         dict set pins $pin 1
@@ -86,6 +86,24 @@ proc swap_takes_back {inst margin slack_after limited_before limited slew_before
   return [expr {$slew > $slew_ceiling && $slew > $slew_before}]
 }
 
+# the cells of a round, each swapped from the master of its entry, go back to that master where swap_takes_back
+# says so; the entries of the cells that keep their swap are returned
+proc take_back_swaps {round margin limited_before slew_ceiling} {
+  set after [setup_slacks [lmap entry $round {lindex $entry 0}]]
+  set limited [limit_driver_insts]
+  set kept {}
+  foreach entry $round {
+    lassign $entry inst master slew_before
+    set slack [expr {[dict exists $after $inst] ? [dict get $after $inst] : ""}]
+    if {[swap_takes_back $inst $margin $slack $limited_before $limited $slew_before $slew_ceiling]} {
+      $inst swapMaster $master
+    } else {
+      lappend kept $entry
+    }
+  }
+  return $kept
+}
+
 proc recover_thresholds {margin floors slew_ceiling} {
   set db [ord::get_db]
   set total 0
@@ -108,18 +126,8 @@ proc recover_thresholds {margin floors slew_ceiling} {
       set inst [lindex $entry 0]
       $inst swapMaster [$db findMaster [regsub {_(L|SL)$} [[$inst getMaster] getName] _R]]
     }
-    set taken_back 0
-    set after [setup_slacks [lmap entry $round {lindex $entry 0}]]
-    set limited [limit_driver_insts]
-    foreach entry $round {
-      lassign $entry inst master slew_before
-      set slack [expr {[dict exists $after $inst] ? [dict get $after $inst] : ""}]
-      if {[swap_takes_back $inst $margin $slack $limited_before $limited $slew_before $slew_ceiling]} {
-        $inst swapMaster $master
-        incr taken_back
-      }
-    }
-    set kept [expr {[llength $round] - $taken_back}]
+    set kept [llength [take_back_swaps $round $margin $limited_before $slew_ceiling]]
+    set taken_back [expr {[llength $round] - $kept}]
     puts "thresholds: $kept cells to the regular flavour at $floor ps of setup slack or more, $taken_back taken back"
     incr total $kept
   }
