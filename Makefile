@@ -12,6 +12,7 @@ include tools/tools.mk
 -include flow/targets.mk
 -include flow/handoff.mk
 -include flow/sizes.mk
+-include flow/eco.mk
 
 SIGNOFF ?= signoff
 

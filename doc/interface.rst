@@ -3,6 +3,8 @@ Interface
 
 Geirrod-DDU takes string fields from the RPC parser, returns a 21-bit handle for each key and sends the handles to the DMA engine as pointer patches, in the order in which the fields arrived. A key that is new is given space in an arena in memory, its bytes are written there over AXI4, and it is inserted into one of four hash banks. This chapter gives everything that can be seen at the ports of ``ddu_top`` and in its registers. The bank partition ``ddu_bank`` is described in the specification (chapter Bank partition), since only ``ddu_top`` instantiates it.
 
+Two revisions of the block exist. Revision 1 is built by releases 1.0 and 1.1. Revision 2 is built by release 1.2, as a change to the routed layout of release 1.1, and differs from revision 1 only in two registers: ``ALLOC_PTR`` can be written while the block is idle (Loading the allocation pointer), and ``ID`` reads 0x4444_5502. Ports, reset values, the other registers, the table clear, the memory BIST and the allocation rules are the same in both. Where this chapter gives no revision, it describes both.
+
 Ports
 -----
 
@@ -170,7 +172,7 @@ The bank and set of a key follow from its bytes, which decides which keys compet
 Arena allocation
 ^^^^^^^^^^^^^^^^
 
-The arena is a run of 8-byte granules starting at ``ARENA_BASE``. A key of 1 to 8 bytes takes one granule and a key of 9 to 16 bytes takes two. The allocation pointer ``ALLOC_PTR`` starts at 1 after every reset and every table clear, so handle 0 is never given out. A two-granule key always starts on an even granule: where the pointer is odd, one granule is skipped. An allocation is refused when it would pass ``ARENA_LIMIT``: a key is given handle ``h`` only if ``h + granules <= ARENA_LIMIT``. A refused allocation leaves the pointer where it was, so a later one-granule key can still fit.
+The arena is a run of 8-byte granules starting at ``ARENA_BASE``. A key of 1 to 8 bytes takes one granule and a key of 9 to 16 bytes takes two. The allocation pointer ``ALLOC_PTR`` starts at 1 after every reset and every table clear, so handle 0 is never given out. A two-granule key always starts on an even granule: where the pointer is odd, one granule is skipped. An allocation is refused when it would pass ``ARENA_LIMIT``: a key is given handle ``h`` only if ``h + granules <= ARENA_LIMIT``. A refused allocation leaves the pointer where it was, so a later one-granule key can still fit. In revision 2 software can also load the pointer while the block is idle (Loading the allocation pointer).
 
 When several banks ask in one cycle, the requests are served in bank order, bank 0 first, so the handles that they receive rise with the bank number. Which of two fields in different banks is served first therefore follows from their bank numbers and the banks' pipelines, not from their order in the field stream; the handles of new keys are not in arrival order.
 
@@ -281,7 +283,7 @@ The slave follows AMBA APB with ``PREADY`` and ``PSLVERR``. An access to a regis
    * - 0x000
      - ``ID``
      - RO
-     - 0x4444_5501
+     - 0x4444_5501 (revision 1), 0x4444_5502 (revision 2)
      - identification
    * - 0x004
      - ``CTRL``
@@ -315,9 +317,9 @@ The slave follows AMBA APB with ``PREADY`` and ``PSLVERR``. An access to a regis
      - arena size in granules, bits 20:0
    * - 0x01C
      - ``ALLOC_PTR``
-     - RO
+     - RO (revision 1), RW (revision 2)
      - 1
-     - next free granule
+     - next free granule, bits 20:0; written only while idle (Loading the allocation pointer)
    * - 0x020
      - ``ERROR_HANDLE``
      - RO
@@ -362,6 +364,49 @@ The slave follows AMBA APB with ``PREADY`` and ``PSLVERR``. An access to a regis
 Counters are 32 bits wide, wrap, and are cleared by ``rst_n`` alone. ``FIELDS`` equals ``HITS + INSERTS + NULLS + BAD_LENGTH`` once the block is idle.
 
 Writes to ``ARENA_BASE_LO``, ``ARENA_BASE_HI`` and ``ARENA_LIMIT`` take effect for allocations and writes granted after the access completes; software changes them only while the block is idle.
+
+Loading the allocation pointer
+------------------------------
+
+This section applies to revision 2. In revision 1 ``ALLOC_PTR`` is read-only, and a write to it is ignored without an error.
+
+The driver keeps handles unique across a table clear: it reads ``ALLOC_PTR`` before the clear and writes it back once the clear has ended, so that consumers of earlier patches never see a handle that now names another key's bytes. A write to ``ALLOC_PTR`` is taken only while the block is idle, which is the condition under which a BIST start is taken: ``CTRL.ENABLE`` is 0, ``STATUS.IDLE`` is 1, ``STATUS.CLEARING`` and ``STATUS.BIST_BUSY`` are 0, and no clear or BIST start is waiting. A write that is taken sets the next free granule to bits 20:0 of the written value, and bits 31:21 are ignored. A write of 0 sets it to 1, so handle 0 is never given out. ``ALLOC_PTR`` reads the new value in every later access, and the next key that needs space is given space from there, by the rules of Arena allocation. A write that is not taken changes nothing and completes without ``PSLVERR``, and no status bit records it, so the driver reads ``ALLOC_PTR`` back. Every clear, whether written to ``CTRL.CLEAR``, started after a reset or run at the end of BIST, still sets the pointer to 1.
+
+The pointer and the room that the allocator derives from it and from ``ARENA_LIMIT`` are settled two ``clk`` cycles after the write. Because accesses are carried one at a time through the handshake between the clocks, the next access, such as the one that sets ``CTRL.ENABLE``, reaches the ``clk`` domain more than 20 ``clk`` cycles later.
+
+.. list-table:: Outcome of a write to ``ALLOC_PTR`` (revision 2)
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write of a value ``p`` from 1 to 0x1F_FFFF while idle
+     - the pointer is ``p``; a new key of one granule is given handle ``p``, and one of two granules handle ``p`` if ``p`` is even and ``p + 1`` if it is odd
+   * - write of 0 while idle
+     - the pointer is 1
+   * - write with any of bits 31:21 set
+     - those bits are ignored
+   * - write while ``CTRL.ENABLE`` is 1, while fields are in flight or writes outstanding (``STATUS.IDLE`` 0), while a clear waits or runs (``STATUS.CLEARING`` 1) or while BIST runs (``STATUS.BIST_BUSY`` 1)
+     - ignored; the pointer keeps its value
+   * - write and ``CTRL.CLEAR``
+     - the two are separate accesses and never meet in one cycle. A write after the clear has been requested and before it has ended is ignored. A clear requested after the write sets the pointer to 1. The clear sets the pointer to 1 in its first cycle, before the banks report it as ``STATUS.CLEARING``, so a write that is taken in the few cycles between the two keeps its value
+   * - write and ``CTRL.BIST_START``
+     - separate accesses. A write while BIST runs is ignored. The start sets the pointer to 1, and so does the clear at the end of the run
+   * - write and ``CTRL.ENABLE``
+     - separate accesses. A write while ``ENABLE`` is 1 is ignored. ``ENABLE`` set by a later access finds the pointer and the room settled, so the first allocation after it starts at the written pointer
+   * - a pointer at or above ``ARENA_LIMIT``
+     - taken. No key fits, so every field with a new key gets handle 0 and is counted in ``NULLS``; keys already stored are still found. Raising ``ARENA_LIMIT`` or writing a lower pointer makes room again
+   * - an odd pointer ``p`` and a key of two granules
+     - granule ``p`` is skipped; the key gets handle ``p + 1`` and the pointer becomes ``p + 3``
+   * - a pointer near the top of the 21-bit range
+     - handles with bits 19 and 20 set are given as any other. The pointer never wraps, because no allocation passes ``ARENA_LIMIT``, which is 0x1F_FFFF at most. With ``ARENA_LIMIT`` at 0x1F_FFFF, a pointer of 0x1F_FFFE gives one key of one granule, and 0x1F_FFFF gives none
+   * - ``rst_n`` during the access
+     - the access completes with ``PSLVERR``. The pointer is 1 after the reset, whether or not the write reached it before
+   * - ``presetn`` during the access
+     - the access is abandoned. The write has been applied whole or not at all, so ``ALLOC_PTR`` holds its old value or the written one
+   * - a write in the first access after ``rst_n`` ends
+     - the table clear that follows the reset is running, so the write is ignored (or completes with ``PSLVERR`` while the end of the reset has not yet reached the APB slave)
+   * - a write in the first access after ``presetn`` ends
+     - served as any other write: taken if the block is idle
 
 Memory BIST
 -----------
@@ -412,6 +457,8 @@ Simultaneous requests
      - the APB access completes with ``PSLVERR``; a write may or may not have reached its register before the reset, which clears it anyway
    * - ``presetn`` during a transfer between the clocks
      - the access is abandoned; a write has been applied whole or not at all
+   * - a write to ``ALLOC_PTR`` (revision 2) and a clear, a BIST start, ``CTRL.ENABLE`` or a reset
+     - given in Loading the allocation pointer
 
 Scan
 ----
