@@ -45,7 +45,9 @@ $(eval $(call eco_stage,1_edit,$(TOP_BUILD)/15_final,$(ECO_FLOW)/edit.tcl,$(TOP_
 eco-edit: $(ECO_TOP)/1_edit.odb
 $(eval $(call eco_stage,2_route,$(ECO_TOP)/1_edit,$(TOP_FLOW)/detail_route.tcl,$(ECO_TOP)/1_edit.odb))
 $(eval $(call eco_stage,3_fill,$(ECO_TOP)/2_route,$(TOP_FLOW)/fill.tcl,$(ECO_TOP)/2_route.odb flow/common/supply_report.tcl))
-$(eval $(call eco_stage,eco_final,$(ECO_TOP)/3_fill,$(TOP_FLOW)/final.tcl,$(ECO_TOP)/3_fill.odb $(TOP_REPORTING)))
+$(eval $(call eco_stage,4_repair,$(ECO_TOP)/3_fill,$(ECO_FLOW)/repair.tcl,$(ECO_TOP)/3_fill.odb $(ECO_TOP)/1_edit_changed.txt \
+  $(ECO_FLOW)/edit_procs.tcl $(TOP_REPORTING),ECO_CHANGED=$(ECO_TOP)/1_edit_changed.txt))
+$(eval $(call eco_stage,eco_final,$(ECO_TOP)/4_repair,$(TOP_FLOW)/final.tcl,$(ECO_TOP)/4_repair.odb $(TOP_REPORTING)))
 
 .PHONY: eco-route eco-final
 eco-route: $(ECO_TOP)/2_route.odb
@@ -78,3 +80,21 @@ $(ECO_TOP)/eco_final.gds: $(ECO_TOP)/eco_final.odb flow/scripts/stream.py $(TOP_
 
 .PHONY: eco-gds
 eco-gds: $(ECO_TOP)/eco_final.gds
+
+# the worst setup and hold into the registers whose inputs changed, one corner a session as sign-off times them
+define eco_paths
+$(ECO_TOP)/reports/paths_$(2)_$(3).rpt: $(1).odb $(ECO_FLOW)/paths.tcl
+	@mkdir -p $$(@D)
+	@$(ECO_TOP_ENV) FLOW_CORNERS=$(3) STAGE_IN=$(1).odb TIMING_PARASITICS=$(1).spef TIMING_REPORT=$$@ \
+	  $(PNR_RUN) $(ECO_FLOW)/paths.tcl > $$(@D)/paths_$(2)_$(3).log 2>&1 || { tail -20 $$(@D)/paths_$(2)_$(3).log; exit 1; }
+endef
+$(foreach corner,slow fast,$(eval $(call eco_paths,$(TOP_BUILD)/15_final,release,$(corner))))
+$(foreach corner,slow fast,$(eval $(call eco_paths,$(ECO_TOP)/eco_final,eco,$(corner))))
+ECO_PATHS := $(foreach stage,release eco,$(foreach corner,slow fast,$(ECO_TOP)/reports/paths_$(stage)_$(corner).rpt))
+
+.PHONY: eco-paths
+eco-paths: $(ECO_PATHS)
+	@for report in $^; do echo "$$report"; cat $$report; done
+
+$(ECO_TOP)/1_edit_changed.txt: $(ECO_TOP)/1_edit.odb
+	@test -f $@

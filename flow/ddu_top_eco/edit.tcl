@@ -113,6 +113,7 @@ report_start_cells $start_cells $reports/${stage}_moved.rpt
 
 # only the nets whose pins changed lose their wires, and the incremental route lays them again
 unroute_changed_nets
+write_changed $::env(STAGE_OUT)_changed.txt
 global_connect
 global_route -end_incremental -congestion_iterations $grt_congestion_iterations \
   -congestion_report_file $reports/${stage}_congestion.rpt

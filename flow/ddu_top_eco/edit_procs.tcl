@@ -315,3 +315,38 @@ proc unroute_changed_nets {} {
   }
   puts "eco: $count nets routed again"
 }
+
+# the new cells and the nets whose pins changed, which later stages alone may repair
+proc write_changed {file} {
+  set out [open $file w]
+  foreach inst $::eco_cells {
+    puts $out "cell [$inst getName]"
+  }
+  foreach name [lsort [dict keys $::changed_nets]] {
+    puts $out "net $name"
+  }
+  close $out
+}
+
+proc read_changed {file} {
+  set ::eco_cells {}
+  set ::changed_nets {}
+  set block [ord::get_db_block]
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    lassign $line kind name
+    if {$kind eq "cell"} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: no cell $name"
+      }
+      lappend ::eco_cells $inst
+    } else {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        dict set ::changed_nets $name $net
+      }
+    }
+  }
+  close $in
+}
