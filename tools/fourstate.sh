@@ -1,8 +1,9 @@
 #!/bin/sh
-# four-state run of the reset bench: fourstate.sh FILES.f LOG
+# four-state run of the reset bench: fourstate.sh FILES.f LOG [PLUSARGS]
 set -u
 files=$1
 log=$2
+shift 2
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 mkdir -p "$(dirname "$log")"
 
@@ -11,4 +12,4 @@ cells=$platform/verilog/stdcell
 ${SIM:-poppy} sim -f "$files" -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" -v "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
   -v "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
   --top fourstate_tb --seed 1 --threads 2 --build-threads 2 --timescale 1ns/1ps \
-  --cache "${log%.log}.cache" > "$log" 2>&1
+  --cache "${log%.log}.cache" "$@" > "$log" 2>&1
