@@ -12,6 +12,8 @@ BIST_PLACED_NETLISTS := $(BIST_PLACED)/7_detail_place.v $(BIST_BANK)/3_3_detail_
 
 # the frozen RTL's BIST_CYCLES, which every netlist must repeat
 BIST_CYCLES ?= 5131
+# more plusargs of every run, such as the ID of another revision
+BIST_PLUSARGS ?=
 
 # every macro with its BIST_FAIL bit
 BIST_FAULTS := u_bank0.u_key0:0 u_bank0.u_key1:1 u_bank0.u_key2:2 u_bank0.u_key3:3 u_bank0.u_meta:4 \
@@ -30,7 +32,7 @@ define bist_runs
 	  name=$${run%%:*}; fault=""; \
 	  [ $$run = pass ] || fault="+fault=$$name +fail_bit=$${run#*:}"; \
 	  if $(BIST_RUN) $(1) $(2)/$$name $(2)/cache $(2)/libraries.f $(3) $(4) $(BIST_FILES) \
-	    +run=$$name +bist_cycles=$(BIST_CYCLES) $$fault; \
+	    +run=$$name +bist_cycles=$(BIST_CYCLES) $(BIST_PLUSARGS) $$fault; \
 	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$(notdir $(2)): $$passed passed, $$failed failed"; \

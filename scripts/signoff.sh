@@ -39,6 +39,14 @@ step "memory BIST through the ports of the routed netlists" make bist-sim-top
 step "four-state reset simulation" make fourstate
 step "targets that sign-off does not measure" make targets
 
+# revision 2: the eco on release 1.1's routed top, with the patched rtl and bench
+step "revision 2: eco on the routed top, its changed paths and its sign-off" make eco-signoff
+step "revision 2: flat timing across both levels" make eco-flat-timing
+step "revision 2: scan shift simulation of the routed top" make eco-scan-sim-top
+step "revision 2: memory BIST through the ports of the routed netlists" make eco-bist-sim-top
+step "revision 2: four-state reset simulation of the patched rtl" make eco-fourstate
+step "revision 2: targets that sign-off does not measure" make eco-targets
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done

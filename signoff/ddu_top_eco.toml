@@ -7,8 +7,8 @@ bank_views = "build/ddu_bank/views"
 # revision 2 on release 1.1's routed top: the synthesis of the patched rtl and the eco's layout
 [files]
 synth = "build/eco/synth/ddu_top.v"
-def = "build/eco/ddu_top/eco_final.def"
-gds = "build/eco/ddu_top/eco_final.gds"
+def = "build/eco/ddu_top/15_final.def"
+gds = "build/eco/ddu_top/15_final.gds"
 
 [frozen]
 start = "build/ddu_top/15_final.def"

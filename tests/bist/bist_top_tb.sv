@@ -561,14 +561,18 @@ module bist_top_tb;
     logic [31:0] fail_bits;
     logic [31:0] cycles;
     logic [31:0] value;
+    logic [31:0] id_value;
 
     fault = "";
+    // revision 1 unless the run names another
+    id_value = 32'h4444_5501;
     fail_bit = -1;
     expected_cycles = -1;
     void'($value$plusargs("run=%s", run_name));
     void'($value$plusargs("fault=%s", fault));
     void'($value$plusargs("fail_bit=%d", fail_bit));
     void'($value$plusargs("bist_cycles=%d", expected_cycles));
+    void'($value$plusargs("id=%h", id_value));
     if ($value$plusargs("port_latency_ps=%d", latency_ps)) port_latency = latency_ps / 1000.0;
     expected_fail = fail_bit >= 0 ? 32'h1 << fail_bit : 32'h0;
     if (fault != "" && fail_bit < 0) fail("a fault run needs the fail bit that it expects");
@@ -583,7 +587,7 @@ module bist_top_tb;
     ports_on = 1'b1;
     repeat (8) @(negedge pclk);
     reg_read(REG_ID, value);
-    if (value != 32'h4444_5501) fail($sformatf("ID %h", value));
+    if (value != id_value) fail($sformatf("ID %h, expected %h", value, id_value));
     status_wait(IDLE | CLEARING, IDLE, "clear after reset", value);
     reg_write(REG_ARENA_LO, 32'(arena_base[31:0]));
 

@@ -16,7 +16,6 @@ module fourstate_tb;
   localparam int CLK_RESET_DELAY = 6;
   localparam int PCLK_RESET_DELAY = 4;
   localparam int APB_WAIT_LIMIT = 200;
-  localparam logic [31:0] ID_VALUE = 32'h4444_5501;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -165,13 +164,16 @@ module fourstate_tb;
   initial begin
     logic [APB_DATA_BITS-1:0] id;
     logic id_error;
+    logic [31:0] id_value;
+    // revision 1 unless the run names another
+    if (!$value$plusargs("id=%h", id_value)) id_value = 32'h4444_5501;
     #RESET_TIME;
     rst_n = 1'b1;
     presetn = 1'b1;
     repeat (RUN_CYCLES) @(posedge clk);
     apb_read(12'h000, id, id_error);
     if ($isunknown(id)) fail($sformatf("apb_prdata is %h at the end of the ID read", id));
-    else if (id !== ID_VALUE) fail($sformatf("ID reads %h, expected %h", id, ID_VALUE));
+    else if (id !== id_value) fail($sformatf("ID reads %h, expected %h", id, id_value));
     if (id_error !== 1'b0) fail($sformatf("apb_pslverr is %b on the ID read", id_error));
     repeat (20) @(posedge pclk);
     $display("clk edges checked %0d, pclk edges checked %0d, ID %h", clk_checks, pclk_checks, id);
