@@ -370,9 +370,13 @@ Loading the allocation pointer
 
 This section applies to revision 2. In revision 1 ``ALLOC_PTR`` is read-only, and a write to it is ignored without an error.
 
-The driver keeps handles unique across a table clear: it reads ``ALLOC_PTR`` before the clear and writes it back once the clear has ended, so that consumers of earlier patches never see a handle that now names another key's bytes. A write to ``ALLOC_PTR`` is taken only while the block is idle, which is the condition under which a BIST start is taken: ``CTRL.ENABLE`` is 0, ``STATUS.IDLE`` is 1, ``STATUS.CLEARING`` and ``STATUS.BIST_BUSY`` are 0, and no clear or BIST start is waiting. A write that is taken sets the next free granule to bits 20:0 of the written value, and bits 31:21 are ignored. A write of 0 sets it to 1, so handle 0 is never given out. ``ALLOC_PTR`` reads the new value in every later access, and the next key that needs space is given space from there, by the rules of Arena allocation. A write that is not taken changes nothing and completes without ``PSLVERR``, and no status bit records it, so the driver reads ``ALLOC_PTR`` back. Every clear, whether written to ``CTRL.CLEAR``, started after a reset or run at the end of BIST, still sets the pointer to 1.
+The driver keeps handles unique across a table clear: it reads ``ALLOC_PTR`` before the clear and writes it back once the clear has ended, so that consumers of earlier patches never see a handle that now names another key's bytes. It waits until two successive reads of ``STATUS`` show ``CLEARING`` at 0, writes ``ALLOC_PTR`` and reads it back, and writes it again if the read-back differs. A write to ``ALLOC_PTR`` is taken only while the block is idle, which is the condition under which a BIST start is taken: ``CTRL.ENABLE`` is 0, ``STATUS.IDLE`` is 1, ``STATUS.CLEARING`` and ``STATUS.BIST_BUSY`` are 0, and no clear or BIST start is waiting. A write that is taken sets the next free granule to bits 20:0 of the written value, and bits 31:21 are ignored. A write of 0 sets it to 1, so handle 0 is never given out. ``ALLOC_PTR`` reads the new value in every later access, and the next key that needs space is given space from there, by the rules of Arena allocation. A write that is not taken changes nothing and completes without ``PSLVERR``, and no status bit records it, so the driver reads ``ALLOC_PTR`` back. Every clear, whether written to ``CTRL.CLEAR``, started after a reset or run at the end of BIST, still sets the pointer to 1.
 
-The pointer and the room that the allocator derives from it and from ``ARENA_LIMIT`` are settled two ``clk`` cycles after the write. Because accesses are carried one at a time through the handshake between the clocks, the next access, such as the one that sets ``CTRL.ENABLE``, reaches the ``clk`` domain more than 20 ``clk`` cycles later.
+The pointer and the room that the allocator derives from it and from ``ARENA_LIMIT`` are settled three ``clk`` cycles after the write. Because accesses are carried one at a time through the handshake between the clocks, the next access, such as the one that sets ``CTRL.ENABLE``, reaches the ``clk`` domain more than 20 ``clk`` cycles later.
+
+The block does not compare the written value with the handles already given. A pointer written below a handle that is still in use, with no clear since that handle was given, makes later keys take that handle again, and their arena writes overwrite the earlier key's bytes. Software lowers the pointer only after a clear.
+
+In both revisions a clear that has waited for the block to become idle (``CTRL.CLEAR`` written while not idle, or during the clear after a reset) starts in a ``clk`` cycle that no access can foresee, and in that cycle and the two after it ``STATUS`` can read ``IDLE`` 1 and ``CLEARING`` 0 before the banks report the clear. The clear has set the pointer to 1 by then, so a write to ``ALLOC_PTR`` that is taken in the last two of those cycles keeps its value. Accesses come more than 20 ``clk`` cycles apart and the banks' clear takes about 260 cycles, so of two successive reads of ``STATUS`` at most one falls in those cycles.
 
 .. list-table:: Outcome of a write to ``ALLOC_PTR`` (revision 2)
    :header-rows: 1
@@ -388,19 +392,19 @@ The pointer and the room that the allocator derives from it and from ``ARENA_LIM
    * - write while ``CTRL.ENABLE`` is 1, while fields are in flight or writes outstanding (``STATUS.IDLE`` 0), while a clear waits or runs (``STATUS.CLEARING`` 1) or while BIST runs (``STATUS.BIST_BUSY`` 1)
      - ignored; the pointer keeps its value
    * - write and ``CTRL.CLEAR``
-     - the two are separate accesses and never meet in one cycle. A write after the clear has been requested and before it has ended is ignored. A clear requested after the write sets the pointer to 1. The clear sets the pointer to 1 in its first cycle, before the banks report it as ``STATUS.CLEARING``, so a write that is taken in the few cycles between the two keeps its value
+     - the two are separate accesses and never meet in one cycle. A write after the clear has been requested and before it has ended is ignored, except in the second and third cycles of a clear that waited for idle, where it is taken and keeps its value, because the clear set the pointer to 1 in its first cycle. A clear requested after the write sets the pointer to 1
    * - write and ``CTRL.BIST_START``
      - separate accesses. A write while BIST runs is ignored. The start sets the pointer to 1, and so does the clear at the end of the run
    * - write and ``CTRL.ENABLE``
      - separate accesses. A write while ``ENABLE`` is 1 is ignored. ``ENABLE`` set by a later access finds the pointer and the room settled, so the first allocation after it starts at the written pointer
    * - a pointer at or above ``ARENA_LIMIT``
-     - taken. No key fits, so every field with a new key gets handle 0 and is counted in ``NULLS``; keys already stored are still found. Raising ``ARENA_LIMIT`` or writing a lower pointer makes room again
+     - taken. No key fits, so every field with a new key gets handle 0 and is counted in ``NULLS``; keys already stored are still found. Raising ``ARENA_LIMIT``, or a clear, makes room again
    * - an odd pointer ``p`` and a key of two granules
      - granule ``p`` is skipped; the key gets handle ``p + 1`` and the pointer becomes ``p + 3``
    * - a pointer near the top of the 21-bit range
      - handles with bits 19 and 20 set are given as any other. The pointer never wraps, because no allocation passes ``ARENA_LIMIT``, which is 0x1F_FFFF at most. With ``ARENA_LIMIT`` at 0x1F_FFFF, a pointer of 0x1F_FFFE gives one key of one granule, and 0x1F_FFFF gives none
    * - ``rst_n`` during the access
-     - the access completes with ``PSLVERR``. The pointer is 1 after the reset, whether or not the write reached it before
+     - the access completes with ``PSLVERR``, or without it where its cycle in the ``clk`` domain came before the reset reached that domain. The pointer is 1 after the reset, whether or not the write reached it before
    * - ``presetn`` during the access
      - the access is abandoned. The write has been applied whole or not at all, so ``ALLOC_PTR`` holds its old value or the written one
    * - a write in the first access after ``rst_n`` ends
@@ -454,7 +458,7 @@ Simultaneous requests
    * - ``CTRL.CLEAR`` while fields are in flight
      - software must disable and wait for ``STATUS.IDLE`` first; a clear that is written while not idle is carried out once idle is reached, and fields are not accepted meanwhile
    * - ``rst_n`` during a transfer between the clocks
-     - the APB access completes with ``PSLVERR``; a write may or may not have reached its register before the reset, which clears it anyway
+     - the APB access completes with ``PSLVERR``, or without it where its cycle in the ``clk`` domain came before the reset reached that domain; a write may or may not have reached its register before the reset, which clears it anyway
    * - ``presetn`` during a transfer between the clocks
      - the access is abandoned; a write has been applied whole or not at all
    * - a write to ``ALLOC_PTR`` (revision 2) and a clear, a BIST start, ``CTRL.ENABLE`` or a reset

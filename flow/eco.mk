@@ -202,3 +202,14 @@ eco-handoff: $(ECO_HANDOFF_VIEWS) $(ECO_HANDOFF)/scan_chains.txt $(ECO_HANDOFF)/
 
 # make handoff writes revision 2's views too
 handoff: eco-handoff
+
+# a whole global route of release 1.1's final placement and of the eco's, with the same settings: the eco may
+# not add overflow
+define eco_route_check
+$(ECO_TOP)/reports/route_check_$(2).rpt: $(1).odb $(ECO_FLOW)/route_check.tcl
+	@mkdir -p $$(@D)
+	@$(ECO_TOP_ENV) STAGE_IN=$(1).odb ROUTE_REPORT=$$@ $(PNR_RUN) $(ECO_FLOW)/route_check.tcl \
+	  > $$(@D)/route_check_$(2).log 2>&1 || { tail -20 $$(@D)/route_check_$(2).log; exit 1; }
+endef
+$(eval $(call eco_route_check,$(TOP_BUILD)/15_final,release))
+$(eval $(call eco_route_check,$(ECO_TOP)/15_final,eco))

@@ -29,38 +29,32 @@ set n_bist_running [register_output u_control.u_regs.bist_running]
 set n_bist_start [register_output u_control.u_regs.bist_start]
 set n_clear_pending [register_output u_control.u_regs.clear_pending]
 set n_clear_start [register_output u_control.u_regs.clear_start]
-set n_idle [register_output idle_q]
-set n_ready [register_output u_ingest.ready_q]
-for {set bank 0} {$bank < 4} {incr bank} {
-  set n_busy($bank) [register_output "busy_q\[$bank\]"]
-}
-set n_bank_bist [register_output bank_bist_running_q]
-set n_patch_bist [register_output u_mbist.u_patch_mbist.select]
-set n_slot_bist [register_output u_mbist.u_slot_mbist.select]
 set reset [reset_net u_control.u_clk_reset_sync.assert_sync\[1\]]
 
 # each source is taken from the copy of its net that reaches nearest to the register decode
 set decode_point [register_centre {u_control.u_bridge_clk.access u_allocator.pointer_q[0] u_control.u_regs.cfg_enable}]
-foreach name {n_access n_write n_enable n_bist_running n_bist_start n_clear_pending n_clear_start n_idle n_ready
-  n_bank_bist n_patch_bist n_slot_bist reset} {
+foreach name {n_access n_write n_enable n_bist_running n_bist_start n_clear_pending n_clear_start reset} {
   set $name [nearest_copy [set $name] $decode_point]
 }
-foreach array {n_index n_busy} {
-  foreach key [array names $array] {
-    set ${array}($key) [nearest_copy [set ${array}($key)] $decode_point]
-  }
+foreach key [array names n_index] {
+  set n_index($key) [nearest_copy $n_index($key) $decode_point]
 }
+
+# the datapath's idle, the banks' busy and the BIST's busy already reach the decode from far along the band,
+# as nets that the search below proves by their truth tables
+set dp_idle [existing_function {idle_q u_ingest.ready_q} {$r0 && !$r1} $decode_point]
+set banks_quiet [existing_function {busy_q[0] busy_q[1] busy_q[2] busy_q[3]} {!($r0 || $r1 || $r2 || $r3)} \
+  $decode_point]
+set bist_quiet [existing_function {bank_bist_running_q u_mbist.u_patch_mbist.select u_mbist.u_slot_mbist.select} \
+  {!($r0 || $r1 || $r2)} $decode_point]
 
 # pointer load: a write of ALLOC_PTR (index 7) while idle and out of reset
 eco_cell pointer_address NOR3x1_ASAP7_75t_R {A n_index(0) B n_index(1) C n_index(2) Y address}
-eco_cell pointer_strobe NOR3x1_ASAP7_75t_R {A n_access B n_write C n_idle Y strobe}
-eco_cell pointer_idle_control AND5x1_ASAP7_75t_R {A n_enable B n_ready C n_bist_running D n_clear_pending
-  E n_clear_start Y idle_control}
-eco_cell pointer_idle_banks AND5x1_ASAP7_75t_R {A n_busy(0) B n_busy(1) C n_busy(2) D n_busy(3) E n_bank_bist
-  Y idle_banks}
-eco_cell pointer_idle_memories AND5x1_ASAP7_75t_R {A n_patch_bist B n_slot_bist C n_bist_start D n_index(3)
-  E reset Y idle_memories}
-eco_cell pointer_load AND5x2_ASAP7_75t_R {A strobe B address C idle_control D idle_banks E idle_memories Y load}
+eco_cell pointer_strobe NOR2x1_ASAP7_75t_R {A n_access B n_write Y strobe}
+eco_cell pointer_idle_control AND5x1_ASAP7_75t_R {A n_enable B n_bist_running C n_clear_pending D n_clear_start
+  E n_bist_start Y idle_control}
+eco_cell pointer_idle_datapath AND4x1_ASAP7_75t_R {A dp_idle B banks_quiet C bist_quiet D reset Y idle_datapath}
+eco_cell pointer_load AND5x2_ASAP7_75t_R {A strobe B address C n_index(3) D idle_control E idle_datapath Y load}
 eco_cell pointer_load_inverter INVx3_ASAP7_75t_R {A load Y load_n}
 
 # loaded value: bits 20:0 of the write, and 1 for a write of 0
@@ -115,6 +109,6 @@ report_start_cells $start_cells $reports/${stage}_moved.rpt
 unroute_changed_nets
 write_changed $::env(STAGE_OUT)_changed.txt
 global_connect
-global_route -end_incremental -congestion_iterations $grt_congestion_iterations \
-  -congestion_report_file $reports/${stage}_congestion.rpt
+tee -file $reports/${stage}_route.rpt [list global_route -end_incremental -congestion_iterations $grt_congestion_iterations \
+  -congestion_report_file $reports/${stage}_congestion.rpt -verbose]
 save_stage

@@ -69,6 +69,101 @@ proc port_behind_buffers {net} {
   }
 }
 
+# the value of a net for values of some source nets, through the kit's simple gates alone; "" where the net
+# depends on anything else
+proc net_value {net values} {
+  set name [$net getName]
+  if {[dict exists $values $name]} {
+    return [dict get $values $name]
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(AND|NAND|OR|NOR|INV|BUF|HB)[0-9]*x} $master -> kind]} {
+    return ""
+  }
+  set inputs {}
+  foreach pin {A B C D E} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} break
+    set value [net_value [$iterm getNet] $values]
+    if {$value eq ""} {
+      return ""
+    }
+    lappend inputs $value
+  }
+  switch $kind {
+    AND {return [expr {[lsearch $inputs 0] < 0}]}
+    NAND {return [expr {[lsearch $inputs 0] >= 0}]}
+    OR {return [expr {[lsearch $inputs 1] >= 0}]}
+    NOR {return [expr {[lsearch $inputs 1] < 0}]}
+    INV {return [expr {![lindex $inputs 0]}]}
+    default {return [lindex $inputs 0]}
+  }
+}
+
+# a net of release 1.1 that already computes a function of some registers' inverted outputs: searched in their
+# fanout a few gates deep, and proved by its truth table over every value of the registers; expected is a
+# Tcl expression over the variables r0, r1 ... that stand for the registers' values
+proc existing_function {registers expected point} {
+  set sources {}
+  foreach name $registers {
+    lappend sources [register_output $name]
+  }
+  set found {}
+  set seen {}
+  set frontier $sources
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        foreach output [[$iterm getInst] getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          set candidate [$output getNet]
+          if {[dict exists $seen [$candidate getName]]} continue
+          dict set seen [$candidate getName] 1
+          lappend next $candidate
+          if {[function_matches $candidate $sources $expected]} {
+            lappend found $candidate
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {![llength $found]} {
+    error "eco: no net computes $expected of $registers"
+  }
+  set best ""
+  foreach net $found {
+    set copy [nearest_copy $net $point]
+    if {$best eq "" || [net_distance $copy $point] < [net_distance $best $point]} {
+      set best $copy
+    }
+  }
+  return $best
+}
+
+proc function_matches {net sources expected} {
+  set count [llength $sources]
+  for {set row 0} {$row < (1 << $count)} {incr row} {
+    set values {}
+    for {set bit 0} {$bit < $count} {incr bit} {
+      set r$bit [expr {($row >> $bit) & 1}]
+      dict set values [[lindex $sources $bit] getName] [expr {!(($row >> $bit) & 1)}]
+    }
+    set value [net_value $net $values]
+    if {$value eq "" || $value != [expr $expected]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc inst_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
