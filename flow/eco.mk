@@ -131,9 +131,13 @@ eco-fourstate: $(ECO_SRC)/design.json
 
 # the eco's final netlist, layout and sign-off in place of release 1.1's; the stages that it does not redo
 # (floorplan, placement, global route of the whole top) are release 1.1's
-eco-targets: $(ECO_FINAL).gds
+# the threshold share is the eco's final one, in the line that the placement summary gives
+eco-targets: $(ECO_FINAL).gds eco-route-check
+	@awk '{ value[$$1] = $$2 } END { printf "cells: %d, taps: %d, slvt: %d\n", value["cells"], value["taps"], value["cells_slvt"] }' \
+	  $(ECO_TOP)/reports/15_final_summary.rpt > $(ECO_TOP)/reports/summary.rpt
 	$(MAKE) targets TARGETS_TOP_NETLIST=$(ECO_FINAL).v TARGETS_TOP_DEF=$(ECO_FINAL).def \
-	  TARGETS_TOP_IR=$(ECO_SIGNOFF_OUT)/report.json TARGETS_OUT=$(ECO_BUILD)/targets
+	  TARGETS_TOP_SUMMARY=$(ECO_TOP)/reports/summary.rpt TARGETS_TOP_IR=$(ECO_SIGNOFF_OUT)/report.json \
+	  TARGETS_OUT=$(ECO_BUILD)/targets
 
 eco-checks: eco-flat-timing eco-scan-sim-top eco-bist-sim-top eco-fourstate eco-targets
 
@@ -213,3 +217,10 @@ $(ECO_TOP)/reports/route_check_$(2).rpt: $(1).odb $(ECO_FLOW)/route_check.tcl
 endef
 $(eval $(call eco_route_check,$(TOP_BUILD)/15_final,release))
 $(eval $(call eco_route_check,$(ECO_TOP)/15_final,eco))
+
+.PHONY: eco-route-check
+eco-route-check: $(ECO_TOP)/reports/route_check_release.rpt $(ECO_TOP)/reports/route_check_eco.rpt
+	@most=$$(awk '/^Total/ { total = $$NF } END { print total }' $(ECO_TOP)/reports/route_check_release.rpt); \
+	  test -n "$$most" || { echo "eco-route-check: no overflow in release 1.1's route"; exit 1; }; \
+	  echo "eco-route-check: release 1.1's final placement overflows by $$most tracks"; \
+	  $(TOP_CHECK) overflow $(ECO_TOP)/reports/route_check_eco.rpt --most $$most
