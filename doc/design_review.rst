@@ -221,3 +221,43 @@ The revised clock plan was reviewed against the requirements alone.
      - moderate
      - covered: flat timing of the assembled block, with each bank's netlist and extraction and the same derates, meets hold across the boundary by 61.0 ps into the banks and 25.0 ps out of them at FF, and the band registers lie within 23 ps of the banks' registers at SS and 11 ps at FF.
      - flat timing of top-route-4 (``make flat-timing``)
+
+Review of revision 2
+--------------------
+
+The change of revision 2 (Interface, Loading the allocation pointer) and its ECO on the routed top (Specification, Revision 2) were reviewed against the requirements, the interface change and the ECO plan alone. The interface's cases were worked cycle by cycle on the patched RTL in simulation, and the layout's own cases on the ECO's reports, netlist and timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - A clear that waited for idle starts in a cycle C that no access can foresee. The banks report it as busy only from C+3, and ``clear_pending`` is already 0 at C, so ``STATUS`` reads ``IDLE`` 1 and ``CLEARING`` 0 in cycles C to C+2, and a pointer write in C+1 or C+2 is taken. A driver that polls ``CLEARING`` once, reads 0 in that window and then writes the pointer while the banks clear has its write ignored, and handles restart at 1. The same window exists in revision 1.
+     - serious
+     - the request keeps every register other than ``ALLOC_PTR`` and ``ID`` as in revision 1, so ``STATUS`` is not changed. Interface states the window, that a write taken in it keeps its value because the clear set the pointer to 1 in cycle C, and the driver's procedure: two successive reads of ``CLEARING`` at 0, which cannot both fall in the window, then the write and a read-back
+     - ``registers`` run (a write while a clear waits and while it runs, then the two reads and the read-back after the clear)
+   * - 30
+     - After a clear the pointer is written to 0x700 and key K gets handle 0x700. A second write of 0x700 without a clear gives the next new key J handle 0x700 too, and J's bytes overwrite K's, so later hits on K name J's bytes.
+     - moderate
+     - the request defines the write as setting the pointer to the value written, so the block does not compare it with handles in use. Interface states that a lower pointer reuses handles and that software lowers it only after a clear, and no longer offers a lower pointer as a way to make room
+     - Interface, Loading the allocation pointer
+   * - 31
+     - ``rst_n`` falls after an access's cycle in the ``clk`` domain but before the acknowledge has crossed back. The access then completes without ``PSLVERR`` while ``rst_n`` is low, against the text that every access meeting ``rst_n`` completes with ``PSLVERR``. The written value is lost to the reset either way.
+     - moderate
+     - Interface (Loading the allocation pointer, Simultaneous requests) states both outcomes and that the reset undoes the write
+     - ``crossings`` run (``rst_n`` at 11 points of an ``ALLOC_PTR`` write, and a write as the first access after ``rst_n``)
+   * - 32
+     - The text gave the room as settled two cycles after the write, but the allocation uses the clamped room, which follows one cycle later.
+     - minor
+     - Interface gives three cycles; the next access comes more than 20 cycles later, so no allocation can meet the stale room
+     - Interface; reviewed in simulation
+   * - 33
+     - The first ECO took the datapath's idle terms from their registers up to 190 um away, and the placement repair put five new buffers in front of loads of release 1.1, three of them on scan shift paths, which the report of paths into the changed registers did not time.
+     - minor
+     - the terms now come from the nets that release 1.1's register decode already receives, proved by their truth tables, so no buffer is added; the repair stage reports the worst setup and hold of every path through a new cell in every mode and corner
+     - runs eco-edit-1 and eco-edit-2

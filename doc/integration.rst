@@ -39,6 +39,8 @@ Hand-off views
      - ``build/handoff/scan_chains.txt`` (the bank's own chains in ``ddu_bank_scan_chains.txt``)
      - every chain with its ports, length, inversion and flip-flops in shift order (Scan)
 
+Revision 2 (Interface, Loading the allocation pointer) is the same block with 64 cells added at the register decode by an ECO on the routed top (Specification, Revision 2). ``make handoff`` also writes its top views into ``build/handoff/rev2/ddu_top/`` by the same rules from the ECO's final layout: GDS, netlist, SPEF, the SDC of each mode, the Liberty view of each corner and the clock insertion delay. The bank's views are those of release 1.1. The ECO keeps the outline, the pins and the grid, and ``make handoff`` fails unless revision 2's abstract and scan description are equal to release 1.1's, so a chip floorplanned with release 1.1's abstract takes revision 2 without change. Software tells the two apart by ``ID``.
+
 Each Liberty view is written in a session of its own from the final database and its parasitics, with the constraints of the mode ``func`` less the port drivers, whose delay the model would otherwise count into every arc. The arcs count from the ``clk`` pin and include the clock tree (Clocks and resets). The views hold nominal delays, so the chip must apply its derates to the block's arcs as to its own cells, as the view check does. A chip that times scan shift reads the netlist and parasitics with ``ddu_top_shift.sdc``, since in shift the APB ports are timed on ``clk``.
 
 The SDC files are written by the timer, each in a session of its mode at SS after the clock tree with the extracted parasitics, and not by a generator. The timer resolves ``constraints/ddu_top.sdc`` as sign-off reads it: the BIST select registers of the mode's case analysis, the port groups and the register nearest the mean clock arrival, from which the port budgets count (``-reference_pin``). Only the timer knows that register on the built tree. Sign-off picks it again at each corner, and at FF the file's register for ``clk`` (``u_slot_ram.wdata_q[21]``) is clocked 3.3 ps later than sign-off's, midway between early and late arrival (handoff-2). The driving cell is named without its library, so that a file reads at every corner.

@@ -370,7 +370,7 @@ Loading the allocation pointer
 
 This section applies to revision 2. In revision 1 ``ALLOC_PTR`` is read-only, and a write to it is ignored without an error.
 
-The driver keeps handles unique across a table clear: it reads ``ALLOC_PTR`` before the clear and writes it back once the clear has ended, so that consumers of earlier patches never see a handle that now names another key's bytes. It waits until two successive reads of ``STATUS`` show ``CLEARING`` at 0, writes ``ALLOC_PTR`` and reads it back, and writes it again if the read-back differs. A write to ``ALLOC_PTR`` is taken only while the block is idle, which is the condition under which a BIST start is taken: ``CTRL.ENABLE`` is 0, ``STATUS.IDLE`` is 1, ``STATUS.CLEARING`` and ``STATUS.BIST_BUSY`` are 0, and no clear or BIST start is waiting. A write that is taken sets the next free granule to bits 20:0 of the written value, and bits 31:21 are ignored. A write of 0 sets it to 1, so handle 0 is never given out. ``ALLOC_PTR`` reads the new value in every later access, and the next key that needs space is given space from there, by the rules of Arena allocation. A write that is not taken changes nothing and completes without ``PSLVERR``, and no status bit records it, so the driver reads ``ALLOC_PTR`` back. Every clear, whether written to ``CTRL.CLEAR``, started after a reset or run at the end of BIST, still sets the pointer to 1.
+The driver keeps handles unique across a table clear: it reads ``ALLOC_PTR`` before the clear and writes it back once the clear has ended, so that consumers of earlier patches never see a handle that now names another key's bytes. It waits until two successive reads of ``STATUS`` show ``CLEARING`` at 0, writes ``ALLOC_PTR`` and reads it back, and writes it again if the read-back differs. A write to ``ALLOC_PTR`` is taken only while the block is idle, which is the condition under which a BIST start is taken: ``CTRL.ENABLE`` is 0, ``STATUS.IDLE`` is 1, ``STATUS.CLEARING`` and ``STATUS.BIST_BUSY`` are 0, and no clear or BIST start is waiting. A write that is taken sets the next free granule to bits 20:0 of the written value, and bits 31:21 are ignored. A write of 0 sets it to 1, so handle 0 is never given out. ``ALLOC_PTR`` reads the new value in every later access, and the next key that needs space is given space from there, by the rules of Arena allocation. A write that is not taken changes nothing and completes without ``PSLVERR``, and no status bit records it, so the driver reads ``ALLOC_PTR`` back. A clear, whether written to ``CTRL.CLEAR`` or started after a reset, still sets the pointer to 1, and so does a BIST start, so the pointer reads 1 after every BIST run.
 
 The pointer and the room that the allocator derives from it and from ``ARENA_LIMIT`` are settled three ``clk`` cycles after the write. Because accesses are carried one at a time through the handshake between the clocks, the next access, such as the one that sets ``CTRL.ENABLE``, reaches the ``clk`` domain more than 20 ``clk`` cycles later.
 
@@ -390,11 +390,11 @@ In both revisions a clear that has waited for the block to become idle (``CTRL.C
    * - write with any of bits 31:21 set
      - those bits are ignored
    * - write while ``CTRL.ENABLE`` is 1, while fields are in flight or writes outstanding (``STATUS.IDLE`` 0), while a clear waits or runs (``STATUS.CLEARING`` 1) or while BIST runs (``STATUS.BIST_BUSY`` 1)
-     - ignored; the pointer keeps its value
+     - ignored; the pointer keeps its value. The first cycles of a clear that waited are the exception given above
    * - write and ``CTRL.CLEAR``
      - the two are separate accesses and never meet in one cycle. A write after the clear has been requested and before it has ended is ignored, except in the second and third cycles of a clear that waited for idle, where it is taken and keeps its value, because the clear set the pointer to 1 in its first cycle. A clear requested after the write sets the pointer to 1
    * - write and ``CTRL.BIST_START``
-     - separate accesses. A write while BIST runs is ignored. The start sets the pointer to 1, and so does the clear at the end of the run
+     - separate accesses. A write while BIST runs is ignored. The start sets the pointer to 1, and it stays there until the run and the clear at its end are over
    * - write and ``CTRL.ENABLE``
      - separate accesses. A write while ``ENABLE`` is 1 is ignored. ``ENABLE`` set by a later access finds the pointer and the room settled, so the first allocation after it starts at the written pointer
    * - a pointer at or above ``ARENA_LIMIT``

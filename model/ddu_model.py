@@ -3,7 +3,8 @@
 
 The model keeps no time, so its handles need not match a block's: the checker
 holds a trace to the rules of the interface and uses the model for the hash and
-for the inserts of sets that never overflow.
+for the inserts of sets that never overflow. Revision 2 differs from revision 1
+in ID and in ALLOC_PTR, which takes writes while the block is idle.
 """
 
 import argparse
@@ -14,7 +15,9 @@ BANKS = 4
 SETS = 256
 WAYS = 4
 ARENA_LIMIT_RESET = 0x1FFFFF
+HANDLE_MASK = 0x1FFFFF
 IN_FLIGHT_LIMIT = 256
+ID_VALUES = {1: 0x44445501, 2: 0x44445502}
 
 
 def mask_key(key, length):
@@ -67,6 +70,10 @@ class Allocator:
     def clear(self):
         self.pointer = 1
 
+    def load(self, value):
+        """A taken write of ALLOC_PTR: bits 20:0 of the value, and 0 loads 1."""
+        self.pointer = (value & HANDLE_MASK) or 1
+
     def allocate(self, size):
         """Handle for size granules, or 0 when the arena has no room (the pointer then stays)."""
         handle = aligned_handle(self.pointer, size)
@@ -107,7 +114,11 @@ class Bank:
 class Ddu:
     """The block as seen at its ports, one field at a time."""
 
-    def __init__(self, base=0, limit=ARENA_LIMIT_RESET):
+    def __init__(self, base=0, limit=ARENA_LIMIT_RESET, revision=1):
+        if revision not in ID_VALUES:
+            raise ValueError(f"no revision {revision}")
+        self.revision = revision
+        self.id_value = ID_VALUES[revision]
         self.base = base
         self.allocator = Allocator(limit)
         self.banks = [Bank() for _ in range(BANKS)]
@@ -116,14 +127,29 @@ class Ddu:
         self.counters = dict(fields=0, hits=0, inserts=0, nulls=0, bad_length=0)
 
     def reset(self):
-        base, limit = 0, ARENA_LIMIT_RESET
-        self.__init__(base, limit)
+        self.__init__(0, ARENA_LIMIT_RESET, self.revision)
 
     def clear(self):
-        """CTRL.CLEAR or the clear after BIST: tables empty, pointer back to 1, counters kept."""
+        """CTRL.CLEAR, a BIST start or the clear after BIST: tables empty, pointer back to 1, counters kept."""
         for bank in self.banks:
             bank.clear()
         self.allocator.clear()
+
+    @property
+    def alloc_ptr(self):
+        return self.allocator.pointer
+
+    def write_pointer(self, value, idle=True):
+        """A write of ALLOC_PTR; True when it was taken.
+
+        Revision 2 takes it only while the block is idle: CTRL.ENABLE 0,
+        nothing in flight, no clear or BIST start waiting and neither running.
+        A write that is not taken changes nothing.
+        """
+        if self.revision < 2 or not idle:
+            return False
+        self.allocator.load(value)
+        return True
 
     def field(self, key, length):
         """Handle of one field (0 for null)."""
@@ -157,10 +183,11 @@ class TraceChecker:
     line to errors.
     """
 
-    def __init__(self, limit=ARENA_LIMIT_RESET):
+    def __init__(self, limit=ARENA_LIMIT_RESET, revision=1):
         self.errors = []
         self.limit = limit
-        self.reference = Ddu(limit=limit)
+        self.revision = revision
+        self.reference = Ddu(limit=limit, revision=revision)
         self.in_flight = []
         self.start_epoch()
 
@@ -174,6 +201,7 @@ class TraceChecker:
         self.place_keys = {}
         self.seen = set()
         self.nulls = []
+        self.refused = False
         self.used = set()
         self.limit_raised = False
         self.reference.clear()
@@ -182,7 +210,7 @@ class TraceChecker:
     def reset(self, cycle):
         self.in_flight = []
         self.limit = ARENA_LIMIT_RESET
-        self.reference = Ddu(limit=self.limit)
+        self.reference = Ddu(limit=self.limit, revision=self.revision)
         self.start_epoch()
 
     def configure(self, cycle, limit):
@@ -190,6 +218,20 @@ class TraceChecker:
             self.limit_raised = True
         self.limit = limit
         self.reference.allocator.limit = limit
+
+    def load(self, cycle, value):
+        """A write of ALLOC_PTR that the idle block took.
+
+        The refusals so far are judged against the old pointer and then
+        forgotten, since a lower pointer gives room back.
+        """
+        if self.revision < 2:
+            self.fail(cycle, f"ALLOC_PTR loaded with {value:x}, but revision 1 ignores writes to it")
+            return
+        self.close(cycle)
+        self.reference.write_pointer(value)
+        self.handle_of = {identity: handle for identity, handle in self.handle_of.items() if handle != 0}
+        self.pointer = self.reference.alloc_ptr
 
     def field(self, cycle, key, length, slot):
         if len(self.in_flight) >= IN_FLIGHT_LIMIT:
@@ -240,6 +282,7 @@ class TraceChecker:
             if previous and not entry["evictable"]:
                 self.fail(cycle, "null for a stored key of a set that never held more than four keys")
             self.nulls.append(granules(entry["length"]))
+            self.refused = True
             self.handle_of[identity] = 0
             return
         write = self.writes.get(handle)
@@ -272,9 +315,9 @@ class TraceChecker:
             if handle not in self.used:
                 self.fail(cycle, f"the write of handle {handle} reached no patch")
 
-        # with no eviction and no refusal the model and the trace insert the same keys
+        # with no eviction and no refusal since the last clear the model and the trace insert the same keys
         model_inserts = len(self.reference.writes) - self.model_writes
-        if not self.nulls and all(count <= WAYS for count in self.place_keys.values()):
+        if not self.refused and all(count <= WAYS for count in self.place_keys.values()):
             if model_inserts != len(self.writes):
                 self.fail(cycle, f"{len(self.writes)} inserts, the model makes {model_inserts}")
         self.nulls = []
@@ -285,7 +328,7 @@ def parse_trace(lines, checker):
     patches = 0
     for line in lines:
         words = line.split()
-        if not words or words[0] not in ("FIELD", "PATCH", "WRITE", "BRESP", "EPOCH", "RESET", "CONFIG", "IDLE"):
+        if not words or words[0] not in ("FIELD", "PATCH", "WRITE", "BRESP", "EPOCH", "RESET", "CONFIG", "POINTER", "IDLE"):
             continue
         kind, cycle = words[0], int(words[1])
         values = dict(word.split("=", 1) for word in words[2:] if "=" in word)
@@ -309,6 +352,8 @@ def parse_trace(lines, checker):
             checker.reset(cycle)
         elif kind == "CONFIG":
             checker.configure(cycle, int(values["limit"]))
+        elif kind == "POINTER":
+            checker.load(cycle, int(values["value"]))
         elif kind == "IDLE":
             checker.close(cycle)
     return patches
@@ -318,6 +363,8 @@ def main():
     parser = argparse.ArgumentParser(description="Hash of a key, or a check of a bench trace.")
     parser.add_argument("--key", help="key bytes as text, for its hash, bank and set")
     parser.add_argument("--trace", help="log of a bench run with +trace")
+    parser.add_argument("--revision", type=int, choices=sorted(ID_VALUES), default=2,
+                        help="revision of the block in the traced run (the bench's +revision)")
     arguments = parser.parse_args()
     if arguments.key is not None:
         data = arguments.key.encode()
@@ -325,7 +372,7 @@ def main():
         bank, set_index = bank_and_set(key, len(data))
         print(f"hash {key_hash(key, len(data)):08x} bank {bank} set {set_index}")
     if arguments.trace:
-        checker = TraceChecker()
+        checker = TraceChecker(revision=arguments.revision)
         with open(arguments.trace) as log:
             patches = parse_trace(log, checker)
         for line in checker.errors[:20]:

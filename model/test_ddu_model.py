@@ -116,6 +116,103 @@ class BlockTest(unittest.TestCase):
         self.assertEqual(block.counters["inserts"], 2)
 
 
+class PointerTest(unittest.TestCase):
+    def test_revision_1_ignores_writes(self):
+        block = model.Ddu()
+        self.assertEqual(block.id_value, 0x44445501)
+        self.assertFalse(block.write_pointer(0x100))
+        self.assertEqual(block.alloc_ptr, 1)
+        self.assertEqual(block.field(text_key("abc"), 3), 1)
+
+    def test_write_while_idle(self):
+        block = model.Ddu(revision=2)
+        self.assertEqual(block.id_value, 0x44445502)
+        self.assertTrue(block.write_pointer(0x101))
+        self.assertEqual(block.alloc_ptr, 0x101)
+        self.assertEqual(block.field(text_key("abc"), 3), 0x101)
+        self.assertEqual(block.alloc_ptr, 0x102)
+
+    def test_zero_loads_one(self):
+        block = model.Ddu(revision=2)
+        block.write_pointer(0x300)
+        block.write_pointer(0)
+        self.assertEqual(block.alloc_ptr, 1)
+        self.assertEqual(block.field(text_key("abc"), 3), 1)
+
+    def test_bits_31_to_21_ignored(self):
+        block = model.Ddu(revision=2)
+        block.write_pointer(0xFFE00156)
+        self.assertEqual(block.alloc_ptr, 0x156)
+        block.write_pointer(0x80200000)
+        self.assertEqual(block.alloc_ptr, 1)
+        block.write_pointer(0xFFFFFFFF)
+        self.assertEqual(block.alloc_ptr, 0x1FFFFF)
+
+    def test_ignored_while_not_idle(self):
+        block = model.Ddu(revision=2)
+        block.write_pointer(0x200)
+        self.assertFalse(block.write_pointer(0x4000, idle=False))
+        self.assertEqual(block.alloc_ptr, 0x200)
+
+    def test_odd_and_even_pointers(self):
+        block = model.Ddu(revision=2)
+        block.write_pointer(0x101)
+        self.assertEqual(block.field(text_key("abcdefghijkl"), 12), 0x102)
+        self.assertEqual(block.alloc_ptr, 0x104)
+        block.write_pointer(0x400)
+        self.assertEqual(block.field(text_key("mnopqrstuvwxyz"), 14), 0x400)
+        self.assertEqual(block.alloc_ptr, 0x402)
+        block.write_pointer(0x501)
+        self.assertEqual(block.field(text_key("abc"), 3), 0x501)
+
+    def test_pointer_at_and_above_limit(self):
+        block = model.Ddu(limit=0x800, revision=2)
+        block.write_pointer(0x700)
+        stored = block.field(text_key("stored"), 6)
+        self.assertEqual(stored, 0x700)
+        for pointer in (0x800, 0x900):
+            block.write_pointer(pointer)
+            self.assertEqual(block.field(text_key("fresh"), 5), 0)
+            self.assertEqual(block.field(text_key("stored"), 6), stored)
+        self.assertEqual(block.counters["nulls"], 2)
+        block.clear()
+        block.write_pointer(0x7F0)
+        self.assertEqual(block.field(text_key("fresh"), 5), 0x7F0)
+        block.write_pointer(0x800)
+        self.assertEqual(block.field(text_key("later"), 5), 0)
+        block.allocator.limit = 0x840
+        self.assertEqual(block.field(text_key("later"), 5), 0x800)
+
+    def test_lower_pointer_without_clear_gives_handles_again(self):
+        # the block does not compare the pointer with the handles in use, so software lowers it only after a clear
+        block = model.Ddu(revision=2)
+        first = block.field(text_key("first"), 5)
+        block.write_pointer(first)
+        self.assertEqual(block.field(text_key("second"), 6), first)
+        self.assertEqual(block.field(text_key("first"), 5), first)
+        self.assertEqual(block.memory[8 * first], ord("s"))
+
+    def test_top_of_range(self):
+        block = model.Ddu(revision=2)
+        block.write_pointer(0x1FFFFE)
+        self.assertEqual(block.field(text_key("abcdefghij"), 10), 0)
+        self.assertEqual(block.field(text_key("abc"), 3), 0x1FFFFE)
+        self.assertEqual(block.field(text_key("xyz"), 3), 0)
+        block.write_pointer(0x1FFFFF)
+        self.assertEqual(block.field(text_key("uvw"), 3), 0)
+        self.assertEqual(block.alloc_ptr, 0x1FFFFF)
+
+    def test_clear_and_reset_set_one(self):
+        block = model.Ddu(revision=2)
+        block.write_pointer(0x555)
+        block.clear()
+        self.assertEqual(block.alloc_ptr, 1)
+        block.write_pointer(0x555)
+        block.reset()
+        self.assertEqual(block.alloc_ptr, 1)
+        self.assertEqual(block.revision, 2)
+
+
 class TraceTest(unittest.TestCase):
     def good_trace(self):
         key = text_key("abcdef")
@@ -159,6 +256,81 @@ class TraceTest(unittest.TestCase):
         checker = model.TraceChecker()
         model.parse_trace(lines, checker)
         self.assertTrue(any("patch slot" in line for line in checker.errors))
+
+    def test_refusal_before_an_earlier_idle(self):
+        # Banks are served in bank order, so the block can refuse the first field where the model refuses the later
+        # ones. The count of inserts is not comparable for the rest of the epoch, across later idle points too.
+        wide = text_key("abcdefghij")
+        first = text_key("abc")
+        second = text_key("xyz")
+        lines = [
+            "CONFIG 1 limit=4",
+            f"FIELD 10 key={wide:x} len=10 slot=1",
+            f"FIELD 11 key={first:x} len=3 slot=2",
+            f"FIELD 12 key={second:x} len=3 slot=3",
+            f"WRITE 14 handle=1 len=3 key={first:x}",
+            f"WRITE 15 handle=2 len=3 key={second:x}",
+            "BRESP 40 handle=1 resp=0",
+            "BRESP 41 handle=2 resp=0",
+            "PATCH 42 slot=1 handle=0",
+            "PATCH 43 slot=2 handle=1",
+            "PATCH 44 slot=3 handle=2",
+            "IDLE 50",
+            "IDLE 60",
+        ]
+        checker = model.TraceChecker()
+        model.parse_trace(lines, checker)
+        self.assertEqual(checker.errors, [])
+
+
+class PointerTraceTest(unittest.TestCase):
+    def loaded_trace(self):
+        key = text_key("abcdefghijk")
+        return [
+            "POINTER 5 value=257",
+            f"FIELD 10 key={key:x} len=11 slot=1",
+            f"WRITE 14 handle=258 len=11 key={key:x}",
+            "BRESP 40 handle=258 resp=0",
+            "PATCH 41 slot=1 handle=258",
+            "IDLE 60",
+        ]
+
+    def test_load_in_revision_2_passes(self):
+        checker = model.TraceChecker(revision=2)
+        self.assertEqual(model.parse_trace(self.loaded_trace(), checker), 1)
+        self.assertEqual(checker.errors, [])
+
+    def test_load_in_revision_1_fails(self):
+        checker = model.TraceChecker()
+        model.parse_trace(self.loaded_trace(), checker)
+        self.assertTrue(any("revision 1" in line for line in checker.errors))
+
+    def test_write_off_the_loaded_pointer_fails(self):
+        lines = self.loaded_trace()
+        lines[0] = "POINTER 5 value=300"
+        checker = model.TraceChecker(revision=2)
+        model.parse_trace(lines, checker)
+        self.assertTrue(any("allocator's next is 300" in line for line in checker.errors))
+
+    def test_room_given_back_by_a_lower_pointer(self):
+        # refused at the limit, then inserted once the pointer is lowered
+        key = text_key("abc")
+        lines = [
+            "CONFIG 1 limit=2048",
+            "POINTER 2 value=2048",
+            f"FIELD 10 key={key:x} len=3 slot=1",
+            "PATCH 20 slot=1 handle=0",
+            "IDLE 30",
+            "POINTER 40 value=2016",
+            f"FIELD 50 key={key:x} len=3 slot=2",
+            f"WRITE 54 handle=2016 len=3 key={key:x}",
+            "BRESP 80 handle=2016 resp=0",
+            "PATCH 81 slot=2 handle=2016",
+            "IDLE 90",
+        ]
+        checker = model.TraceChecker(revision=2)
+        model.parse_trace(lines, checker)
+        self.assertEqual(checker.errors, [])
 
 
 if __name__ == "__main__":
