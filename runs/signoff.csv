@@ -30,3 +30,19 @@ ddu_top,setup_slack_ns,0.037225
 ddu_top,synth_cells,28686
 ddu_top,timed_endpoints,80581
 ddu_top,wire_length_um,734078
+ddu_top_eco,bench_fields_per_kcycle,1000
+ddu_top_eco,bench_hit_latency_cycles,16
+ddu_top_eco,bench_mbist_cycles,5131
+ddu_top_eco,cell_area_um2,7343.9
+ddu_top_eco,core_area_um2,109944
+ddu_top_eco,die_area_um2,109944
+ddu_top_eco,excepted_endpoints,368
+ddu_top_eco,exceptions,11
+ddu_top_eco,hold_slack_ns,0.004149
+ddu_top_eco,max_delays_ns,0.941
+ddu_top_eco,period_ns,0.941
+ddu_top_eco,power_mw,181.882
+ddu_top_eco,setup_slack_ns,0.036779
+ddu_top_eco,synth_cells,28780
+ddu_top_eco,timed_endpoints,80581
+ddu_top_eco,wire_length_um,734749
