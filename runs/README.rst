@@ -809,3 +809,47 @@ Each row is one run of the flow or of the sign-off checks that decided something
      - 0 (sign-off DRC)
      - die 109,944 um2
      - `top-signoff-2 <top-signoff-2.rst>`__
+   * - eco-edit-1
+     - f0b72ed
+     - ``ddu_top``, revision 2
+     - eco on the routed top, extracted
+     - +32.8 (flow, SS)
+     - 0
+     - +6.5 (flow, FF)
+     - 85 (whole route, release 1.1 80)
+     - 0
+     - 74 cells added, 143 nets routed again
+     - `eco-edit-1 <eco-edit-1.rst>`__
+   * - eco-repair-1
+     - f0b72ed
+     - ``ddu_top``, revision 2
+     - repair stage of the eco
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - extraction stopped on 6 open nets
+     - nothing changed
+     - `eco-repair-1 <eco-repair-1.rst>`__
+   * - eco-bench-1
+     - 93d99f8
+     - ``ddu_top``, revision 2
+     - bench, coverage and mutants on the patched RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29 of 30 and 19 of 20 mutants, lines 99.8%
+     - `eco-bench-1 <eco-bench-1.rst>`__
+   * - eco-edit-2
+     - 8836fc0
+     - ``ddu_top``, revision 2
+     - eco on the routed top, sign-off with ``--record``
+     - +36.8 (sign-off, SS)
+     - 0
+     - +4.1 (FF)
+     - 77 (whole route, release 1.1 80)
+     - 0 (sign-off DRC)
+     - 64 cells added, 151 nets routed again
+     - `eco-edit-2 <eco-edit-2.rst>`__
