@@ -224,3 +224,13 @@ eco-route-check: $(ECO_TOP)/reports/route_check_release.rpt $(ECO_TOP)/reports/r
 	  test -n "$$most" || { echo "eco-route-check: no overflow in release 1.1's route"; exit 1; }; \
 	  echo "eco-route-check: release 1.1's final placement overflows by $$most tracks"; \
 	  $(TOP_CHECK) overflow $(ECO_TOP)/reports/route_check_eco.rpt --most $$most
+
+# the register decode of revision 2 with the eco's cells and the nets that touch them picked out;
+# runs/pictures/ddu_top_rev2_eco.png is a copy
+$(ECO_TOP)/reports/15_final_eco.png: $(ECO_FINAL).def $(ECO_FLOW)/picture.tcl $(ECO_FLOW)/picture_view.tcl
+	@FLOW_LEFS="$(TOP_TECH_LEF) $(TOP_LEFS) $(TOP_BANK_LEF)" PICTURE_DEF=$(ECO_FINAL).def PICTURE_OUT=$@ \
+	  PICTURE_AREA="176 210 214 242" PICTURE_PIXELS=900 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -threads $(NUM_THREADS) $(ECO_FLOW)/picture.tcl < /dev/null > $(ECO_TOP)/logs/picture.log 2>&1 \
+	  || { tail -20 $(ECO_TOP)/logs/picture.log; exit 1; }
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP)/reports/15_final_eco.png
