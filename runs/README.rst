@@ -853,3 +853,25 @@ Each row is one run of the flow or of the sign-off checks that decided something
      - 0 (sign-off DRC)
      - 64 cells added, 151 nets routed again
      - `eco-edit-2 <eco-edit-2.rst>`__
+   * - make-signoff-7
+     - 8836fc0
+     - both levels, release 1.1 and revision 2
+     - ``make signoff`` and ``make handoff`` from a clean clone
+     - +36.8 (revision 2, sign-off, SS)
+     - 0
+     - +4.1 (revision 2, FF)
+     - 77 (whole route)
+     - 0 (sign-off DRC)
+     - 15 of 15 steps, 90 minutes
+     - `make-signoff-7 <make-signoff-7.rst>`__
+   * - ci-time-6
+     - 8836fc0
+     - CI
+     - ``.ci/run`` on a clean clone, empty ``HOME``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17 of 17 steps, 747 s beside make-signoff-7
+     - `make-signoff-7 <make-signoff-7.rst>`__
