@@ -7,10 +7,7 @@ set reports $::env(TOP_REPORTS)
 set stage [file tail $::env(STAGE_OUT)]
 
 # the start layout's cells, their places and placement states, before anything changes
-set start_cells {}
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus] [[$inst getMaster] getName]]
-}
+set start_cells [cell_records]
 remove_fillers
 global_route -start_incremental
 index_registers

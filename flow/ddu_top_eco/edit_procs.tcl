@@ -216,7 +216,8 @@ proc nearest_copy {net point} {
   return $best
 }
 
-# a new cell, its pins on source nets (by the name of the variable that holds them) or on new nets by name
+# a new cell, its pins on source nets (by the name of the variable or array element that holds them) or on new
+# nets by name
 proc eco_net {name} {
   set block [ord::get_db_block]
   if {[info exists ::$name]} {
@@ -225,7 +226,6 @@ proc eco_net {name} {
   set net [$block findNet eco_net_$name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block eco_net_$name]
-    lappend ::eco_nets $net
   }
   return $net
 }
@@ -242,12 +242,7 @@ proc eco_cell {name master connections} {
     if {$iterm eq "NULL"} {
       error "eco: $master has no pin $pin"
     }
-    if {[string match {*(*)} $net_name]} {
-      regexp {^(.*)\((.*)\)$} $net_name -> array key
-      set net [set ::${array}($key)]
-    } else {
-      set net [eco_net $net_name]
-    }
+    set net [eco_net $net_name]
     $iterm connect $net
     dict set ::changed_nets [$net getName] $net
   }
@@ -286,6 +281,16 @@ proc report_edit {file} {
     puts $out "  $name"
   }
   close $out
+}
+
+# each cell's place, placement state and kind, by name, but for the cells of a skip list
+proc cell_records {{skip {}}} {
+  set records {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $skip [$inst getName]]} continue
+    dict set records [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus] [[$inst getMaster] getName]]
+  }
+  return $records
 }
 
 # each new cell first stands at the mean of the cells that it joins, then the legalizer finds it free sites

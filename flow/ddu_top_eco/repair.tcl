@@ -42,16 +42,11 @@ close $out
 puts "eco: $short scene checks of the changed paths are short of the margins"
 
 if {$short} {
-  set start_cells {}
   set new_cells {}
   foreach inst $::eco_cells {
     dict set new_cells [$inst getName] 1
   }
-  foreach inst [$block getInsts] {
-    if {![dict exists $new_cells [$inst getName]]} {
-      dict set start_cells [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus] [[$inst getMaster] getName]]
-    }
-  }
+  set start_cells [cell_records $new_cells]
   remove_fillers
   global_route -start_incremental
   hold_start_design $start_cells
