@@ -23,6 +23,15 @@ TARGETS_BANK_ROUTE ?= $(BANK_BUILD)/reports/5_1_grt_route.rpt
 TARGETS_TOP_ROUTE ?= $(TOP_BUILD)/reports/10_grt_route.rpt
 TARGETS_BANK_IR ?= build/signoff/ddu_bank/report.json
 TARGETS_TOP_IR ?= build/signoff/ddu_top/report.json
+# layouts with spare cells; an empty one leaves its level's spare items unchecked
+TARGETS_BANK_SPARES_DEF ?=
+TARGETS_TOP_SPARES_DEF ?=
+# after a metal-only change, a file of the spares in use, one a line, or find to count as used every spare
+# whose inputs have left its tie net or whose output drives a net
+TARGETS_BANK_SPARES_USED ?=
+TARGETS_TOP_SPARES_USED ?=
+TARGETS_SPARES_PLAN ?= flow/spares/plan.json
+TARGETS_SPARES_LEFS ?= $(BANK_LEFS)
 # levels left out, bank or top; their items print as not checked
 TARGETS_SKIP ?=
 TARGETS_OUT ?= build/targets
@@ -67,6 +76,11 @@ targets: $(if $(filter top,$(TARGETS_SKIP)),,$(TARGETS_TOP_REGIONS))
 	  $(call targets_option,top-def,$(TARGETS_TOP_DEF)) \
 	  $(call targets_option,bank-route,$(TARGETS_BANK_ROUTE)) \
 	  $(call targets_option,top-route,$(TARGETS_TOP_ROUTE)) \
+	  $(call targets_option,bank-spares-def,$(TARGETS_BANK_SPARES_DEF)) \
+	  $(call targets_option,top-spares-def,$(TARGETS_TOP_SPARES_DEF)) \
+	  $(call targets_option,bank-spares-used,$(TARGETS_BANK_SPARES_USED)) \
+	  $(call targets_option,top-spares-used,$(TARGETS_TOP_SPARES_USED)) \
+	  --spares-plan $(TARGETS_SPARES_PLAN) $(addprefix --spares-lef ,$(TARGETS_SPARES_LEFS)) \
 	  --bank-ir $(TARGETS_BANK_IR) --top-ir $(TARGETS_TOP_IR) $(addprefix --skip ,$(TARGETS_SKIP)) \
 	  --pending $(TARGETS_PENDING)
 
@@ -81,8 +95,20 @@ targets_def = awk -v count=$(2) -v hold=$(3) 'BEGIN { print "VERSION 5.8 ;"; pri
   print "    - " (i <= hold ? "hold" i " HB1xp67_ASAP7_75t_R" : "_" i "_ INVx1_ASAP7_75t_R") " + PLACED ( 0 0 ) N ;"; \
   print "END COMPONENTS"; print "END DESIGN" }' > $(TARGETS_OUT)/$(1).def
 
+# spared layouts, small ones written by the generator in tests/cases/check_spares for each case
+SPARES_CHECK := PYTHONDONTWRITEBYTECODE=1 python3 flow/scripts/check_spares.py
+SPARES_CASES := tests/cases/check_spares
+SPARES_LAYOUTS := $(TARGETS_OUT)/spares
+spares_options = --only spare --spares-plan $(TARGETS_SPARES_PLAN) $(addprefix --spares-lef ,$(TARGETS_SPARES_LEFS))
+spares_case = $(SPARES_CHECK) --def $(SPARES_LAYOUTS)/$(4) --level ddu_bank --plan $(TARGETS_SPARES_PLAN) \
+  $(addprefix --lef ,$(TARGETS_SPARES_LEFS)) > $(TARGETS_OUT)/selftest_$(1).log; status=$$?; \
+  cat $(TARGETS_OUT)/selftest_$(1).log; test $$status -eq $(2) && grep -qF '$(3)' $(TARGETS_OUT)/selftest_$(1).log \
+  || { echo "targets-selftest: $(1) did not end as expected"; exit 1; }
+
 targets-selftest:
 	@mkdir -p $(TARGETS_OUT)
+	@PYTHONDONTWRITEBYTECODE=1 python3 $(SPARES_CASES)/make_layouts.py $(SPARES_LAYOUTS) --plan $(TARGETS_SPARES_PLAN) \
+	  $(addprefix --lef ,$(TARGETS_SPARES_LEFS))
 	@$(call targets_def,bank_at_limit,23500,1500)
 	@$(call targets_def,bank_over_limit,23501,1501)
 	@$(call targets_def,top_at_limit,40000,3000)
@@ -174,4 +200,35 @@ targets-selftest:
 	@$(call targets_case,power_high,1,FAIL power_block 185.1 mW at the workload,--only power --top-ir $(TARGETS_CASES)/power_high.json)
 	@$(call targets_case,power_none,1,FAIL power_block not measured: no power_mw,--only power \
 	  --top-ir $(TARGETS_CASES)/power_none.json)
+	@$(call targets_case,spare_good,0,PASS spare_distance_top 20.7 um from _39_,$(spares_options) \
+	  --bank-spares-def $(SPARES_LAYOUTS)/good.def --top-spares-def $(SPARES_LAYOUTS)/good.def)
+	@$(call targets_case,spare_unset,0,SKIP spare_distance_top not checked: no spared layout given,$(spares_options) \
+	  --bank-spares-def $(SPARES_LAYOUTS)/good.def)
+	@$(call targets_case,spare_short_kind,1,1 fault: cluster 1 lacks nor2_1,$(spares_options) --skip top \
+	  --bank-spares-def $(SPARES_LAYOUTS)/short_kind.def)
+	@$(call targets_case,spare_moved,1,FAIL spare_distance_bank 52.0 um from _0_,$(spares_options) --skip top \
+	  --bank-spares-def $(SPARES_LAYOUTS)/moved.def)
+	@$(call targets_case,spare_cross_tie,1,1 fault: spare_c1_nand2_0/B is on spare_c0_hi,$(spares_options) --skip top \
+	  --bank-spares-def $(SPARES_LAYOUTS)/cross_tie.def)
+	@$(call targets_case,spare_output,1,1 fault: spare_c0_inv_0/Y drives _out_ with 1 more pins,$(spares_options) \
+	  --skip top --bank-spares-def $(SPARES_LAYOUTS)/output.def)
+	@$(call targets_case,spare_share_low,1,0.85% of 4000 placed cells,$(spares_options) --skip top \
+	  --bank-spares-def $(SPARES_LAYOUTS)/share_low.def)
+	@$(call targets_case,spare_share_high,1,2.27% of 1500 placed cells,$(spares_options) --skip top \
+	  --bank-spares-def $(SPARES_LAYOUTS)/share_high.def)
+	@$(call targets_case,spare_unparsed,1,FAIL spare_count_bank not measured: line 18 of,$(spares_options) --skip top \
+	  --bank-spares-def $(SPARES_LAYOUTS)/unparsed.def)
+	@$(call targets_case,spare_absent,1,FAIL spare_count_top not measured: no,$(spares_options) --skip bank \
+	  --top-spares-def $(SPARES_LAYOUTS)/absent.def)
+# one NAND2 taken by a metal-only change fails as a fault, and passes as used when named or found
+	@$(call targets_case,spare_used_unnamed,1,spare_c0_nand2_1/A is on _n1_,$(spares_options) --skip top \
+	  --bank-spares-def $(SPARES_LAYOUTS)/used.def)
+	@$(call targets_case,spare_used_found,0,INFO spare_distance_bank 53.7 um from _0_,$(spares_options) --skip top \
+	  --bank-spares-def $(SPARES_LAYOUTS)/used.def --bank-spares-used find)
+	@$(call targets_case,spare_used_named,0,1 in use: spare_c0_nand2_1,$(spares_options) --skip top \
+	  --bank-spares-def $(SPARES_LAYOUTS)/used.def --bank-spares-used $(SPARES_CASES)/used.txt)
+	@$(call targets_case,spare_used_not_spare,1,_6_ is listed as used but is no spare cell,$(spares_options) --skip top \
+	  --bank-spares-def $(SPARES_LAYOUTS)/used.def --bank-spares-used $(SPARES_CASES)/used_not_spare.txt)
+	@$(call spares_case,spares_alone_good,0,PASS spare_distance 20.7 um from _39_,good.def)
+	@$(call spares_case,spares_alone_cross_tie,1,FAIL spare_count 2 clusters of 17 cells,cross_tie.def)
 	@echo "targets-selftest: every bad case failed with its message"

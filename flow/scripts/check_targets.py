@@ -10,6 +10,7 @@ import os
 import re
 import sys
 
+import check_spares
 from check_reports import route_overflow
 from defread import read_def_text
 from flowlib import is_hold_buffer, read_settings
@@ -31,6 +32,7 @@ CELLS_BLOCK = 134000
 # the block with its four banks at the workload, as the top's sign-off gives it
 POWER_MW = 182.0
 HOLD_BUFFERS = {"bank": 1500, "top": 3000}
+SPARE_LEVELS = {"bank": "ddu_bank", "top": "ddu_top"}
 
 SRAM_READ_PINS = {"fakeram_256x128": "rd_out", "fakeram7_64x256": "rd_out", "fakeregfile_128x64": "rdata_out"}
 BANK_SRAMS = {"fakeram_256x128"}
@@ -77,8 +79,8 @@ class Result:
     def info(self, name, text, path):
         print(f"INFO {name} {text} ({path})")
 
-    def skip(self, name, level):
-        print(f"SKIP {name} not checked: the {level} is left out")
+    def skip(self, name, level, reason=None):
+        print(f"SKIP {name} not checked: {reason or f'the {level} is left out'}")
         self.skipped += 1
 
 
@@ -774,6 +776,34 @@ def check_overflow(result, options, levels):
                       f"{overflow} (limit 0)", path)
 
 
+def check_spare(result, options, levels):
+    for level, path, used in (("bank", options.bank_spares_def, options.bank_spares_used),
+                              ("top", options.top_spares_def, options.top_spares_used)):
+        count, distance = f"spare_count_{level}", f"spare_distance_{level}"
+        if level not in levels:
+            result.skip(count, level)
+            result.skip(distance, level)
+            continue
+        if not path:
+            reason = f"no spared layout given (TARGETS_{level.upper()}_SPARES_DEF)"
+            result.skip(count, level, reason)
+            result.skip(distance, level, reason)
+            continue
+        try:
+            spares = check_spares.measure(path, SPARE_LEVELS[level], options.spares_plan, tuple(options.spares_lef),
+                                          None if used in (None, "", "find") else used, used == "find")
+        except check_spares.NotMeasured as error:
+            result.report(count, False, str(error), path)
+            result.report(distance, False, str(error), path)
+            continue
+        result.report(count, spares.count_good(), spares.count_text(), path)
+        # a metal-only change cannot move a spare, so the distance after one is shown and not judged
+        if spares.used_mode:
+            result.info(distance, f"{spares.distance_text()}, not judged with spares in use", path)
+        else:
+            result.report(distance, spares.distance_good(), spares.distance_text(), path)
+
+
 CHECKS = {
     "slvt": check_slvt,
     "sram_slack": check_sram_slack,
@@ -785,6 +815,7 @@ CHECKS = {
     "hold_buffers": check_hold_buffers,
     "overflow": check_overflow,
     "power": check_power,
+    "spare": check_spare,
 }
 
 
@@ -812,6 +843,12 @@ def main():
     parser.add_argument("--top-route", help="else 10_grt_route.rpt")
     parser.add_argument("--bank-ir", default="build/signoff/ddu_bank/report.json")
     parser.add_argument("--top-ir", default="build/signoff/ddu_top/report.json")
+    parser.add_argument("--bank-spares-def", help="the bank's layout with spare cells; none leaves its spare items out")
+    parser.add_argument("--top-spares-def")
+    parser.add_argument("--bank-spares-used", help="a list of the spares in use after a metal-only change, or find")
+    parser.add_argument("--top-spares-used")
+    parser.add_argument("--spares-plan", default="flow/spares/plan.json")
+    parser.add_argument("--spares-lef", action="append", default=[], help="the kit's cell LEFs, for the cells' centres")
     parser.add_argument("--skip", action="append", default=[], choices=["bank", "top"], help="a level left out")
     parser.add_argument("--only", action="append", default=[], choices=sorted(CHECKS))
     parser.add_argument("--pending", help="a pending list whose rows without a colon name target items that stay open")
