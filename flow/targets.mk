@@ -95,19 +95,20 @@ targets_def = awk -v count=$(2) -v hold=$(3) 'BEGIN { print "VERSION 5.8 ;"; pri
   print "    - " (i <= hold ? "hold" i " HB1xp67_ASAP7_75t_R" : "_" i "_ INVx1_ASAP7_75t_R") " + PLACED ( 0 0 ) N ;"; \
   print "END COMPONENTS"; print "END DESIGN" }' > $(TARGETS_OUT)/$(1).def
 
-# spared layouts, small ones written by the generator in tests/cases/check_spares for each case
+# spared layouts, small ones written by the generator in tests/cases/check_spares for each case, on a copy of the
+# plan there, so that the expected messages stay put when the flow's plan changes
 SPARES_CHECK := PYTHONDONTWRITEBYTECODE=1 python3 flow/scripts/check_spares.py
 SPARES_CASES := tests/cases/check_spares
 SPARES_LAYOUTS := $(TARGETS_OUT)/spares
-spares_options = --only spare --spares-plan $(TARGETS_SPARES_PLAN) $(addprefix --spares-lef ,$(TARGETS_SPARES_LEFS))
-spares_case = $(SPARES_CHECK) --def $(SPARES_LAYOUTS)/$(4) --level ddu_bank --plan $(TARGETS_SPARES_PLAN) \
+spares_options = --only spare --spares-plan $(SPARES_CASES)/plan.json $(addprefix --spares-lef ,$(TARGETS_SPARES_LEFS))
+spares_case = $(SPARES_CHECK) --def $(SPARES_LAYOUTS)/$(4) --level ddu_bank --plan $(SPARES_CASES)/plan.json \
   $(addprefix --lef ,$(TARGETS_SPARES_LEFS)) > $(TARGETS_OUT)/selftest_$(1).log; status=$$?; \
   cat $(TARGETS_OUT)/selftest_$(1).log; test $$status -eq $(2) && grep -qF '$(3)' $(TARGETS_OUT)/selftest_$(1).log \
   || { echo "targets-selftest: $(1) did not end as expected"; exit 1; }
 
 targets-selftest:
 	@mkdir -p $(TARGETS_OUT)
-	@PYTHONDONTWRITEBYTECODE=1 python3 $(SPARES_CASES)/make_layouts.py $(SPARES_LAYOUTS) --plan $(TARGETS_SPARES_PLAN) \
+	@PYTHONDONTWRITEBYTECODE=1 python3 $(SPARES_CASES)/make_layouts.py $(SPARES_LAYOUTS) --plan $(SPARES_CASES)/plan.json \
 	  $(addprefix --lef ,$(TARGETS_SPARES_LEFS))
 	@$(call targets_def,bank_at_limit,23500,1500)
 	@$(call targets_def,bank_over_limit,23501,1501)

@@ -103,7 +103,7 @@ class Layout:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out")
-    parser.add_argument("--plan", default="flow/spares/plan.json")
+    parser.add_argument("--plan", required=True)
     parser.add_argument("--lef", action="append", required=True)
     options = parser.parse_args()
     with open(options.plan) as handle:
