@@ -13,6 +13,9 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/sizes.mk
 -include flow/eco.mk
+-include flow/spares.mk
+-include flow/rev3.mk
+-include flow/eco_trial.mk
 
 SIGNOFF ?= signoff
 
