@@ -853,6 +853,17 @@ Each row is one run of the flow or of the sign-off checks that decided something
      - 0 (sign-off DRC)
      - 64 cells added, 151 nets routed again
      - `eco-edit-2 <eco-edit-2.rst>`__
+   * - eco-repair-trial-1
+     - 24f5962, eco margins 100 ps and 70 ps
+     - ``ddu_top``, revision 2
+     - repair stage's short-path branch and final stage, on a copy
+     - -7.3 (flow, SS)
+     - -13.1
+     - +4.9 (flow, FF)
+     - n/a
+     - 0
+     - 116 hold cells added, 243 nets routed again
+     - `eco-repair-trial-1 <eco-repair-trial-1.rst>`__
    * - make-signoff-7
      - 8836fc0
      - both levels, release 1.1 and revision 2
