@@ -151,3 +151,248 @@ $(REV3_TOP)/15_final.gds: $(REV3_TOP)/15_final.odb flow/scripts/stream.py $(SPAR
 .PHONY: rev3-edit rev3-gds
 rev3-edit: $(REV3_TOP)/1_edit.odb
 rev3-gds: $(REV3_TOP)/15_final.gds
+
+# synthesis of revision 3's rtl, which equivalence and the gate-level runs compare with the layout
+REV3_SYNTH := $(REV3_BUILD)/synth/ddu_top.v
+REV3_RTL = $(addprefix $(REV3_BUILD)/src/,$(TOP_RTL))
+$(eval $(call spares_stamp,$(REV3_TOP)/stamps/synth.sha,$(REV3_BUILD)/src/design.json $(TOP_SDC) $(SYNTH_SCRIPT) \
+  $(SPARES_BANK_VIEWS)/$(BANK)_SS.lib $(SPARES_BANK_VIEWS)/$(BANK).lef $(TOP_SETTINGS),$(TOP_SYNTH_VT)))
+$(REV3_SYNTH): $(REV3_TOP)/stamps/synth.sha
+	@mkdir -p $(@D)/stages $(REV3_TOP)/logs
+	@echo "rev3: synthesis of revision 3's rtl"
+	@SYNTH_LIBS="$(call top_libs,$(TOP_SYNTH_VT)) $(SPARES_BANK_VIEWS)/$(BANK)_SS.lib $(TOP_MACRO_LIBS)" \
+	  SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_LEFS) $(SPARES_BANK_VIEWS)/$(BANK).lef" \
+	  SYNTH_TOP=ddu_top SYNTH_RESETS="rst_n presetn" SYNTH_RTL="$(REV3_RTL)" SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	  SYNTH_SDC=$(TOP_SDC) SYNTH_STAGES=$(@D)/stages SYNTH_REPORTS=$(@D) SYNTH_NETLIST=$@ SIGNOFF_MODE=func \
+	  $(SYNTH_RUN) > $(REV3_TOP)/logs/synth.log 2>&1 || { tail -40 $(REV3_TOP)/logs/synth.log; exit 1; }
+	@python3 flow/scripts/check_reports.py log $(REV3_TOP)/logs/synth.log $(SYNTH_LOG_FAILS)
+
+# the worst setup and hold into the registers whose inputs revision 3 changed, one corner a session; a path short
+# of release 1.1's eco margins fails
+define rev3_paths
+$(REV3_TOP)/reports/paths_$(1).rpt: $(REV3_TOP)/15_final.odb $(REV3_FLOW)/paths.tcl
+	@mkdir -p $$(@D)
+	@$(REV3_TOP_ENV) FLOW_CORNERS=$(1) STAGE_IN=$(REV3_TOP)/15_final.odb TIMING_PARASITICS=$(REV3_TOP)/15_final.spef \
+	  TIMING_REPORT=$$@.new $(PNR_RUN) $(REV3_FLOW)/paths.tcl > $$(@D)/paths_$(1).log 2>&1 \
+	  || { tail -20 $$(@D)/paths_$(1).log; cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach corner,slow fast,$(eval $(call rev3_paths,$(corner))))
+REV3_PATHS := $(foreach corner,slow fast,$(REV3_TOP)/reports/paths_$(corner).rpt)
+
+.PHONY: rev3-synth rev3-paths
+rev3-synth: $(REV3_SYNTH)
+rev3-paths: $(REV3_PATHS)
+	@cat $^
+
+# sign-off of the spared levels and of revision 3
+SPARES_SIGNOFF_ARGS ?=
+REV3_SIGNOFF_ARGS ?=
+.PHONY: spares-bank-signoff spares-top-signoff rev3-signoff
+spares-bank-signoff: $(SPARES_BANK)/6_final.gds $(SPARES_BANK_VIEW_FILES)
+	$(SIGNOFF) run signoff/ddu_bank_spares.toml -j $(NUM_THREADS) --out build/signoff/ddu_bank_spares $(SPARES_SIGNOFF_ARGS)
+
+# the top's sign-off reads the spared bank's report, so it waits for that sign-off
+spares-top-signoff: $(SPARES_TOP)/15_final.gds | spares-bank-signoff
+	$(SIGNOFF) run signoff/ddu_top_spares.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/ddu_top_spares $(SPARES_SIGNOFF_ARGS)
+
+rev3-signoff: $(REV3_TOP)/15_final.gds $(REV3_SYNTH) $(REV3_BUILD)/src/design.json $(REV3_PATHS) | spares-bank-signoff
+	$(SIGNOFF) run signoff/ddu_top_rev3.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/ddu_top_rev3 $(REV3_SIGNOFF_ARGS)
+
+# the spared bank against the targets of the routed bank: slack met everywhere, 40 ps on functional sram paths,
+# at most a quarter of the cells SLVT
+.PHONY: spares-bank-route-checks
+spares-bank-route-checks: $(SPARES_BANK)/6_final.gds
+	$(BANK_CHECK) slack $(SPARES_BANK)/reports/6_final_summary.rpt $(BANK_ROUTE_TARGETS)
+
+# flat timing, the scan shift of every chain against release 1.1's descriptions, the memory BIST of all 22
+# macros with the fault runs, and the targets, each on the spared levels and on revision 3
+SPARES_FLAT_LEVELS = ddu_bank=$(SPARES_BANK)/reports/6_final_summary.rpt
+.PHONY: spares-flat-timing spares-scan-sim-bank spares-scan-sim-top spares-bist-sim-top spares-targets spares-checks
+spares-flat-timing: $(SPARES_TOP)/15_final.gds
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(SPARES_TOP)/15_final.v FLAT_TOP_SPEF=$(SPARES_TOP)/15_final.spef \
+	  FLAT_BANK_NETLIST=$(SPARES_BANK)/6_final.v FLAT_BANK_SPEF=$(SPARES_BANK)/6_final.spef FLAT_OUT=$(SPARES_BUILD)/flat \
+	  FLAT_LEVELS="$(SPARES_FLAT_LEVELS) ddu_top=$(SPARES_TOP)/reports/15_final_summary.rpt"
+
+spares-scan-sim-bank: $(SPARES_BANK)/6_final.gds $(SCAN_BANK_DESCRIPTION)
+	$(MAKE) scan-sim-routed SCAN_BANK=$(SPARES_BANK) SCAN_BUILD=$(SPARES_BUILD)/scan_bank \
+	  SCAN_REPORTS="--scan-report $(BANK_OUT)/reports/2_4_scan_swap_scan.rpt"
+
+spares-scan-sim-top: $(SPARES_TOP)/15_final.gds $(SCAN_TOP_DESCRIPTION)
+	$(MAKE) scan-sim-top SCAN_TOP_NETLIST=$(SPARES_TOP)/15_final.v SCAN_TOP_BANK_NETLIST=$(SPARES_BANK)/6_final.v \
+	  SCAN_TOP_BUILD=$(SPARES_BUILD)/scan_top
+
+spares-bist-sim-top: $(SPARES_TOP)/15_final.gds
+	$(MAKE) bist-sim-top BIST_ROUTED="$(SPARES_TOP)/15_final.v $(SPARES_BANK)/6_final.v" BIST_BUILD=$(SPARES_BUILD)/bist \
+	  BIST_PLUSARGS=+id=$(ECO_ID)
+
+spares-targets: $(SPARES_TOP)/15_final.gds $(SPARES_BANK)/6_final.gds
+	@awk '{ value[$$1] = $$2 } END { printf "cells: %d, taps: %d, slvt: %d\n", value["cells"], value["taps"], value["cells_slvt"] }' \
+	  $(SPARES_TOP)/reports/15_final_summary.rpt > $(SPARES_TOP)/reports/summary.rpt
+	$(MAKE) targets TARGETS_BANK_NETLIST=$(SPARES_BANK)/6_final.v TARGETS_BANK_DEF=$(SPARES_BANK)/6_final.def \
+	  TARGETS_BANK_SUMMARY=$(SPARES_BANK)/reports/6_final_summary.rpt TARGETS_BANK_IR=build/signoff/ddu_bank_spares/report.json \
+	  TARGETS_TOP_NETLIST=$(SPARES_TOP)/15_final.v TARGETS_TOP_DEF=$(SPARES_TOP)/15_final.def \
+	  TARGETS_TOP_SUMMARY=$(SPARES_TOP)/reports/summary.rpt TARGETS_TOP_IR=build/signoff/ddu_top_spares/report.json \
+	  TARGETS_BANK_SPARES_DEF=$(SPARES_BANK)/6_final.def TARGETS_TOP_SPARES_DEF=$(SPARES_TOP)/15_final.def \
+	  TARGETS_OUT=$(SPARES_BUILD)/targets
+
+spares-checks: spares-bank-route-checks spares-flat-timing spares-scan-sim-bank spares-scan-sim-top spares-bist-sim-top \
+  spares-targets
+
+.PHONY: rev3-flat-timing rev3-scan-sim-top rev3-bist-sim-top rev3-targets rev3-checks
+rev3-flat-timing: $(REV3_TOP)/15_final.gds
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(REV3_TOP)/15_final.v FLAT_TOP_SPEF=$(REV3_TOP)/15_final.spef \
+	  FLAT_BANK_NETLIST=$(SPARES_BANK)/6_final.v FLAT_BANK_SPEF=$(SPARES_BANK)/6_final.spef FLAT_OUT=$(REV3_BUILD)/flat \
+	  FLAT_LEVELS="$(SPARES_FLAT_LEVELS) ddu_top=$(REV3_TOP)/reports/15_final_summary.rpt"
+
+rev3-scan-sim-top: $(REV3_TOP)/15_final.gds $(SCAN_TOP_DESCRIPTION)
+	$(MAKE) scan-sim-top SCAN_TOP_NETLIST=$(REV3_TOP)/15_final.v SCAN_TOP_BANK_NETLIST=$(SPARES_BANK)/6_final.v \
+	  SCAN_TOP_BUILD=$(REV3_BUILD)/scan_top
+
+rev3-bist-sim-top: $(REV3_TOP)/15_final.gds
+	$(MAKE) bist-sim-top BIST_ROUTED="$(REV3_TOP)/15_final.v $(SPARES_BANK)/6_final.v" BIST_BUILD=$(REV3_BUILD)/bist \
+	  BIST_PLUSARGS=+id=$(REV3_ID)
+
+# the spares that revision 3 took are found as those no longer on their tie nets, and the rest must still be tied
+rev3-targets: $(REV3_TOP)/15_final.gds $(SPARES_BANK)/6_final.gds
+	@awk '{ value[$$1] = $$2 } END { printf "cells: %d, taps: %d, slvt: %d\n", value["cells"], value["taps"], value["cells_slvt"] }' \
+	  $(REV3_TOP)/reports/15_final_summary.rpt > $(REV3_TOP)/reports/summary.rpt
+	$(MAKE) targets TARGETS_BANK_NETLIST=$(SPARES_BANK)/6_final.v TARGETS_BANK_DEF=$(SPARES_BANK)/6_final.def \
+	  TARGETS_BANK_SUMMARY=$(SPARES_BANK)/reports/6_final_summary.rpt TARGETS_BANK_IR=build/signoff/ddu_bank_spares/report.json \
+	  TARGETS_TOP_NETLIST=$(REV3_TOP)/15_final.v TARGETS_TOP_DEF=$(REV3_TOP)/15_final.def \
+	  TARGETS_TOP_SUMMARY=$(REV3_TOP)/reports/summary.rpt TARGETS_TOP_IR=build/signoff/ddu_top_rev3/report.json \
+	  TARGETS_BANK_SPARES_DEF=$(SPARES_BANK)/6_final.def TARGETS_TOP_SPARES_DEF=$(REV3_TOP)/15_final.def \
+	  TARGETS_TOP_SPARES_USED=find TARGETS_OUT=$(REV3_BUILD)/targets
+
+rev3-checks: rev3-paths rev3-flat-timing rev3-scan-sim-top rev3-bist-sim-top rev3-fourstate rev3-targets
+
+# the spared bank's insertion delays, as the bank's flow reports them
+$(SPARES_BANK)/reports/insertion.rpt: $(SPARES_BANK_VIEW_FILES) flow/scripts/insertion.py
+	$(BANK_PYTHON) flow/scripts/insertion.py --design $(BANK) \
+	  $(foreach corner,$(BANK_VIEW_CORNERS),--corner $(corner) $(SPARES_BANK)/reports/7_views_$(corner)_clock.rpt) > $@
+
+# the views of both spared levels and of revision 3, by release 1.1's hand-off rules: the rules are made again with
+# each hand-off folder and final layouts, and the variables are set back after
+SPARES_HANDOFF := $(HANDOFF)/spares
+REV3_HANDOFF := $(HANDOFF)/rev3
+spares_saved := HANDOFF HANDOFF_WORK TOP_BUILD BANK_VIEWS HANDOFF_DONE_ddu_top HANDOFF_FINAL_ddu_top HANDOFF_DONE_ddu_bank \
+  HANDOFF_FINAL_ddu_bank HANDOFF_VIEW_REPORT_ddu_top HANDOFF_VIEW_REPORT_ddu_bank
+$(foreach name,$(spares_saved),$(eval spares_saved_$(name) := $($(name))))
+
+HANDOFF := $(SPARES_HANDOFF)
+HANDOFF_WORK := $(SPARES_HANDOFF)/work
+TOP_BUILD := $(SPARES_TOP)
+BANK_VIEWS := $(SPARES_BANK_VIEWS)
+HANDOFF_DONE_ddu_top := $(SPARES_TOP)/15_final.gds
+HANDOFF_FINAL_ddu_top := $(SPARES_TOP)/15_final
+HANDOFF_DONE_ddu_bank := $(SPARES_BANK)/6_final.gds $(SPARES_BANK)/reports/insertion.rpt
+HANDOFF_FINAL_ddu_bank := $(SPARES_BANK)/6_final
+HANDOFF_VIEW_REPORT_ddu_top := $(SPARES_HANDOFF)/view_check.rpt
+HANDOFF_VIEW_REPORT_ddu_bank := $(SPARES_HANDOFF)/view_check_bank.rpt
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
+$(foreach corner,$(HANDOFF_VIEW_CORNERS),$(eval $(call handoff_top_view,$(corner))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_block_session,$(level),$(mode),SS))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_block_session,$(level),func,FF)))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_sdc,$(level),$(mode)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(eval $(call handoff_view_session,$(level),$(corner)))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_checks,$(level))))
+
+HANDOFF := $(REV3_HANDOFF)
+HANDOFF_WORK := $(REV3_HANDOFF)/work
+TOP_BUILD := $(REV3_TOP)
+HANDOFF_DONE_ddu_top := $(REV3_TOP)/15_final.gds
+HANDOFF_FINAL_ddu_top := $(REV3_TOP)/15_final
+HANDOFF_VIEW_REPORT_ddu_top := $(REV3_HANDOFF)/view_check.rpt
+$(eval $(call handoff_copies,ddu_top))
+$(foreach corner,$(HANDOFF_VIEW_CORNERS),$(eval $(call handoff_top_view,$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_block_session,ddu_top,$(mode),SS)))
+$(eval $(call handoff_block_session,ddu_top,func,FF))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_sdc,ddu_top,$(mode))))
+$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(eval $(call handoff_view_session,ddu_top,$(corner))))
+$(eval $(call handoff_checks,ddu_top))
+
+$(foreach name,$(spares_saved),$(eval $(name) := $(spares_saved_$(name))))
+
+# the spared bank's abstract and timing views, as its flow wrote them
+$(SPARES_HANDOFF)/ddu_bank/ddu_bank.lef $(foreach corner,$(HANDOFF_VIEW_CORNERS),$(SPARES_HANDOFF)/ddu_bank/ddu_bank_$(corner).lib) \
+  $(SPARES_HANDOFF)/ddu_bank/ddu_bank_insertion.rpt: $(SPARES_BANK)/6_final.gds $(SPARES_BANK)/reports/insertion.rpt
+	@mkdir -p $(@D)
+	cp $(if $(filter %insertion.rpt,$@),$(SPARES_BANK)/reports/insertion.rpt,$(SPARES_BANK_VIEWS)/$(notdir $@)) $@
+
+$(SPARES_HANDOFF)/work/ddu_top/views.sdc $(REV3_HANDOFF)/work/ddu_top/views.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+# the spared top's abstract must equal revision 2's and revision 3's the spared top's, since spares and rewiring
+# keep the outline, pins and grid
+define spares_top_abstract
+$(1)/ddu_top/ddu_top.lef: $(1)/ddu_top/ddu_top_SS.lib flow/scripts/abstract.py $(2)/ddu_top/ddu_top.lef
+	$(HANDOFF_PYTHON) flow/scripts/abstract.py $(1)/work/ddu_top/ddu_top_written.lef \
+	  --supply-layer $(HANDOFF_SUPPLY_LAYER_ddu_top) --open M9 --out $$@.new
+	cmp $$@.new $(2)/ddu_top/ddu_top.lef || { echo "handoff: the abstract in $(1) differs from the one in $(2)"; exit 1; }
+	mv $$@.new $$@
+
+$(1)/ddu_top/ddu_top_insertion.rpt: $(foreach corner,$(HANDOFF_VIEW_CORNERS),$(1)/ddu_top/ddu_top_$(corner).lib) \
+  flow/scripts/insertion.py
+	$(HANDOFF_PYTHON) flow/scripts/insertion.py --design ddu_top \
+	  $(foreach corner,$(HANDOFF_VIEW_CORNERS),--corner $(corner) $(1)/work/ddu_top/reports/views_$(corner)_clock.rpt) > $$@
+endef
+$(eval $(call spares_top_abstract,$(SPARES_HANDOFF),$(ECO_HANDOFF)))
+$(eval $(call spares_top_abstract,$(REV3_HANDOFF),$(SPARES_HANDOFF)))
+
+# the bank's abstract is release 1.1's, and release 1.1's timing view still describes the spared bank's ports
+# within the view check's tolerance
+$(SPARES_HANDOFF)/work/ddu_bank/release_view.ok: $(SPARES_HANDOFF)/ddu_bank/ddu_bank.lef $(HANDOFF)/ddu_bank/ddu_bank.lef \
+  $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(SPARES_HANDOFF)/work/ddu_bank/func_$(corner).rpt \
+  $(HANDOFF)/work/ddu_bank/view_$(corner).rpt) flow/scripts/view_check.py
+	rm -f $@
+	cmp $(SPARES_HANDOFF)/ddu_bank/ddu_bank.lef $(HANDOFF)/ddu_bank/ddu_bank.lef \
+	  || { echo "handoff: the spared bank's abstract differs from release 1.1's"; exit 1; }
+	$(HANDOFF_VIEW_CHECK) --design ddu_bank --interfaces $(call handoff_interface_names,ddu_bank) \
+	  $(foreach corner,$(HANDOFF_CHECK_CORNERS),--corner $(corner) $(SPARES_HANDOFF)/work/ddu_bank/func_$(corner).rpt \
+	  $(HANDOFF)/work/ddu_bank/view_$(corner).rpt) --out $(SPARES_HANDOFF)/view_check_release_bank.rpt > /dev/null \
+	  || { cat $(SPARES_HANDOFF)/view_check_release_bank.rpt 2> /dev/null; exit 1; }
+	touch $@
+
+# the chains of the spared levels must be described exactly as release 1.1's and revision 2's, and revision 3's
+# as the spared top's, since no spare flop joins a chain
+SPARES_SCAN_BANK = --bank-netlist $(SPARES_BANK)/6_final.v --bank-chains $(BANK_OUT)/reports/3_2_scan_stitch_chains.rpt
+$(SPARES_HANDOFF)/ddu_bank/ddu_bank_scan_chains.txt: $(SPARES_BANK)/6_final.gds $(HANDOFF)/ddu_bank/ddu_bank_scan_chains.txt \
+  flow/scripts/scan_description.py
+	@mkdir -p $(@D)
+	$(HANDOFF_PYTHON) flow/scripts/scan_description.py bank $(SPARES_SCAN_BANK) --out $@.new
+	cmp $@.new $(HANDOFF)/ddu_bank/ddu_bank_scan_chains.txt || { echo "handoff: the spared bank's chains differ"; exit 1; }
+	mv $@.new $@
+
+define spares_top_chains
+$(1)/scan_chains.txt: $(2).gds $(SPARES_BANK)/6_final.gds $(3) flow/scripts/scan_description.py
+	@mkdir -p $$(@D)
+	$(HANDOFF_PYTHON) flow/scripts/scan_description.py top --netlist $(2).v \
+	  --top-chains $(TOP_BUILD)/logs/6_scan_stitch.log $(SPARES_SCAN_BANK) --out $$@.new
+	cmp $$@.new $(3) || { echo "handoff: the chains in $(1) differ from $(3)"; exit 1; }
+	mv $$@.new $$@
+endef
+$(eval $(call spares_top_chains,$(SPARES_HANDOFF),$(SPARES_TOP)/15_final,$(ECO_HANDOFF)/scan_chains.txt))
+$(eval $(call spares_top_chains,$(REV3_HANDOFF),$(REV3_TOP)/15_final,$(SPARES_HANDOFF)/scan_chains.txt))
+
+spares_views = $(addprefix $(1)/$(2)/$(2),.gds .lef .v .spef $(foreach corner,$(HANDOFF_VIEW_CORNERS),_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _insertion.rpt)
+
+.PHONY: spares-handoff rev3-handoff
+spares-handoff: $(call spares_views,$(SPARES_HANDOFF),ddu_bank) $(call spares_views,$(SPARES_HANDOFF),ddu_top) \
+  $(SPARES_HANDOFF)/scan_chains.txt $(SPARES_HANDOFF)/ddu_bank/ddu_bank_scan_chains.txt \
+  $(foreach level,ddu_top ddu_bank,$(SPARES_HANDOFF)/work/$(level)/view_check.ok $(SPARES_HANDOFF)/work/$(level)/lef_check.ok) \
+  $(SPARES_HANDOFF)/work/ddu_bank/release_view.ok
+	@cat $(SPARES_HANDOFF)/view_check.rpt
+	@tail -1 $(SPARES_HANDOFF)/view_check_bank.rpt
+	@tail -1 $(SPARES_HANDOFF)/view_check_release_bank.rpt
+	@echo "spares-handoff: the spared levels' views in $(SPARES_HANDOFF), the bank's abstract and release 1.1's view within\
+	  tolerance, the top's abstract and both levels' chains equal to the earlier ones"
+
+rev3-handoff: $(call spares_views,$(REV3_HANDOFF),ddu_top) $(REV3_HANDOFF)/scan_chains.txt \
+  $(REV3_HANDOFF)/work/ddu_top/view_check.ok $(REV3_HANDOFF)/work/ddu_top/lef_check.ok
+	@cat $(REV3_HANDOFF)/view_check.rpt
+	@echo "rev3-handoff: revision 3's views of ddu_top in $(REV3_HANDOFF), its abstract and chains equal to the spared top's"
+
+# make handoff writes the spared levels' and revision 3's views too
+handoff: spares-handoff rev3-handoff

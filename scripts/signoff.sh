@@ -39,13 +39,38 @@ step "memory BIST through the ports of the routed netlists" make bist-sim-top
 step "four-state reset simulation" make fourstate
 step "targets that sign-off does not measure" make targets
 
-# revision 2: the eco on release 1.1's routed top, with the patched rtl and bench
-step "revision 2: eco on the routed top, its changed paths and its sign-off" make eco-signoff
+# revision 2, the spared bank and top, and revision 3: the layouts are built in chain, each from the one before,
+# and the four sign-offs run two at a time as their layouts are ready
+chain_signoffs() {
+  make -k -j 2 rev3-signoff spares-top-signoff spares-bank-signoff eco-signoff
+  local status=$?
+  for name in ddu_top_eco ddu_bank_spares ddu_top_spares ddu_top_rev3; do
+    python3 -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
+      $name build/signoff/$name/report.json 2> /dev/null || echo "$name: no verdict"
+  done
+  return $status
+}
+step "revision 2, the spared levels and revision 3: layouts and sign-offs" chain_signoffs
+
 step "revision 2: flat timing across both levels" make eco-flat-timing
 step "revision 2: scan shift simulation of the routed top" make eco-scan-sim-top
 step "revision 2: memory BIST through the ports of the routed netlists" make eco-bist-sim-top
 step "revision 2: four-state reset simulation of the patched rtl" make eco-fourstate
 step "revision 2: targets that sign-off does not measure" make eco-targets
+
+step "spared bank: targets of the routed bank" make spares-bank-route-checks
+step "spared levels: flat timing across both levels" make spares-flat-timing
+step "spared bank: scan shift simulation against release 1.1's chains" make spares-scan-sim-bank
+step "spared top: scan shift simulation against release 1.1's chains" make spares-scan-sim-top
+step "spared levels: memory BIST through the ports of the routed netlists" make spares-bist-sim-top
+step "spared levels: targets that sign-off does not measure, the spares among them" make spares-targets
+
+step "revision 3: changed paths against the eco margins" make rev3-paths
+step "revision 3: flat timing across both levels" make rev3-flat-timing
+step "revision 3: scan shift simulation of the routed top" make rev3-scan-sim-top
+step "revision 3: memory BIST through the ports of the routed netlists" make rev3-bist-sim-top
+step "revision 3: four-state reset simulation of its rtl" make rev3-fourstate
+step "revision 3: targets that sign-off does not measure, the spares in use among them" make rev3-targets
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
