@@ -41,26 +41,69 @@ foreach scene [get_scenes] {
 close $out
 puts "eco: $short scene checks of the changed paths are short of the margins"
 
-if {$short} {
-  set new_cells {}
-  foreach inst $::eco_cells {
-    dict set new_cells [$inst getName] 1
+# a net's pins by cell and pin name
+proc pin_names {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
-  set start_cells [cell_records $new_cells]
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+
+if {$short} {
+  # every cell of the filled layout is a start cell, the edit's own included
+  set start_cells [cell_records]
+  set edit_cells $::eco_cells
+  set start_pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+      dict set start_pins [$net getName] [pin_names $net]
+    }
+  }
   remove_fillers
   global_route -start_incremental
   hold_start_design $start_cells
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
-  release_start_design
-  place_new_cells $start_cells
-  report_start_cells $start_cells $reports/${stage}_moved.rpt
-  unroute_changed_nets
+
+  # hold_start_design leaves every net of the changed list free, release 1.1's nets that only gained a pin of an
+  # edit cell among them. repair_timing works on the whole design and would buffer release 1.1's own endpoints
+  # through those nets, so every net but the edit's own is held.
   foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
-      dict set ::changed_nets [$net getName] $net
+    if {![string match eco_net_* [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend ::held $net
     }
   }
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+  release_start_design
+
+  # the repair's cells alone are placed, with the edit's displacement limit
+  set eco_max_displacement_um 30
+  place_new_cells $start_cells
+  report_start_cells $start_cells $reports/${stage}_moved.rpt
+  set ::eco_cells [concat $edit_cells $::eco_cells]
+
+  # wires come off the nets whose pins the repair changed; a net that the repair tried and restored may have lost
+  # its wires all the same, and is routed again too
+  set routed 0
+  set unchanged 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set name [$net getName]
+    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [pin_names $net]} {
+      if {[$net getWire] ne "NULL" || [llength [$net getITerms]] < 2} continue
+      incr unchanged
+    } elseif {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set ::changed_nets $name $net
+    incr routed
+  }
+  puts "eco: $routed nets routed again, $unchanged of them with unchanged pins"
+
   global_connect
   global_route -end_incremental -congestion_iterations $grt_congestion_iterations
   lassign [split $routing_layers -] bottom_layer top_layer
