@@ -4,7 +4,10 @@
 The model keeps no time, so its handles need not match a block's: the checker
 holds a trace to the rules of the interface and uses the model for the hash and
 for the inserts of sets that never overflow. Revision 2 differs from revision 1
-in ID and in ALLOC_PTR, which takes writes while the block is idle.
+in ID and in ALLOC_PTR, which takes writes while the block is idle. Revision 3
+differs from revision 2 in ID and in the first cycles of a clear that waited for
+idle, in which STATUS shows the clear and neither a pointer write nor a BIST
+start is taken.
 """
 
 import argparse
@@ -17,7 +20,10 @@ WAYS = 4
 ARENA_LIMIT_RESET = 0x1FFFFF
 HANDLE_MASK = 0x1FFFFF
 IN_FLIGHT_LIMIT = 256
-ID_VALUES = {1: 0x44445501, 2: 0x44445502}
+ID_VALUES = {1: 0x44445501, 2: 0x44445502, 3: 0x44445503}
+
+# a clear that waited for idle starts in its cycle 0, and the banks report it busy from this cycle on
+CLEAR_REPORTED_CYCLE = 3
 
 
 def mask_key(key, length):
@@ -139,16 +145,53 @@ class Ddu:
     def alloc_ptr(self):
         return self.allocator.pointer
 
-    def write_pointer(self, value, idle=True):
+    def unseen_clear(self, clear_cycle):
+        """True in the cycles of a clear that waited in which revisions 1 and 2 see no clear.
+
+        clear_cycle counts from the clear's first cycle, in which the clear's
+        own start still refuses a write or a BIST start; None is no clear.
+        """
+        return self.revision < 3 and clear_cycle is not None and 0 < clear_cycle < CLEAR_REPORTED_CYCLE
+
+    def status(self, clear_cycle=None):
+        """IDLE and CLEARING of STATUS with nothing in flight, in a cycle of a clear that waited (None: no clear)."""
+        if clear_cycle is None:
+            return dict(idle=1, clearing=0)
+        if clear_cycle < CLEAR_REPORTED_CYCLE:
+            return dict(idle=1, clearing=0) if self.revision < 3 else dict(idle=0, clearing=1)
+        return dict(idle=1, clearing=1)
+
+    def write_pointer(self, value, idle=True, clear_cycle=None):
         """A write of ALLOC_PTR; True when it was taken.
 
         Revision 2 takes it only while the block is idle: CTRL.ENABLE 0,
         nothing in flight, no clear or BIST start waiting and neither running.
-        A write that is not taken changes nothing.
+        It also takes a write in cycles 1 and 2 of a clear that waited, which
+        revision 3 refuses. The caller applies such a clear first, since it
+        sets the pointer to 1 in its cycle 0. A write that is not taken
+        changes nothing.
         """
-        if self.revision < 2 or not idle:
+        if self.revision < 2:
+            return False
+        if clear_cycle is not None:
+            idle = self.unseen_clear(clear_cycle)
+        if not idle:
             return False
         self.allocator.load(value)
+        return True
+
+    def start_bist(self, idle=True, clear_cycle=None):
+        """A write of CTRL.BIST_START; True when the BIST started, False when it was refused.
+
+        BIST overwrites the tables, and the clear at its end leaves them empty
+        and the pointer at 1. Revisions 1 and 2 also start it in cycles 1 and 2
+        of a clear that waited, which revision 3 refuses.
+        """
+        if clear_cycle is not None:
+            idle = self.unseen_clear(clear_cycle)
+        if not idle:
+            return False
+        self.clear()
         return True
 
     def field(self, key, length):

@@ -213,6 +213,51 @@ class PointerTest(unittest.TestCase):
         self.assertEqual(block.revision, 2)
 
 
+class ClearWindowTest(unittest.TestCase):
+    # cycles 0 to 3 of a clear that waited for idle; the banks report it from cycle 3
+    def test_revision_3(self):
+        block = model.Ddu(revision=3)
+        self.assertEqual(block.id_value, 0x44445503)
+        self.assertTrue(block.write_pointer(0x101))
+        self.assertEqual(block.field(text_key("abc"), 3), 0x101)
+        self.assertFalse(block.write_pointer(0x200, idle=False))
+        self.assertFalse(block.start_bist(idle=False))
+        self.assertTrue(block.start_bist())
+        self.assertEqual(block.alloc_ptr, 1)
+
+    def test_status(self):
+        for revision, first_cycles in ((1, dict(idle=1, clearing=0)), (2, dict(idle=1, clearing=0)),
+                                       (3, dict(idle=0, clearing=1))):
+            block = model.Ddu(revision=revision)
+            self.assertEqual(block.status(), dict(idle=1, clearing=0))
+            for cycle in range(3):
+                self.assertEqual(block.status(cycle), first_cycles)
+            self.assertEqual(block.status(3), dict(idle=1, clearing=1))
+
+    def test_pointer_write_in_each_cycle(self):
+        # revision 2 keeps a write of cycle 1 or 2 after the clear, since the clear set the pointer to 1 in cycle 0
+        taken = {1: [False] * 4, 2: [False, True, True, False], 3: [False] * 4}
+        for revision, expected in taken.items():
+            for cycle in range(4):
+                block = model.Ddu(revision=revision)
+                block.field(text_key("held"), 4)
+                block.clear()
+                self.assertEqual(block.write_pointer(0x40100, clear_cycle=cycle), expected[cycle])
+                self.assertEqual(block.alloc_ptr, 0x40100 if expected[cycle] else 1)
+                self.assertEqual(block.field(text_key("held"), 4), block.alloc_ptr - 1)
+
+    def test_bist_start_in_each_cycle(self):
+        taken = {1: [False, True, True, False], 2: [False, True, True, False], 3: [False] * 4}
+        for revision, expected in taken.items():
+            for cycle in range(4):
+                block = model.Ddu(revision=revision)
+                block.field(text_key("held"), 4)
+                block.clear()
+                self.assertEqual(block.start_bist(clear_cycle=cycle), expected[cycle])
+                self.assertEqual(block.alloc_ptr, 1)
+                self.assertEqual(block.field(text_key("held"), 4), 1)
+
+
 class TraceTest(unittest.TestCase):
     def good_trace(self):
         key = text_key("abcdef")
@@ -297,6 +342,11 @@ class PointerTraceTest(unittest.TestCase):
 
     def test_load_in_revision_2_passes(self):
         checker = model.TraceChecker(revision=2)
+        self.assertEqual(model.parse_trace(self.loaded_trace(), checker), 1)
+        self.assertEqual(checker.errors, [])
+
+    def test_load_in_revision_3_passes(self):
+        checker = model.TraceChecker(revision=3)
         self.assertEqual(model.parse_trace(self.loaded_trace(), checker), 1)
         self.assertEqual(checker.errors, [])
 
