@@ -864,6 +864,17 @@ Each row is one run of the flow or of the sign-off checks that decided something
      - 0
      - 116 hold cells added, 243 nets routed again
      - `eco-repair-trial-1 <eco-repair-trial-1.rst>`__
+   * - eco-repair-trial-2
+     - 09cab88, eco margins 100 ps and 70 ps
+     - ``ddu_top``, revision 2
+     - repair stage's short-path branch, mended, and final stage, on a copy
+     - +30.6 (flow, SS)
+     - 0
+     - +4.8 (flow, FF)
+     - n/a
+     - 0
+     - 25 hold cells added, 45 nets routed again
+     - `eco-repair-trial-2 <eco-repair-trial-2.rst>`__
    * - make-signoff-7
      - 8836fc0
      - both levels, release 1.1 and revision 2
