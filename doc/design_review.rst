@@ -255,9 +255,14 @@ The change of revision 2 (Interface, Loading the allocation pointer) and its ECO
      - The text gave the room as settled two cycles after the write, but the allocation uses the clamped room, which follows one cycle later.
      - minor
      - Interface gives three cycles; the next access comes more than 20 cycles later, so no allocation can meet the stale room
-     - Interface; reviewed in simulation
+     - ``arena_full`` run of revision 3's bench (fields waiting for ``CTRL.ENABLE`` after a load that takes the room from none to twelve granules, and from more than twelve to one), which an allocator whose room does not follow a load fails (rev3-bench-1)
    * - 33
      - The first ECO took the datapath's idle terms from their registers up to 190 um away, and the placement repair put five new buffers in front of loads of release 1.1, three of them on scan shift paths, which the report of paths into the changed registers did not time.
      - minor
      - the terms now come from the nets that release 1.1's register decode already receives, proved by their truth tables, so no buffer is added; the repair stage reports the worst setup and hold of every path through a new cell in every mode and corner
      - runs eco-edit-1 and eco-edit-2
+   * - 34
+     - Row 29 holds for the BIST start too. A ``CTRL.BIST_START`` that reaches the ``clk`` domain in C+1 or C+2 of a clear that waited is taken while the banks begin their clear, although a start during a clear must be refused, and a pointer write there is taken and keeps its value after the clear. ``STATUS`` reads ``IDLE`` 1 and ``CLEARING`` 0 in C to C+2. The BIST then runs in full over the clear (5,131 cycles), ``BIST_FAIL`` reads 0, the tables are cleared at its end, ``STATUS`` settles to ``IDLE`` and ``BIST_DONE``, and fields are inserted from handle 1 after it, so nothing is lost but the refusal. A start or write in C or in C+3 is refused, and one whose access ``presetn`` abandons after it reached the ``clk`` domain in C+1 is taken as well.
+     - moderate
+     - revision 3: the top gives the register block the cycles from a clear's start until the banks report it busy, in which ``STATUS`` reads ``CLEARING`` 1 and ``IDLE`` 0 and neither a BIST start nor a pointer write is taken. One read of ``CLEARING`` at 0 then shows that a clear has ended (Interface, First cycles of a clear)
+     - ``clear_window`` test of revision 3's bench, a start, a pointer write and a ``STATUS`` read in each of C to C+3: on revision 2's RTL it fails at exactly the 11 checks of the cases above (``make rev3-window-rev2``), and revision 3 passes it in the ``registers`` run (rev3-bench-1)

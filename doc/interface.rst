@@ -3,7 +3,7 @@ Interface
 
 Geirrod-DDU takes string fields from the RPC parser, returns a 21-bit handle for each key and sends the handles to the DMA engine as pointer patches, in the order in which the fields arrived. A key that is new is given space in an arena in memory, its bytes are written there over AXI4, and it is inserted into one of four hash banks. This chapter gives everything that can be seen at the ports of ``ddu_top`` and in its registers. The bank partition ``ddu_bank`` is described in the specification (chapter Bank partition), since only ``ddu_top`` instantiates it.
 
-Two revisions of the block exist. Revision 1 is built by releases 1.0 and 1.1. Revision 2 is built by release 1.2, as a change to the routed layout of release 1.1, and differs from revision 1 only in two registers: ``ALLOC_PTR`` can be written while the block is idle (Loading the allocation pointer), and ``ID`` reads 0x4444_5502. Ports, reset values, the other registers, the table clear, the memory BIST and the allocation rules are the same in both. Where this chapter gives no revision, it describes both.
+Three revisions of the block exist. Revision 1 is built by releases 1.0 and 1.1. Revision 2 is built by release 1.2, as a change to the routed layout of release 1.1, and differs from revision 1 only in two registers: ``ALLOC_PTR`` can be written while the block is idle (Loading the allocation pointer), and ``ID`` reads 0x4444_5502. Revision 3 differs from revision 2 only in the first cycles of a table clear, from its start until the banks report it, in which ``STATUS`` shows the clear and neither a write of ``ALLOC_PTR`` nor a BIST start is taken (First cycles of a clear), and in ``ID``, which reads 0x4444_5503. Ports, reset values, the other registers, the table clear, the memory BIST and the allocation rules are the same in all three. Where this chapter gives no revision, it describes all of them.
 
 Ports
 -----
@@ -283,7 +283,7 @@ The slave follows AMBA APB with ``PREADY`` and ``PSLVERR``. An access to a regis
    * - 0x000
      - ``ID``
      - RO
-     - 0x4444_5501 (revision 1), 0x4444_5502 (revision 2)
+     - 0x4444_5501 (revision 1), 0x4444_5502 (revision 2), 0x4444_5503 (revision 3)
      - identification
    * - 0x004
      - ``CTRL``
@@ -294,7 +294,7 @@ The slave follows AMBA APB with ``PREADY`` and ``PSLVERR``. An access to a regis
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 ``IDLE``: no field in flight and no write outstanding. Bit 1 ``CLEARING``. Bit 2 ``BIST_BUSY``. Bit 3 ``BIST_DONE`` (sticky until the next start). Bit 4 ``BIST_REFUSED`` (sticky, write 1 to clear). Bit 5 ``WRITE_ERROR`` (sticky until ``rst_n``). Bit 6 ``PARITY_ERROR`` (sticky, write 1 to clear)
+     - bit 0 ``IDLE``: no field in flight and no write outstanding. Bit 1 ``CLEARING``: a clear waits or runs; in revision 3 ``IDLE`` is also 0 and ``CLEARING`` 1 in the first cycles of a clear (First cycles of a clear). Bit 2 ``BIST_BUSY``. Bit 3 ``BIST_DONE`` (sticky until the next start). Bit 4 ``BIST_REFUSED`` (sticky, write 1 to clear). Bit 5 ``WRITE_ERROR`` (sticky until ``rst_n``). Bit 6 ``PARITY_ERROR`` (sticky, write 1 to clear)
    * - 0x00C
      - ``BIST_FAIL``
      - RO
@@ -317,7 +317,7 @@ The slave follows AMBA APB with ``PREADY`` and ``PSLVERR``. An access to a regis
      - arena size in granules, bits 20:0
    * - 0x01C
      - ``ALLOC_PTR``
-     - RO (revision 1), RW (revision 2)
+     - RO (revision 1), RW (revisions 2 and 3)
      - 1
      - next free granule, bits 20:0; written only while idle (Loading the allocation pointer)
    * - 0x020
@@ -368,17 +368,15 @@ Writes to ``ARENA_BASE_LO``, ``ARENA_BASE_HI`` and ``ARENA_LIMIT`` take effect f
 Loading the allocation pointer
 ------------------------------
 
-This section applies to revision 2. In revision 1 ``ALLOC_PTR`` is read-only, and a write to it is ignored without an error.
+This section applies to revisions 2 and 3. In revision 1 ``ALLOC_PTR`` is read-only, and a write to it is ignored without an error.
 
-The driver keeps handles unique across a table clear: it reads ``ALLOC_PTR`` before the clear and writes it back once the clear has ended, so that consumers of earlier patches never see a handle that now names another key's bytes. It waits until two successive reads of ``STATUS`` show ``CLEARING`` at 0, writes ``ALLOC_PTR`` and reads it back, and writes it again if the read-back differs. A write to ``ALLOC_PTR`` is taken only while the block is idle, which is the condition under which a BIST start is taken: ``CTRL.ENABLE`` is 0, ``STATUS.IDLE`` is 1, ``STATUS.CLEARING`` and ``STATUS.BIST_BUSY`` are 0, and no clear or BIST start is waiting. A write that is taken sets the next free granule to bits 20:0 of the written value, and bits 31:21 are ignored. A write of 0 sets it to 1, so handle 0 is never given out. ``ALLOC_PTR`` reads the new value in every later access, and the next key that needs space is given space from there, by the rules of Arena allocation. A write that is not taken changes nothing and completes without ``PSLVERR``, and no status bit records it, so the driver reads ``ALLOC_PTR`` back. A clear, whether written to ``CTRL.CLEAR`` or started after a reset, still sets the pointer to 1, and so does a BIST start, so the pointer reads 1 after every BIST run.
+The driver keeps handles unique across a table clear: it reads ``ALLOC_PTR`` before the clear and writes it back once the clear has ended, so that consumers of earlier patches never see a handle that now names another key's bytes. It waits until ``STATUS`` shows ``CLEARING`` at 0, in one read in revision 3 and in two successive reads in revision 2 (First cycles of a clear), writes ``ALLOC_PTR`` and reads it back, and writes it again if the read-back differs. A write to ``ALLOC_PTR`` is taken only while the block is idle, which is the condition under which a BIST start is taken: ``CTRL.ENABLE`` is 0, ``STATUS.IDLE`` is 1, ``STATUS.CLEARING`` and ``STATUS.BIST_BUSY`` are 0, and no clear or BIST start is waiting. A write that is taken sets the next free granule to bits 20:0 of the written value, and bits 31:21 are ignored. A write of 0 sets it to 1, so handle 0 is never given out. ``ALLOC_PTR`` reads the new value in every later access, and the next key that needs space is given space from there, by the rules of Arena allocation. A write that is not taken changes nothing and completes without ``PSLVERR``, and no status bit records it, so the driver reads ``ALLOC_PTR`` back. A clear, whether written to ``CTRL.CLEAR`` or started after a reset, still sets the pointer to 1, and so does a BIST start, so the pointer reads 1 after every BIST run.
 
 The pointer and the room that the allocator derives from it and from ``ARENA_LIMIT`` are settled three ``clk`` cycles after the write. Because accesses are carried one at a time through the handshake between the clocks, the next access, such as the one that sets ``CTRL.ENABLE``, reaches the ``clk`` domain more than 20 ``clk`` cycles later.
 
 The block does not compare the written value with the handles already given. A pointer written below a handle that is still in use, with no clear since that handle was given, makes later keys take that handle again, and their arena writes overwrite the earlier key's bytes. Software lowers the pointer only after a clear.
 
-In both revisions a clear that has waited for the block to become idle (``CTRL.CLEAR`` written while not idle, or during the clear after a reset) starts in a ``clk`` cycle that no access can foresee, and in that cycle and the two after it ``STATUS`` can read ``IDLE`` 1 and ``CLEARING`` 0 before the banks report the clear. The clear has set the pointer to 1 by then, so a write to ``ALLOC_PTR`` that is taken in the last two of those cycles keeps its value. Accesses come more than 20 ``clk`` cycles apart and the banks' clear takes about 260 cycles, so of two successive reads of ``STATUS`` at most one falls in those cycles.
-
-.. list-table:: Outcome of a write to ``ALLOC_PTR`` (revision 2)
+.. list-table:: Outcome of a write to ``ALLOC_PTR`` (revisions 2 and 3)
    :header-rows: 1
 
    * - Case
@@ -390,9 +388,9 @@ In both revisions a clear that has waited for the block to become idle (``CTRL.C
    * - write with any of bits 31:21 set
      - those bits are ignored
    * - write while ``CTRL.ENABLE`` is 1, while fields are in flight or writes outstanding (``STATUS.IDLE`` 0), while a clear waits or runs (``STATUS.CLEARING`` 1) or while BIST runs (``STATUS.BIST_BUSY`` 1)
-     - ignored; the pointer keeps its value. The first cycles of a clear that waited are the exception given above
+     - ignored; the pointer keeps its value. In revision 2 the second and third cycles of a clear that waited are an exception (First cycles of a clear)
    * - write and ``CTRL.CLEAR``
-     - the two are separate accesses and never meet in one cycle. A write after the clear has been requested and before it has ended is ignored, except in the second and third cycles of a clear that waited for idle, where it is taken and keeps its value, because the clear set the pointer to 1 in its first cycle. A clear requested after the write sets the pointer to 1
+     - the two are separate accesses and never meet in one cycle. A write after the clear has been requested and before it has ended is ignored, except in revision 2 in the second and third cycles of a clear that waited for idle, where it is taken and keeps its value (First cycles of a clear). A clear requested after the write sets the pointer to 1
    * - write and ``CTRL.BIST_START``
      - separate accesses. A write while BIST runs is ignored. The start sets the pointer to 1, and it stays there until the run and the clear at its end are over
    * - write and ``CTRL.ENABLE``
@@ -412,10 +410,52 @@ In both revisions a clear that has waited for the block to become idle (``CTRL.C
    * - a write in the first access after ``presetn`` ends
      - served as any other write: taken if the block is idle
 
+First cycles of a clear
+-----------------------
+
+A table clear that waits for the block to become idle (``CTRL.CLEAR`` written while fields are in flight or writes outstanding, or during the clear after a reset) starts in the ``clk`` cycle C after the block has become idle, which no access can foresee. The banks report it as busy from C+3. In revisions 1 and 2 ``STATUS`` and the idle condition of a BIST start and of a pointer write see the clear in C, by its start, and from C+3, by the banks' report, but not in C+1 and C+2. Revision 3 counts C to C+2 as part of the clear.
+
+A clear written while the block is idle starts in the fifth ``clk`` cycle after its access, and the banks report it three cycles later. Accesses reach the ``clk`` domain more than 20 cycles apart, so no access meets the first cycles of such a clear, and the next one is refused or ignored as in any running clear.
+
+The driver therefore needs one read of ``STATUS`` with ``CLEARING`` at 0 in revision 3 to know that a clear has ended. In revisions 1 and 2 it needs two successive reads: the banks' clear takes about 260 cycles, so of two reads that come more than 20 cycles apart at most one falls in C to C+2.
+
+.. list-table:: Outcome of an access in the first cycles of a clear that waited
+   :header-rows: 1
+
+   * - Case
+     - Revisions 1 and 2
+     - Revision 3
+   * - ``STATUS`` read in C, C+1 or C+2
+     - ``IDLE`` 1, ``CLEARING`` 0
+     - ``IDLE`` 0, ``CLEARING`` 1
+   * - ``STATUS`` read from C+3 until the clear ends
+     - ``CLEARING`` 1, and ``IDLE`` 1 as nothing is in flight
+     - the same
+   * - ``CTRL.BIST_START`` in C, or from C+3 until the clear ends
+     - refused, ``STATUS.BIST_REFUSED`` is set
+     - the same
+   * - ``CTRL.BIST_START`` in C+1 or C+2
+     - taken. The BIST runs in full over the banks' clear, ``BIST_FAIL`` reads 0, the tables are cleared at its end, and ``STATUS`` then reads ``IDLE`` and ``BIST_DONE``
+     - refused, ``STATUS.BIST_REFUSED`` is set, and the clear runs on
+   * - write of ``ALLOC_PTR`` in C, or from C+3 until the clear ends
+     - ignored; the pointer reads 1 after the clear
+     - the same
+   * - write of ``ALLOC_PTR`` in C+1 or C+2
+     - revision 2 takes it, and the pointer keeps the written value after the clear, since the clear set it to 1 in C. Revision 1 ignores it, as every write to ``ALLOC_PTR``
+     - ignored; the pointer reads 1 after the clear
+   * - ``rst_n`` reaching the ``clk`` domain in any of these cycles
+     - the ``clk`` domain is reset, and the waiting clear and whatever a start or write in the window began are undone. The access in progress completes with ``PSLVERR``, or without it where its cycle in the ``clk`` domain came first. The table clear after the reset runs, and the registers read their reset values
+     - the same
+   * - ``presetn`` during an access whose cycle in the ``clk`` domain is C+1 or C+2
+     - the access is abandoned. Its write reaches the ``clk`` domain whole or not at all, and where it does, it is taken as in the rows above
+     - the access is abandoned, and a write that reached the ``clk`` domain is refused or ignored
+
+After each of these cases the clear ends as usual, and the fields that follow ``CTRL.ENABLE`` are inserted from handle 1, or in revision 2 from a pointer written in C+1 or C+2.
+
 Memory BIST
 -----------
 
-Writing 1 to ``CTRL.BIST_START`` while the block is idle (``CTRL.ENABLE`` is 0, ``STATUS.IDLE`` is 1 and no clear is running) starts the memory BIST of all 22 macros at once: one controller in each bank for its five macros and one at the top for its two. Otherwise the request is refused, ``STATUS.BIST_REFUSED`` is set and nothing else changes. Each controller runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) twice, first with a solid background (all zeros and all ones), then with a checkerboard (0x55 and 0xAA bytes, inverted on odd addresses). ``STATUS.BIST_BUSY`` is 1 while any controller runs. When all have ended, ``BIST_FAIL`` holds one bit for each macro that returned a wrong value, ``STATUS.BIST_DONE`` is set, ``BIST_CYCLES`` holds the duration, and the tables are cleared again, since BIST overwrites them. A run takes about 5,200 cycles, and at most 15,000.
+Writing 1 to ``CTRL.BIST_START`` while the block is idle (``CTRL.ENABLE`` is 0, ``STATUS.IDLE`` is 1 and no clear is running) starts the memory BIST of all 22 macros at once: one controller in each bank for its five macros and one at the top for its two. Otherwise the request is refused, ``STATUS.BIST_REFUSED`` is set and nothing else changes. Revisions 1 and 2 take a start in the second and third cycles of a clear that waited (First cycles of a clear). Each controller runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) twice, first with a solid background (all zeros and all ones), then with a checkerboard (0x55 and 0xAA bytes, inverted on odd addresses). ``STATUS.BIST_BUSY`` is 1 while any controller runs. When all have ended, ``BIST_FAIL`` holds one bit for each macro that returned a wrong value, ``STATUS.BIST_DONE`` is set, ``BIST_CYCLES`` holds the duration, and the tables are cleared again, since BIST overwrites them. A run takes about 5,200 cycles, and at most 15,000.
 
 .. list-table:: ``BIST_FAIL`` bits
    :header-rows: 1
@@ -461,8 +501,10 @@ Simultaneous requests
      - the APB access completes with ``PSLVERR``, or without it where its cycle in the ``clk`` domain came before the reset reached that domain; a write may or may not have reached its register before the reset, which clears it anyway
    * - ``presetn`` during a transfer between the clocks
      - the access is abandoned; a write has been applied whole or not at all
-   * - a write to ``ALLOC_PTR`` (revision 2) and a clear, a BIST start, ``CTRL.ENABLE`` or a reset
+   * - a write to ``ALLOC_PTR`` (revisions 2 and 3) and a clear, a BIST start, ``CTRL.ENABLE`` or a reset
      - given in Loading the allocation pointer
+   * - an access or a reset in the first cycles of a clear that waited
+     - given in First cycles of a clear
 
 Scan
 ----

@@ -897,3 +897,14 @@ Each row is one run of the flow or of the sign-off checks that decided something
      - n/a
      - 17 of 17 steps, 747 s beside make-signoff-7
      - `make-signoff-7 <make-signoff-7.rst>`__
+   * - rev3-bench-1
+     - e9a3d62
+     - ``ddu_top``, revision 3
+     - bench, coverage and mutants on the patched RTL; revision 2's bench on it and the window test on revision 2's RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29 of 30 and 19 of 20 mutants, lines 99.8%; revision 2 takes a start and a pointer write in C+1 and C+2
+     - `rev3-bench-1 <rev3-bench-1.rst>`__
