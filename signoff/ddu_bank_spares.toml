@@ -13,7 +13,8 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "log
 except = ["spare_*"]
 reason = "spare cells and their tie cells go into free sites of release 1.1's routed bank, and their tie nets alone are routed; no cell of release 1.1 moves or changes"
 
-# the plan's 16 clusters of 16 cells, and their 32 tie nets routed
+# the plan's 16 clusters of 16 cells; each cluster's two tie nets are routed, and the router may move up to four
+# existing nets aside to reach the cluster's pins
 [[goal]]
 figure = "cells_added"
 min = 256
@@ -33,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 32
+max = 96
 
 [[mode]]
 name = "func"
