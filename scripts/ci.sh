@@ -28,6 +28,7 @@ step "document check on a bad input" python3 scripts/check_docs.py --expect-fail
 step "bench, coverage and mutants of ddu_top" make bench-top
 step "bench, coverage and mutants of ddu_bank" make bench-bank
 step "revision 2: the patched bench on the patched rtl" make eco-bench
+step "revision 3: its bench on its rtl" make rev3-bench
 step "flow of ddu_bank through placement, equivalence, early sign-off, floorplan check" make ci-bank
 step "flow of ddu_top through placement on the placed bank views, checks, early sign-off" make ci-top-placed
 step "four-state reset simulation" make fourstate
