@@ -266,3 +266,58 @@ The change of revision 2 (Interface, Loading the allocation pointer) and its ECO
      - moderate
      - revision 3: the top gives the register block the cycles from a clear's start until the banks report it busy, in which ``STATUS`` reads ``CLEARING`` 1 and ``IDLE`` 0 and neither a BIST start nor a pointer write is taken. One read of ``CLEARING`` at 0 then shows that a clear has ended (Interface, First cycles of a clear)
      - ``clear_window`` test of revision 3's bench, a start, a pointer write and a ``STATUS`` read in each of C to C+3: on revision 2's RTL it fails at exactly the 11 checks of the cases above (``make rev3-window-rev2``), and revision 3 passes it in the ``registers`` run (rev3-bench-1)
+
+Review of revision 3 and the spare cells
+----------------------------------------
+
+Revision 3's change (Interface, First cycles of a clear), its metal-only change on the spared top and the spare cells of both levels (Specification, Spare cells and Revision 3) were reviewed against the requirements and the plan alone. The window was watched cycle by cycle in every run of revision 3's bench on copies of the RTL, the edit's netlist was compared with revision 3's RTL by the equivalence checker and simulated at zero delay, and the spared layouts were read from their reports and DEF files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 35
+     - The first draft of revision 3's sign-off configuration named release 1.1's bank views, GDS and sign-off report, while the layout was built on the spared bank's views and merges the spared bank's GDS. The two banks' Liberty views differ (cell area 10,938.7 against 10,970.2 µm², and the tables' axes), so sign-off would have judged an assembly other than the one built.
+     - serious
+     - the configuration names the spared bank's views, GDS and report, as the spared top's does. Found before the first sign-off run of revision 3
+     - sign-off of ``ddu_top_rev3`` (make-signoff-8), whose macros check compares the bank's LEF, Liberty and GDS
+   * - 36
+     - The Integration notes gave a cluster of 17 cells and a spare distance limit of 26 µm after the plan had become 16 cells and 28 µm, with no derivation of the limit and no metric named. Measured along the axes (the router's wires) rather than in a straight line, the spare distance is 28.9 µm in the bank and 32.0 µm at the top, over both limits.
+     - moderate
+     - the limit is derived in Specification, Spare cells (the farthest cell from a cluster centre plus a cluster's spread), the metric is stated as the straight line between cell centres, and the notes follow the plan. The self-tests keep a plan of their own, so that their messages do not move with the flow's
+     - ``make spares-targets`` on both spared layouts (spares-bank-1, spares-top-1)
+   * - 37
+     - Revision 3 takes every NAND2 and AND2 and three of the four NOR2 of clusters 0 and 2, the two nearest the register decode, where revisions 2 and 3 both changed the logic. The nearest free AND2 is then 37.6 µm away along the axes, and the spare distance over the clusters that are still complete is 39.4 µm. The spare flip-flops also add 98 registers without a clock at the top and 32 in each bank to sign-off's count.
+     - moderate
+     - open. The next change at the decode takes its gates from clusters 1, 3 and 5 or builds an AND from an AO22 with a tied pair. A later release should give the decode a cluster of its own or more NAND2 and NOR2 a cluster. The unclocked registers of sign-off's clock check are the spare flip-flops alone (98 and 32)
+     - ``make rev3-targets`` prints the spares in use and the distance over the complete clusters (rev3-edit-1)
+   * - 38
+     - Since revision 1, with ``CTRL.ENABLE`` left at 1, a field is accepted in the cycle after a clear starts: ``accept_enable`` sees ``clear_pending`` low and ``start_hold_q`` still 0 in C, and ``fld_ready`` is registered. The banks take the field after their clear, so its handle is right, but the Interface said that ``fld_ready`` stays 0 throughout the clear.
+     - minor
+     - the Interface states that a field can be accepted in the first cycle after a clear starts when ``ENABLE`` stays 1, and that the driver clears ``ENABLE`` before a clear, as it must. The RTL is not changed
+     - a watcher on a copy of the bench's ``registers`` run, not a test of the bench
+   * - 39
+     - The check of the changed paths timed only the paths into the registers whose D input changed. Through the nets whose pins moved, hold at FF is less, 25.6 ps in ``shift`` (``access_index[1]`` to ``u_apb_slave.request_index[3]``'s scan input) and 35.3 ps in ``func``, though above the eco margins.
+     - minor
+     - ``make rev3-paths`` also times every path through the nets whose pins the change moved, scan paths included, against the eco margins
+     - ``make rev3-paths`` (rev3-edit-1)
+   * - 40
+     - The edit moves two loads of ``clear_start``'s inverted output onto the window's AND2. That stands for the window only because each load is an AND term beside the banks' and the BIST's quiet, which the script does not prove, and the flow routed the edit with no equivalence check before sign-off.
+     - minor
+     - the edit writes its netlist, which the equivalence checker proves equal to revision 3's RTL register by register before the route starts. The same proof fails on the spared top's netlist (at ``ack_rdata[0]``)
+     - ``make rev3-equivalence`` and ``make rev3-equivalence-selftest`` (rev3-edit-1)
+   * - 41
+     - The first edit tied revision 2's inverter of the ID read, which had lost its function, to a spare cluster's tie-low net, so that a tie net fed a cell outside the spares, against the tie scheme, and the inverter's output net was left with no load, while a spare inverter was taken for the inverted window read.
+     - minor
+     - the inverter of the ID read takes the window read and gives its inverse, so that it keeps a function, no tie net feeds it and one spare less is taken
+     - ``make rev3-targets`` (no cell outside the spares on a tie net) and the edit's report (rev3-edit-1)
+   * - 42
+     - The ``crossings`` run of the bench fails under the team's simulator (``apb_pready is 1 while presetn is low``) in revisions 2 and 3, because its check samples in the same time step as the bench's own drive of ``presetn`` at a clock edge. The sign-off bench passes.
+     - minor
+     - open: the check is release 1.1's bench, which this release does not edit. Sampling after the drive settles would mend it
+     - none; seen in a run of the team's simulator on a copy

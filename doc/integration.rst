@@ -450,7 +450,7 @@ Sign-off measures the power of the workload run. Each bank takes 36.8 mW, 30.0 m
 Spare cells
 -----------
 
-Both levels carry spare cells for metal-only changes after tape-out. They stand in clusters spread over the logic of each level, and every cluster holds the same 17 cells: the 15 logic cells of the table and one tie-high (``TIEHIx1_ASAP7_75t_R``) and one tie-low cell (``TIELOx1_ASAP7_75t_R``).
+Both levels carry spare cells for metal-only changes after tape-out. They stand in clusters spread over the logic of each level, and every cluster holds the same 16 cells: the 14 logic cells of the table and one tie-high (``TIEHIx1_ASAP7_75t_R``) and one tie-low cell (``TIELOx1_ASAP7_75t_R``).
 
 .. list-table:: Cells of one cluster
    :header-rows: 1
@@ -465,7 +465,7 @@ Both levels carry spare cells for metal-only changes after tape-out. They stand 
      - low
    * - ``buf``
      - ``BUFx2_ASAP7_75t_R``
-     - 2
+     - 1
      - low
    * - ``nand2``
      - ``NAND2x1_ASAP7_75t_R``
@@ -500,9 +500,9 @@ The clusters are numbered from 0 without gaps. The cells of cluster k are named 
 
 Each cluster has two tie nets of its own. ``spare_c<k>_hi`` is driven by the ``H`` pin of ``spare_c<k>_tiehi`` and ``spare_c<k>_lo`` by the ``L`` pin of ``spare_c<k>_tielo``. Every input of a spare cell is on its own cluster's tie net of the polarity in the table, the flop's clock, data, scan input and scan enable included, and every output is left open. A tie net feeds no cell outside the spares. A metal-only change takes a spare by moving its inputs from the tie net to the new logic and connecting its output. Inputs that the change does not use may stay on their tie net.
 
-The spare distance of a placed cell is the largest, over the nine kinds, of the distance from its centre to the centre of the nearest spare of that kind in a complete cluster. A cluster is complete when it holds all 17 cells and none of them is in use. The level's spare distance is the largest over its placed cells and must be within 26 µm at both levels. Placed cells are the standard cells of the layout other than the spares, their ties, fill, decap and tap cells, and the macros do not count. The spares with their ties must make 1% to 2% of the placed cells.
+The spare distance of a placed cell is the largest, over the nine kinds, of the distance from its centre to the centre of the nearest spare of that kind in a complete cluster. A cluster is complete when it holds all 16 cells and none of them is in use. The level's spare distance is the largest over its placed cells and must be within 28 µm at both levels (Specification, Spare cells). Placed cells are the standard cells of the layout other than the spares, their ties, fill, decap and tap cells, and the macros do not count. The spares with their ties must make 1% to 2% of the placed cells.
 
-.. list-table:: Spare cells of each level
+.. list-table:: Spare cells of each level (runs spares-bank-1, spares-top-1)
    :header-rows: 1
 
    * - Level
@@ -511,27 +511,24 @@ The spare distance of a placed cell is the largest, over the nine kinds, of the 
      - Spare cells with ties
      - Share
      - Spare distance
-     - Source
    * - ``ddu_bank``
-     - 22,400
-     - 14
-     - 238
-     - 1.06%
-     - 28.1 µm, over the 26 µm limit
-     - measured by ``make targets`` with ``TARGETS_BANK_SPARES_DEF=build/spares/ddu_bank/6_final.def`` on the first spared bank layout, not yet a recorded run
+     - 22,400 (release 1.1)
+     - 16
+     - 256
+     - 1.14%
+     - 25.4 µm
    * - ``ddu_top``
-     - 41,558 in revision 2
-     - 25 to 48 allowed
-     - 425 to 816 allowed
-     - 1% to 2%
-     - 26 µm limit
-     - planned, measured once the spared top is built
+     - 41,558 (revision 2)
+     - 49
+     - 784
+     - 1.89%
+     - 25.4 µm
 
-The top's range follows from the 1% to 2% rule on revision 2's 41,558 cells at 17 cells a cluster. The plan gives no cluster count for a level, so a last cluster missing as a whole shows only in the share and the distance.
+Revision 3 takes ten spares of the top's clusters 0 and 2 (Specification, Revision 3), so those two clusters no longer count as complete in its layout.
 
 ``make targets`` checks the spares of a level when its spared layout is given, as ``TARGETS_BANK_SPARES_DEF`` and ``TARGETS_TOP_SPARES_DEF``. Both are empty by default, and the items then print as not checked. Each level has two items.
 
-* ``spare_count_bank`` and ``spare_count_top`` pass when every cluster up to the highest number holds its 17 cells with the masters of the table, every spare is placed, the spares make 1% to 2% of the placed cells, and the tie nets are as described above.
+* ``spare_count_bank`` and ``spare_count_top`` pass when every cluster up to the highest number holds its 16 cells with the masters of the table, every spare is placed, the spares make 1% to 2% of the placed cells, and the tie nets are as described above.
 * ``spare_distance_bank`` and ``spare_distance_top`` pass when the level's spare distance is within its limit. The item names the farthest cell and the spare it is measured to.
 
 Both items read the layout's components and nets line by line, and a line that fits no form of the DEF that the router writes, a missing file or a cell that the LEF files do not size fails them as not measured. After a metal-only change, ``TARGETS_BANK_SPARES_USED`` or ``TARGETS_TOP_SPARES_USED`` names a file of the spares in use, one a line, or is set to ``find``, which takes as used every spare with an input off its tie net or an output on a net. The used spares are then listed and not judged, the others must still be tied as above, and the distance over the clusters that are still complete is printed and not judged, since a metal-only change cannot move a cell. ``flow/scripts/check_spares.py`` makes the same checks on one layout from the command line, with ``--used`` and ``--find-used`` for the two ways of naming the used spares.

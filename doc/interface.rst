@@ -113,7 +113,7 @@ A field is accepted at a rising edge of ``clk`` at which ``fld_valid`` and ``fld
 
 Key bytes at and above the length are ignored: two fields whose first *length* bytes and lengths are equal carry the same key. A length of 0 or above 16 is a protocol error. Such a field is counted in ``BAD_LENGTH`` and answered in its place in the patch stream by a null patch (handle 0). It is looked up nowhere and changes no table.
 
-``fld_ready`` is 0 while ``rst_n`` is low, during the table clear that follows every reset, every ``CTRL.CLEAR`` and every BIST run, while ``CTRL.ENABLE`` is 0, and while a fatal write error is recorded. It is also 0 for back-pressure, when 256 fields are in flight (accepted and not yet sent as patches) or when the input register cannot move on.
+``fld_ready`` is 0 while ``rst_n`` is low, during the table clear that follows every reset, every ``CTRL.CLEAR`` and every BIST run, while ``CTRL.ENABLE`` is 0, and while a fatal write error is recorded. It is also 0 for back-pressure, when 256 fields are in flight (accepted and not yet sent as patches) or when the input register cannot move on. If ``CTRL.ENABLE`` is left at 1 across a ``CTRL.CLEAR``, one field can still be accepted in the cycle after the clear starts. The banks take it after their clear, so its handle is right, but the driver clears ``ENABLE`` before a clear, as the register table asks.
 
 Patch stream
 ------------
@@ -413,7 +413,7 @@ The block does not compare the written value with the handles already given. A p
 First cycles of a clear
 -----------------------
 
-A table clear that waits for the block to become idle (``CTRL.CLEAR`` written while fields are in flight or writes outstanding, or during the clear after a reset) starts in the ``clk`` cycle C after the block has become idle, which no access can foresee. The banks report it as busy from C+3. In revisions 1 and 2 ``STATUS`` and the idle condition of a BIST start and of a pointer write see the clear in C, by its start, and from C+3, by the banks' report, but not in C+1 and C+2. Revision 3 counts C to C+2 as part of the clear.
+A table clear that waits for the block to become idle (``CTRL.CLEAR`` written while fields are in flight or writes outstanding, or during the clear after a reset) starts in the ``clk`` cycle C after the block has become idle, which no access can foresee. The banks report it as busy from C+3. In revisions 1 and 2 the idle condition of a BIST start and of a pointer write sees the clear in C, by its start, and from C+3, by the banks' report, but not in C+1 and C+2, and ``STATUS`` sees it only from C+3. Revision 3 counts C to C+2 as part of the clear.
 
 A clear written while the block is idle starts in the fifth ``clk`` cycle after its access, and the banks report it three cycles later. Accesses reach the ``clk`` domain more than 20 cycles apart, so no access meets the first cycles of such a clear, and the next one is refused or ignored as in any running clear.
 

@@ -137,6 +137,32 @@ endef
 
 $(eval $(call rev3_stage,1_edit,$(SPARES_TOP)/15_final,$(REV3_FLOW)/edit.tcl,$(REV3_FLOW)/spare_procs.tcl \
   $(ECO_FLOW)/edit_procs.tcl,,))
+# the edit's netlist is proved equal to the synthesis of revision 3's rtl, register by register, before anything
+# is routed
+REV3_EQUIV_LIBS = $(call top_libs,RVT LVT SLVT) $(TOP_MACRO_LIBS) $(BANK_NLDM)/fakeram_256x128.lib \
+  $(SPARES_BANK_VIEWS)/$(BANK)_SS.lib
+rev3_equivalence = $(SPARES_PYTHON) $(EQUIV_NETLISTS) --top ddu_top --work $(2) --reference $(REV3_SYNTH) --netlist $(1) \
+  --libs "$(REV3_EQUIV_LIBS)" --clock clk --clock pclk --hold scan_en=0 --hold test_mode=0 --remove-port scan_out \
+  --threads $(NUM_THREADS)
+$(REV3_TOP)/equivalence.ok: $(REV3_TOP)/1_edit.odb $(REV3_SYNTH) $(EQUIV_NETLISTS)
+	@rm -f $@
+	$(call rev3_equivalence,$(REV3_TOP)/1_edit.v,$(REV3_TOP)/equivalence)
+	@touch $@
+$(REV3_TOP)/2_route.odb: | $(REV3_TOP)/equivalence.ok
+
+# the same proof must fail on the spared top's netlist, which still reads revision 2's STATUS and ID
+.PHONY: rev3-equivalence rev3-equivalence-selftest
+rev3-equivalence: $(REV3_TOP)/equivalence.ok
+rev3-equivalence-selftest: $(SPARES_TOP)/15_final.gds $(REV3_SYNTH)
+	@if $(call rev3_equivalence,$(SPARES_TOP)/15_final.v,$(REV3_BUILD)/equivalence_selftest) \
+	  > $(REV3_BUILD)/equivalence_selftest.log 2>&1; then \
+	  echo "rev3-equivalence-selftest: the spared top's netlist passed as revision 3"; exit 1; fi
+	@grep -q 'Found difference for PO: u_control.u_bridge_clk.ack_rdata' $(REV3_BUILD)/equivalence_selftest/eqcheck.log \
+	  || { tail -5 $(REV3_BUILD)/equivalence_selftest.log; echo "rev3-equivalence-selftest: it failed for another reason"; \
+	  exit 1; }
+	@grep 'Found difference' $(REV3_BUILD)/equivalence_selftest/eqcheck.log | head -3
+	@echo "rev3-equivalence-selftest: the spared top's netlist fails as expected, at the read data's capture"
+
 $(eval $(call rev3_stage,2_route,$(REV3_TOP)/1_edit,$(TOP_FLOW)/detail_route.tcl,,,\
   $(TOP_CHECK) drc $(REV3_TOP)/reports/2_route_drc.rpt))
 $(eval $(call rev3_stage,15_final,$(REV3_TOP)/2_route,$(TOP_FLOW)/final.tcl,,,\
@@ -173,6 +199,7 @@ define rev3_paths
 $(REV3_TOP)/reports/paths_$(1).rpt: $(REV3_TOP)/15_final.odb $(REV3_FLOW)/paths.tcl
 	@mkdir -p $$(@D)
 	@$(REV3_TOP_ENV) FLOW_CORNERS=$(1) STAGE_IN=$(REV3_TOP)/15_final.odb TIMING_PARASITICS=$(REV3_TOP)/15_final.spef \
+	  REV3_CHANGED=$(REV3_TOP)/1_edit_changed.txt \
 	  TIMING_REPORT=$$@.new $(PNR_RUN) $(REV3_FLOW)/paths.tcl > $$(@D)/paths_$(1).log 2>&1 \
 	  || { tail -20 $$(@D)/paths_$(1).log; cat $$@.new; exit 1; }
 	@mv $$@.new $$@

@@ -14,6 +14,21 @@ ddu_bank,setup_slack_ns,0.117675
 ddu_bank,synth_cells,19102
 ddu_bank,timed_endpoints,42219
 ddu_bank,wire_length_um,266843
+ddu_bank_spares,bench_fields_per_kcycle,1000
+ddu_bank_spares,bench_hit_latency_cycles,16
+ddu_bank_spares,bench_mbist_cycles,5131
+ddu_bank_spares,cell_area_um2,4090.51
+ddu_bank_spares,core_area_um2,15778.3
+ddu_bank_spares,die_area_um2,16389.1
+ddu_bank_spares,excepted_endpoints,0
+ddu_bank_spares,exceptions,5
+ddu_bank_spares,hold_slack_ns,0.008106
+ddu_bank_spares,period_ns,0.941
+ddu_bank_spares,power_mw,36.8049
+ddu_bank_spares,setup_slack_ns,0.113617
+ddu_bank_spares,synth_cells,19102
+ddu_bank_spares,timed_endpoints,42219
+ddu_bank_spares,wire_length_um,267046
 ddu_top,bench_fields_per_kcycle,1000
 ddu_top,bench_hit_latency_cycles,16
 ddu_top,bench_mbist_cycles,5131

@@ -81,17 +81,20 @@ spare_gate status_low and2 $decode_point {A n_index(0) B n_index(2) Y status_low
 spare_gate status_index_n nand2 $decode_point {A status_low B n_index(3) Y status_index_n}
 spare_gate status_window_n nand2 $decode_point {A status_access B window Y status_window_n}
 spare_gate status_read nor2 $decode_point {A status_index_n B status_window_n Y status_read}
-spare_gate status_read_n inv $decode_point {A status_read Y status_read_n}
+
+# revision 2's inverter of the ID read becomes the inverter of the window read, so that it keeps a function and
+# its net (still named for the ID read) carries the inverted window read
+set status_read_n [[$id_read_inverter findITerm Y] getNet]
+lappend ::moved_pins "[$id_read_inverter getName]/A from [$id_read_n getName] to [[rev3_net status_read] getName]"
+move_pin [$id_read_inverter findITerm A] [rev3_net status_read]
 spare_gate clearing_bit nand2 $decode_point {A id_read_n B status_read_n Y clearing_bit}
 
-# IDLE reads 0 and CLEARING 1: bit 0's gate takes the inverted window read in place of the ID read, since ID's
-# bit 0 is 1 again, and bit 1's gate takes the ID read or the window read
+# IDLE reads 0 and CLEARING 1: bit 0's gate takes the inverted window read in place of the inverted ID read,
+# since ID's bit 0 is 1 again, and bit 1's gate takes the ID read or the window read
 foreach {gate net} [list $status_gate_0 status_read_n $status_gate_1 clearing_bit] {
   lappend ::moved_pins "[$gate getName]/B from [[[$gate findITerm B] getNet] getName] to [[rev3_net $net] getName]"
   move_pin [$gate findITerm B] [rev3_net $net]
 }
-tie_inputs $id_read_inverter
-lappend ::moved_pins "[$id_read_inverter getName]/A tied low, its output now unread"
 
 # neither a BIST start nor a pointer write is taken in the window
 foreach iterm $window_loads {
@@ -118,3 +121,4 @@ global_connect
 tee -file $reports/${stage}_route.rpt [list global_route -end_incremental -congestion_iterations $grt_congestion_iterations \
   -congestion_report_file $reports/${stage}_congestion.rpt -verbose]
 save_stage
+write_verilog $::env(STAGE_OUT).v

@@ -11,6 +11,17 @@ set groups {
   consumed {u_allocator.consumed_q*}
   read_data {u_control.u_bridge_clk.ack_rdata[0]* u_control.u_bridge_clk.ack_rdata[1]*}
 }
+# and every path through a net whose pins the change moved, scan paths included
+set through {}
+set changed [open $::env(REV3_CHANGED)]
+while {[gets $changed line] >= 0} {
+  lassign $line kind name
+  if {$kind eq "net" && ![string match spare_c* $name]} {
+    lappend through [get_nets $name]
+  }
+}
+close $changed
+
 set short 0
 set report [open $::env(TIMING_REPORT) w]
 foreach mode $::env(FLOW_MODES) {
@@ -37,6 +48,22 @@ foreach mode $::env(FLOW_MODES) {
       }
       puts $report $line
     }
+    set line "scene $scene through_changed_nets nets [llength $through]"
+    foreach {kind option margin} [list setup -max $eco_setup_margin hold -min $eco_hold_margin] {
+      set path [find_timing_paths -through $through -path_delay [string range $option 1 end] -scene $scene \
+        -group_path_count 1]
+      if {![llength $path]} {
+        error "paths: no $kind path through the changed nets in $scene"
+      }
+      set slack [get_property [lindex $path 0] slack]
+      append line " ${kind}_ps [format %.1f $slack]\
+        ${kind}_to [get_full_name [get_property [lindex $path 0] endpoint]]"
+      if {$slack < $margin} {
+        append line " SHORT"
+        incr short
+      }
+    }
+    puts $report $line
   }
 }
 puts $report "short $short"

@@ -1,13 +1,8 @@
 # spare cells by kind, each still tied: every input on its cluster's tie net
 proc index_spares {} {
   set ::spares {}
-  set ::tie_nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[regexp {^spare_c([0-9]+)_tie(hi|lo)$} $name -> cluster level]} {
-      dict set ::tie_nets $cluster $level [[$inst findITerm [expr {$level eq "hi" ? "H" : "L"}]] getNet]
-      continue
-    }
     if {![regexp {^spare_c([0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> cluster kind]} continue
     set tied 1
     foreach iterm [$inst getITerms] {
@@ -83,25 +78,6 @@ proc spare_gate {name kind point connections} {
   }
   dict set ::gates $name $inst
   return $inst
-}
-
-# a cell that loses its function keeps its place, with its inputs on the nearest cluster's tie-low net
-proc tie_inputs {inst} {
-  lassign [inst_centre $inst] x y
-  set best ""
-  dict for {cluster levels} $::tie_nets {
-    set net [dict get $levels lo]
-    set distance [net_distance $net [list $x $y]]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      move_pin $iterm $best
-    }
-  }
 }
 
 # the registers that a pin reaches through logic, by their rtl names
