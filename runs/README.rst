@@ -908,3 +908,36 @@ Each row is one run of the flow or of the sign-off checks that decided something
      - n/a
      - 29 of 30 and 19 of 20 mutants, lines 99.8%; revision 2 takes a start and a pointer write in C+1 and C+2
      - `rev3-bench-1 <rev3-bench-1.rst>`__
+   * - spares-bank-1
+     - f7b28e8
+     - ``ddu_bank``, spared
+     - spare cells in release 1.1's routed bank, sign-off
+     - +113.6 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - none
+     - 0
+     - 22,656 cells, 256 of them spares, 4,090.5 um2
+     - `spares-bank-1 <spares-bank-1.rst>`__
+   * - spares-top-1
+     - ded5070
+     - ``ddu_top``, spared
+     - spare cells in revision 2's routed top, sign-off
+     - +37.2 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - none
+     - 0
+     - 42,342 cells, 784 of them spares, 7,440.3 um2
+     - `spares-top-1 <spares-top-1.rst>`__
+   * - rev3-edit-1
+     - f7b28e8
+     - ``ddu_top``, revision 3
+     - metal-only change on the spared top, sign-off
+     - +37.1 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - none
+     - 0
+     - 42,342 cells, 9 spares in use, 33 nets routed again
+     - `rev3-edit-1 <rev3-edit-1.rst>`__

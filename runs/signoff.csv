@@ -61,6 +61,22 @@ ddu_top_eco,setup_slack_ns,0.036779
 ddu_top_eco,synth_cells,28780
 ddu_top_eco,timed_endpoints,80581
 ddu_top_eco,wire_length_um,734749
+ddu_top_rev3,bench_fields_per_kcycle,1000
+ddu_top_rev3,bench_hit_latency_cycles,16
+ddu_top_rev3,bench_mbist_cycles,5131
+ddu_top_rev3,cell_area_um2,7440.35
+ddu_top_rev3,core_area_um2,109944
+ddu_top_rev3,die_area_um2,109944
+ddu_top_rev3,excepted_endpoints,368
+ddu_top_rev3,exceptions,11
+ddu_top_rev3,hold_slack_ns,0.004128
+ddu_top_rev3,max_delays_ns,0.941
+ddu_top_rev3,period_ns,0.941
+ddu_top_rev3,power_mw,181.886
+ddu_top_rev3,setup_slack_ns,0.037106
+ddu_top_rev3,synth_cells,28879
+ddu_top_rev3,timed_endpoints,80581
+ddu_top_rev3,wire_length_um,735624
 ddu_top_spares,bench_fields_per_kcycle,1000
 ddu_top_spares,bench_hit_latency_cycles,16
 ddu_top_spares,bench_mbist_cycles,5131
