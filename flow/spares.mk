@@ -14,6 +14,12 @@ $(1): top-force
 $(1): $(2)
 endef
 
+# the start layouts' DEF files, which their stages write beside the database
+$(BANK_OUT)/6_final.def: $(BANK_OUT)/6_final.odb
+	@test -f $@
+$(ECO_TOP)/15_final.def: $(ECO_TOP)/15_final.odb
+	@test -f $@
+
 # cluster centres from the logic of the start layout
 define spares_centres
 $(eval $(call spares_stamp,$(SPARES_BUILD)/$(1)/stamps/centres.sha,$(2) $(SPARES_PLAN) flow/scripts/spare_plan.py flow/scripts/defread.py,))
