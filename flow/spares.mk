@@ -429,3 +429,17 @@ rev3-handoff: $(call spares_views,$(REV3_HANDOFF),ddu_top) $(REV3_HANDOFF)/scan_
 
 # make handoff writes the spared levels' and revision 3's views too
 handoff: spares-handoff rev3-handoff
+
+# pictures of revision 3: the whole top with every spare cell, and the register decode with the spares that
+# revision 3 took and their nets; runs/pictures/ddu_top_rev3_spares.png and ddu_top_rev3_decode.png are copies
+define rev3_picture
+$(REV3_TOP)/reports/15_final_$(1).png: $(REV3_TOP)/15_final.def $(REV3_FLOW)/picture.tcl $(REV3_FLOW)/picture_view.tcl
+	@FLOW_LEFS="$(TOP_TECH_LEF) $(TOP_LEFS) $(SPARES_BANK_VIEWS)/$(BANK).lef" PICTURE_DEF=$(REV3_TOP)/15_final.def \
+	  PICTURE_OUT=$$@ PICTURE_AREA="$(2)" PICTURE_PIXELS=$(3) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -threads $(NUM_THREADS) $(REV3_FLOW)/picture.tcl < /dev/null > $(REV3_TOP)/logs/picture_$(1).log 2>&1 \
+	  || { tail -20 $(REV3_TOP)/logs/picture_$(1).log; exit 1; }
+endef
+$(eval $(call rev3_picture,spares,0 0 400.788 274.32,1500))
+$(eval $(call rev3_picture,decode,180 200 215 240,900))
+.PHONY: rev3-pictures
+rev3-pictures: $(REV3_TOP)/reports/15_final_spares.png $(REV3_TOP)/reports/15_final_decode.png
