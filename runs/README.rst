@@ -941,3 +941,25 @@ Each row is one run of the flow or of the sign-off checks that decided something
      - 0
      - 42,342 cells, 9 spares in use, 33 nets routed again
      - `rev3-edit-1 <rev3-edit-1.rst>`__
+   * - make-signoff-8
+     - 10eae45
+     - both levels and every revision
+     - ``make signoff`` and ``make handoff`` on a clean clone, empty ``HOME``: release 1.1, revision 2, the spared bank and top, revision 3
+     - +37.1 (revision 3, sign-off)
+     - 0
+     - +4.1 (revision 3, sign-off)
+     - 67 (release 1.1's last global route)
+     - 0 (sign-off DRC)
+     - 27 of 27 steps, 128 minutes; six layouts SIGNOFF PASS
+     - `make-signoff-8 <make-signoff-8.rst>`__
+   * - ci-time-7
+     - 10eae45
+     - CI
+     - ``.ci/run`` on a clean clone, empty ``HOME``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18 of 18 steps, 639 s beside make-signoff-8
+     - `make-signoff-8 <make-signoff-8.rst>`__

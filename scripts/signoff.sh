@@ -44,9 +44,10 @@ step "targets that sign-off does not measure" make targets
 chain_signoffs() {
   make -k -j 2 rev3-signoff spares-top-signoff spares-bank-signoff eco-signoff
   local status=$?
-  for name in ddu_top_eco ddu_bank_spares ddu_top_spares ddu_top_rev3; do
+  local level
+  for level in ddu_top_eco ddu_bank_spares ddu_top_spares ddu_top_rev3; do
     python3 -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
-      $name build/signoff/$name/report.json 2> /dev/null || echo "$name: no verdict"
+      $level build/signoff/$level/report.json 2> /dev/null || echo "$level: no verdict"
   done
   return $status
 }
