@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--drop-cells", action="append", default=["TAPCELL", "FILLER", "DECAP"])
     parser.add_argument("--threads", default="4")
     parser.add_argument("--wall", default="1200")
+    parser.add_argument("--expect-difference", help="passes only when the netlists differ at a point of this name")
     args = parser.parse_args()
 
     # eqcheck refuses links and inputs in its own folder
@@ -55,6 +56,19 @@ def main():
         handle.write("\n".join(job) + "\n")
 
     result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
+    if args.expect_difference:
+        points = []
+        with open(os.path.join(work, "eqcheck.log")) as handle:
+            for line in handle:
+                if "Found difference for PO: " in line:
+                    points.append(line.split("Found difference for PO: ", 1)[1].strip())
+        if result.returncode == 0:
+            sys.exit(f"EQUIVALENCE SELFTEST FAILED: {args.netlist} was proved equal to {args.reference}")
+        if not any(args.expect_difference in point for point in points):
+            sys.exit(f"EQUIVALENCE SELFTEST FAILED: no difference at {args.expect_difference}, but at {points or 'none'}")
+        print(f"equivalence: {args.netlist} differs from {args.reference}, as expected, at "
+              + ", ".join(point for point in points if args.expect_difference in point))
+        return
     if result.returncode != 0:
         sys.exit(f"EQUIVALENCE FAILED: eqcheck ended with {result.returncode} (only 0 is a pass), see {work}/eqcheck.log")
     print(f"equivalence: {args.netlist} equals {args.reference}")
