@@ -160,14 +160,10 @@ $(REV3_TOP)/2_route.odb: | $(REV3_TOP)/equivalence.ok
 .PHONY: rev3-equivalence rev3-equivalence-selftest
 rev3-equivalence: $(REV3_TOP)/equivalence.ok
 rev3-equivalence-selftest: $(SPARES_TOP)/15_final.gds $(REV3_SYNTH)
-	@if $(call rev3_equivalence,$(SPARES_TOP)/15_final.v,$(REV3_BUILD)/equivalence_selftest) \
-	  > $(REV3_BUILD)/equivalence_selftest.log 2>&1; then \
-	  echo "rev3-equivalence-selftest: the spared top's netlist passed as revision 3"; exit 1; fi
-	@grep -q 'Found difference for PO: u_control.u_bridge_clk.ack_rdata' $(REV3_BUILD)/equivalence_selftest/eqcheck.log \
-	  || { tail -5 $(REV3_BUILD)/equivalence_selftest.log; echo "rev3-equivalence-selftest: it failed for another reason"; \
-	  exit 1; }
-	@grep 'Found difference' $(REV3_BUILD)/equivalence_selftest/eqcheck.log | head -3
-	@echo "rev3-equivalence-selftest: the spared top's netlist fails as expected, at the read data's capture"
+	$(call rev3_equivalence,$(SPARES_TOP)/15_final.v,$(REV3_BUILD)/equivalence_selftest) \
+	  --expect-difference u_control.u_bridge_clk.ack_rdata > $(REV3_BUILD)/equivalence_selftest.log 2>&1 \
+	  || { tail -5 $(REV3_BUILD)/equivalence_selftest.log; exit 1; }
+	@tail -1 $(REV3_BUILD)/equivalence_selftest.log
 
 $(eval $(call rev3_stage,2_route,$(REV3_TOP)/1_edit,$(TOP_FLOW)/detail_route.tcl,,,\
   $(TOP_CHECK) drc $(REV3_TOP)/reports/2_route_drc.rpt))
