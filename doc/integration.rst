@@ -524,7 +524,7 @@ The spare distance of a placed cell is the largest, over the nine kinds, of the 
      - 1.89%
      - 25.4 µm
 
-Revision 3 takes ten spares of the top's clusters 0 and 2 (Specification, Revision 3), so those two clusters no longer count as complete in its layout.
+Revision 3 takes nine spares of the top's clusters 0 and 2 (Specification, Revision 3), so those two clusters no longer count as complete in its layout.
 
 ``make targets`` checks the spares of a level when its spared layout is given, as ``TARGETS_BANK_SPARES_DEF`` and ``TARGETS_TOP_SPARES_DEF``. Both are empty by default, and the items then print as not checked. Each level has two items.
 
