@@ -237,62 +237,48 @@ spares-bank-route-checks: $(SPARES_BANK)/6_final.gds
 # flat timing, the scan shift of every chain against release 1.1's descriptions, the memory BIST of all 22
 # macros with the fault runs, and the targets, each on the spared levels and on revision 3
 SPARES_FLAT_LEVELS = ddu_bank=$(SPARES_BANK)/reports/6_final_summary.rpt
-.PHONY: spares-flat-timing spares-scan-sim-bank spares-scan-sim-top spares-bist-sim-top spares-targets spares-checks
-spares-flat-timing: $(SPARES_TOP)/15_final.gds
-	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(SPARES_TOP)/15_final.v FLAT_TOP_SPEF=$(SPARES_TOP)/15_final.spef \
-	  FLAT_BANK_NETLIST=$(SPARES_BANK)/6_final.v FLAT_BANK_SPEF=$(SPARES_BANK)/6_final.spef FLAT_OUT=$(SPARES_BUILD)/flat \
-	  FLAT_LEVELS="$(SPARES_FLAT_LEVELS) ddu_top=$(SPARES_TOP)/reports/15_final_summary.rpt"
-
+.PHONY: spares-scan-sim-bank spares-checks
 spares-scan-sim-bank: $(SPARES_BANK)/6_final.gds $(SCAN_BANK_DESCRIPTION)
 	$(MAKE) scan-sim-routed SCAN_BANK=$(SPARES_BANK) SCAN_BUILD=$(SPARES_BUILD)/scan_bank \
 	  SCAN_REPORTS="--scan-report $(BANK_OUT)/reports/2_4_scan_swap_scan.rpt"
 
-spares-scan-sim-top: $(SPARES_TOP)/15_final.gds $(SCAN_TOP_DESCRIPTION)
-	$(MAKE) scan-sim-top SCAN_TOP_NETLIST=$(SPARES_TOP)/15_final.v SCAN_TOP_BANK_NETLIST=$(SPARES_BANK)/6_final.v \
-	  SCAN_TOP_BUILD=$(SPARES_BUILD)/scan_top
+# a spared top with the spared bank: name, top folder, build folder, ID, the top's sign-off report, further
+# target variables
+define spared_top_checks
+.PHONY: $(1)-flat-timing $(1)-scan-sim-top $(1)-bist-sim-top $(1)-targets
+$(1)-flat-timing: $(2)/15_final.gds
+	$$(MAKE) flat-timing FLAT_TOP_NETLIST=$(2)/15_final.v FLAT_TOP_SPEF=$(2)/15_final.spef \
+	  FLAT_BANK_NETLIST=$(SPARES_BANK)/6_final.v FLAT_BANK_SPEF=$(SPARES_BANK)/6_final.spef FLAT_OUT=$(3)/flat \
+	  FLAT_LEVELS="$(SPARES_FLAT_LEVELS) ddu_top=$(2)/reports/15_final_summary.rpt"
 
-spares-bist-sim-top: $(SPARES_TOP)/15_final.gds
-	$(MAKE) bist-sim-top BIST_ROUTED="$(SPARES_TOP)/15_final.v $(SPARES_BANK)/6_final.v" BIST_BUILD=$(SPARES_BUILD)/bist \
-	  BIST_PLUSARGS=+id=$(ECO_ID)
+$(1)-scan-sim-top: $(2)/15_final.gds $(SCAN_TOP_DESCRIPTION)
+	$$(MAKE) scan-sim-top SCAN_TOP_NETLIST=$(2)/15_final.v SCAN_TOP_BANK_NETLIST=$(SPARES_BANK)/6_final.v \
+	  SCAN_TOP_BUILD=$(3)/scan_top
 
-spares-targets: $(SPARES_TOP)/15_final.gds $(SPARES_BANK)/6_final.gds
-	@awk '{ value[$$1] = $$2 } END { printf "cells: %d, taps: %d, slvt: %d\n", value["cells"], value["taps"], value["cells_slvt"] }' \
-	  $(SPARES_TOP)/reports/15_final_summary.rpt > $(SPARES_TOP)/reports/summary.rpt
-	$(MAKE) targets TARGETS_BANK_NETLIST=$(SPARES_BANK)/6_final.v TARGETS_BANK_DEF=$(SPARES_BANK)/6_final.def \
+$(1)-bist-sim-top: $(2)/15_final.gds
+	$$(MAKE) bist-sim-top BIST_ROUTED="$(2)/15_final.v $(SPARES_BANK)/6_final.v" BIST_BUILD=$(3)/bist \
+	  BIST_PLUSARGS=+id=$(4)
+
+$(1)-targets: $(2)/15_final.gds $(SPARES_BANK)/6_final.gds
+	@awk '{ value[$$$$1] = $$$$2 } END { printf "cells: %d, taps: %d, slvt: %d\n", value["cells"], value["taps"], value["cells_slvt"] }' \
+	  $(2)/reports/15_final_summary.rpt > $(2)/reports/summary.rpt
+	$$(MAKE) targets TARGETS_BANK_NETLIST=$(SPARES_BANK)/6_final.v TARGETS_BANK_DEF=$(SPARES_BANK)/6_final.def \
 	  TARGETS_BANK_SUMMARY=$(SPARES_BANK)/reports/6_final_summary.rpt TARGETS_BANK_IR=build/signoff/ddu_bank_spares/report.json \
-	  TARGETS_TOP_NETLIST=$(SPARES_TOP)/15_final.v TARGETS_TOP_DEF=$(SPARES_TOP)/15_final.def \
-	  TARGETS_TOP_SUMMARY=$(SPARES_TOP)/reports/summary.rpt TARGETS_TOP_IR=build/signoff/ddu_top_spares/report.json \
-	  TARGETS_BANK_SPARES_DEF=$(SPARES_BANK)/6_final.def TARGETS_TOP_SPARES_DEF=$(SPARES_TOP)/15_final.def \
-	  TARGETS_OUT=$(SPARES_BUILD)/targets
+	  TARGETS_TOP_NETLIST=$(2)/15_final.v TARGETS_TOP_DEF=$(2)/15_final.def \
+	  TARGETS_TOP_SUMMARY=$(2)/reports/summary.rpt TARGETS_TOP_IR=$(5) \
+	  TARGETS_BANK_SPARES_DEF=$(SPARES_BANK)/6_final.def TARGETS_TOP_SPARES_DEF=$(2)/15_final.def \
+	  $(6)TARGETS_OUT=$(3)/targets
+endef
+$(eval $(call spared_top_checks,spares,$(SPARES_TOP),$(SPARES_BUILD),$(ECO_ID),build/signoff/ddu_top_spares/report.json,))
 
 spares-checks: spares-bank-route-checks spares-flat-timing spares-scan-sim-bank spares-scan-sim-top spares-bist-sim-top \
   spares-targets
 
-.PHONY: rev3-flat-timing rev3-scan-sim-top rev3-bist-sim-top rev3-targets rev3-checks
-rev3-flat-timing: $(REV3_TOP)/15_final.gds
-	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(REV3_TOP)/15_final.v FLAT_TOP_SPEF=$(REV3_TOP)/15_final.spef \
-	  FLAT_BANK_NETLIST=$(SPARES_BANK)/6_final.v FLAT_BANK_SPEF=$(SPARES_BANK)/6_final.spef FLAT_OUT=$(REV3_BUILD)/flat \
-	  FLAT_LEVELS="$(SPARES_FLAT_LEVELS) ddu_top=$(REV3_TOP)/reports/15_final_summary.rpt"
-
-rev3-scan-sim-top: $(REV3_TOP)/15_final.gds $(SCAN_TOP_DESCRIPTION)
-	$(MAKE) scan-sim-top SCAN_TOP_NETLIST=$(REV3_TOP)/15_final.v SCAN_TOP_BANK_NETLIST=$(SPARES_BANK)/6_final.v \
-	  SCAN_TOP_BUILD=$(REV3_BUILD)/scan_top
-
-rev3-bist-sim-top: $(REV3_TOP)/15_final.gds
-	$(MAKE) bist-sim-top BIST_ROUTED="$(REV3_TOP)/15_final.v $(SPARES_BANK)/6_final.v" BIST_BUILD=$(REV3_BUILD)/bist \
-	  BIST_PLUSARGS=+id=$(REV3_ID)
-
-# the spares that revision 3 took are found as those no longer on their tie nets, and the rest must still be tied
-rev3-targets: $(REV3_TOP)/15_final.gds $(SPARES_BANK)/6_final.gds
-	@awk '{ value[$$1] = $$2 } END { printf "cells: %d, taps: %d, slvt: %d\n", value["cells"], value["taps"], value["cells_slvt"] }' \
-	  $(REV3_TOP)/reports/15_final_summary.rpt > $(REV3_TOP)/reports/summary.rpt
-	$(MAKE) targets TARGETS_BANK_NETLIST=$(SPARES_BANK)/6_final.v TARGETS_BANK_DEF=$(SPARES_BANK)/6_final.def \
-	  TARGETS_BANK_SUMMARY=$(SPARES_BANK)/reports/6_final_summary.rpt TARGETS_BANK_IR=build/signoff/ddu_bank_spares/report.json \
-	  TARGETS_TOP_NETLIST=$(REV3_TOP)/15_final.v TARGETS_TOP_DEF=$(REV3_TOP)/15_final.def \
-	  TARGETS_TOP_SUMMARY=$(REV3_TOP)/reports/summary.rpt TARGETS_TOP_IR=build/signoff/ddu_top_rev3/report.json \
-	  TARGETS_BANK_SPARES_DEF=$(SPARES_BANK)/6_final.def TARGETS_TOP_SPARES_DEF=$(REV3_TOP)/15_final.def \
-	  TARGETS_TOP_SPARES_USED=find TARGETS_OUT=$(REV3_BUILD)/targets
-
+# revision 3's targets find the spares that it took as those no longer on their tie nets, and the rest must still
+# be tied
+$(eval $(call spared_top_checks,rev3,$(REV3_TOP),$(REV3_BUILD),$$(REV3_ID),build/signoff/ddu_top_rev3/report.json,\
+  TARGETS_TOP_SPARES_USED=find ))
+.PHONY: rev3-checks
 rev3-checks: rev3-paths rev3-flat-timing rev3-scan-sim-top rev3-bist-sim-top rev3-fourstate rev3-targets
 
 # the spared bank's insertion delays, as the bank's flow reports them
@@ -304,6 +290,16 @@ $(SPARES_BANK)/reports/insertion.rpt: $(SPARES_BANK_VIEW_FILES) flow/scripts/ins
 # each hand-off folder and final layouts, and the variables are set back after
 SPARES_HANDOFF := $(HANDOFF)/spares
 REV3_HANDOFF := $(HANDOFF)/rev3
+# the hand-off rules of some levels, the top's timing views among them, for the folder and layouts set at the call
+spares_handoff_rules = \
+  $(foreach level,$(1),$(eval $(call handoff_copies,$(level)))) \
+  $(foreach corner,$(HANDOFF_VIEW_CORNERS),$(eval $(call handoff_top_view,$(corner)))) \
+  $(foreach level,$(1),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_block_session,$(level),$(mode),SS)))) \
+  $(foreach level,$(1),$(eval $(call handoff_block_session,$(level),func,FF))) \
+  $(foreach level,$(1),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_sdc,$(level),$(mode))))) \
+  $(foreach level,$(1),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(eval $(call handoff_view_session,$(level),$(corner))))) \
+  $(foreach level,$(1),$(eval $(call handoff_checks,$(level))))
+
 spares_saved := HANDOFF HANDOFF_WORK TOP_BUILD BANK_VIEWS HANDOFF_DONE_ddu_top HANDOFF_FINAL_ddu_top HANDOFF_DONE_ddu_bank \
   HANDOFF_FINAL_ddu_bank HANDOFF_VIEW_REPORT_ddu_top HANDOFF_VIEW_REPORT_ddu_bank
 $(foreach name,$(spares_saved),$(eval spares_saved_$(name) := $($(name))))
@@ -318,13 +314,7 @@ HANDOFF_DONE_ddu_bank := $(SPARES_BANK)/6_final.gds $(SPARES_BANK)/reports/inser
 HANDOFF_FINAL_ddu_bank := $(SPARES_BANK)/6_final
 HANDOFF_VIEW_REPORT_ddu_top := $(SPARES_HANDOFF)/view_check.rpt
 HANDOFF_VIEW_REPORT_ddu_bank := $(SPARES_HANDOFF)/view_check_bank.rpt
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
-$(foreach corner,$(HANDOFF_VIEW_CORNERS),$(eval $(call handoff_top_view,$(corner))))
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_block_session,$(level),$(mode),SS))))
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_block_session,$(level),func,FF)))
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_sdc,$(level),$(mode)))))
-$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(eval $(call handoff_view_session,$(level),$(corner)))))
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_checks,$(level))))
+$(call spares_handoff_rules,$(HANDOFF_LEVELS))
 
 HANDOFF := $(REV3_HANDOFF)
 HANDOFF_WORK := $(REV3_HANDOFF)/work
@@ -332,13 +322,7 @@ TOP_BUILD := $(REV3_TOP)
 HANDOFF_DONE_ddu_top := $(REV3_TOP)/15_final.gds
 HANDOFF_FINAL_ddu_top := $(REV3_TOP)/15_final
 HANDOFF_VIEW_REPORT_ddu_top := $(REV3_HANDOFF)/view_check.rpt
-$(eval $(call handoff_copies,ddu_top))
-$(foreach corner,$(HANDOFF_VIEW_CORNERS),$(eval $(call handoff_top_view,$(corner))))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_block_session,ddu_top,$(mode),SS)))
-$(eval $(call handoff_block_session,ddu_top,func,FF))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_sdc,ddu_top,$(mode))))
-$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(eval $(call handoff_view_session,ddu_top,$(corner))))
-$(eval $(call handoff_checks,ddu_top))
+$(call spares_handoff_rules,ddu_top)
 
 $(foreach name,$(spares_saved),$(eval $(name) := $(spares_saved_$(name))))
 

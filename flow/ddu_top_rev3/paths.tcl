@@ -22,6 +22,25 @@ while {[gets $changed line] >= 0} {
 }
 close $changed
 
+# the worst setup and hold path of a scene, each against its eco margin, appended to a report line with the
+# path's start or end point
+proc append_worst {line_name what scene selection point} {
+  upvar $line_name line
+  foreach {kind delay margin} [list setup max $::eco_setup_margin hold min $::eco_hold_margin] {
+    set path [find_timing_paths {*}$selection -path_delay $delay -scene $scene -group_path_count 1]
+    if {![llength $path]} {
+      error "paths: no $kind path $what in $scene"
+    }
+    set slack [get_property [lindex $path 0] slack]
+    append line " ${kind}_ps [format %.1f $slack]\
+      ${kind}_[dict get {startpoint from endpoint to} $point] [get_full_name [get_property [lindex $path 0] $point]]"
+    if {$slack < $margin} {
+      append line " SHORT"
+      incr ::short
+    }
+  }
+}
+
 set short 0
 set report [open $::env(TIMING_REPORT) w]
 foreach mode $::env(FLOW_MODES) {
@@ -32,37 +51,11 @@ foreach mode $::env(FLOW_MODES) {
         error "paths: no register of $group"
       }
       set line "scene $scene $group registers [llength $pins]"
-      foreach {kind option margin} [list setup -max $eco_setup_margin hold -min $eco_hold_margin] {
-        set path [find_timing_paths -to $pins -path_delay [string range $option 1 end] -scene $scene \
-          -group_path_count 1]
-        if {![llength $path]} {
-          error "paths: no $kind path to $group in $scene"
-        }
-        set slack [get_property [lindex $path 0] slack]
-        append line " ${kind}_ps [format %.1f $slack]\
-          ${kind}_from [get_full_name [get_property [lindex $path 0] startpoint]]"
-        if {$slack < $margin} {
-          append line " SHORT"
-          incr short
-        }
-      }
+      append_worst line "to $group" $scene [list -to $pins] startpoint
       puts $report $line
     }
     set line "scene $scene through_changed_nets nets [llength $through]"
-    foreach {kind option margin} [list setup -max $eco_setup_margin hold -min $eco_hold_margin] {
-      set path [find_timing_paths -through $through -path_delay [string range $option 1 end] -scene $scene \
-        -group_path_count 1]
-      if {![llength $path]} {
-        error "paths: no $kind path through the changed nets in $scene"
-      }
-      set slack [get_property [lindex $path 0] slack]
-      append line " ${kind}_ps [format %.1f $slack]\
-        ${kind}_to [get_full_name [get_property [lindex $path 0] endpoint]]"
-      if {$slack < $margin} {
-        append line " SHORT"
-        incr short
-      }
-    }
+    append_worst line "through the changed nets" $scene [list -through $through] endpoint
     puts $report $line
   }
 }
