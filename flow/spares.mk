@@ -147,10 +147,10 @@ $(eval $(call rev3_stage,1_edit,$(SPARES_TOP)/15_final,$(REV3_FLOW)/edit.tcl,$(R
 # is routed
 REV3_EQUIV_LIBS = $(call top_libs,RVT LVT SLVT) $(TOP_MACRO_LIBS) $(BANK_NLDM)/fakeram_256x128.lib \
   $(SPARES_BANK_VIEWS)/$(BANK)_SS.lib
-rev3_equivalence = $(SPARES_PYTHON) $(EQUIV_NETLISTS) --top ddu_top --work $(2) --reference $(REV3_SYNTH) --netlist $(1) \
+rev3_equivalence = $(SPARES_PYTHON) $(EQUIV_JOB) --top ddu_top --work $(2) --reference $(REV3_SYNTH) --netlist $(1) \
   --libs "$(REV3_EQUIV_LIBS)" --clock clk --clock pclk --hold scan_en=0 --hold test_mode=0 --remove-port scan_out \
   --threads $(NUM_THREADS)
-$(REV3_TOP)/equivalence.ok: $(REV3_TOP)/1_edit.odb $(REV3_SYNTH) $(EQUIV_NETLISTS)
+$(REV3_TOP)/equivalence.ok: $(REV3_TOP)/1_edit.odb $(REV3_SYNTH) $(EQUIV_JOB)
 	@rm -f $@
 	$(call rev3_equivalence,$(REV3_TOP)/1_edit.v,$(REV3_TOP)/equivalence)
 	@touch $@
