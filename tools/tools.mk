@@ -18,5 +18,4 @@ SIM_RUN = $(SIM) sim
 
 # equivalence
 EQUIV_JOB := tools/eqcheck/job.py
-EQUIV_NETLISTS := tools/eqcheck/netlists.py
 EQUIV_RUN = $(EQUIV) --config
