@@ -22,7 +22,7 @@ Revision 3's metal-only change on the spared top of spares-top-1 (``make rev3-gd
    PASS  rtl          12414 of 12414 registers' next states proved equal to the RTL
    SIGNOFF PASS ddu_top_rev3: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The edit changed the pins of 24 nets, which alone lost their wires, and the incremental route moved nine more aside (33 by sign-off's count). The netlist was proved equal to the synthesis of revision 3's RTL before the route, and the same proof fails on the spared top's netlist at ``ack_rdata[0]`` (``make rev3-equivalence-selftest``). No path is short of release 1.1's eco margins: into the changed registers the least is 72.4 ps of setup at SS (``access_index[0]`` to ``ack_rdata``) and 42.6 ps of hold at FF (``bist_cycles``), and through the moved nets 25.5 ps of hold at FF in ``shift`` (``access_index[1]`` to a scan input).
+The edit changed the pins of 24 nets, which alone lost their wires, and the incremental route moved nine more aside (33 by sign-off's count). The netlist was proved equal to the synthesis of revision 3's RTL before the route, netlist against netlist in seconds; the equivalence job against the RTL itself was stopped after eleven minutes on the whole top, undecided, and the same proof fails on the spared top's netlist at ``ack_rdata[0]`` (``make rev3-equivalence-selftest``). No path is short of release 1.1's eco margins: into the changed registers the least is 72.4 ps of setup at SS (``access_index[0]`` to ``ack_rdata``) and 42.6 ps of hold at FF (``bist_cycles``), and through the moved nets 25.5 ps of hold at FF in ``shift`` (``access_index[1]`` to a scan input).
 
 A first edit tied revision 2's ID inverter to a spare tie net and took a spare inverter, and its changed-path check timed only the paths into the changed registers (design review rows 39 to 41); both were mended before the layout signed off here.
 

@@ -17,7 +17,7 @@ Spare cells in revision 2's routed top, with the spared bank of spares-bank-1 (`
    PASS  power        total 181.9 mW on the run test=workload, mode func, corner TT
    SIGNOFF PASS ddu_top_spares: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The detailed route laid the 98 tie nets and moved 161 nets of revision 2 aside to reach the new pins, 3.3 a cluster against 2 in the bank, where the band's wires are denser. The clock tree's cells, places and sinks are unchanged; the 98 spare flip-flops are the changes that the frozen clock tree and logic allow.
+A first sign-off run of the spared top, started before the spared bank's had written its report, ended in errors at its power and IR checks, which read that report; ``make spares-top-signoff`` now waits for the bank's sign-off. The detailed route laid the 98 tie nets and moved 161 nets of revision 2 aside to reach the new pins, 3.3 a cluster against 2 in the bank, where the band's wires are denser. The clock tree's cells, places and sinks are unchanged; the 98 spare flip-flops are the changes that the frozen clock tree and logic allow.
 
 .. list-table:: Revision 2 (make-signoff-7) against the spared top
    :header-rows: 1
