@@ -93,7 +93,7 @@ All ports but those of the APB slave are synchronous to the rising edge of ``clk
 Field stream
 ------------
 
-A field is accepted at a rising edge of ``clk`` at which ``fld_valid`` and ``fld_ready`` are both 1. ``fld_valid`` must not depend on ``fld_ready``. ``fld_data`` is laid out as follows.
+A field is accepted at a rising edge of ``clk`` at which ``fld_valid`` and ``fld_ready`` are both 1. ``fld_valid`` must not depend on ``fld_ready``. A field that is not yet accepted may be withdrawn or replaced. ``fld_data`` is laid out as follows.
 
 .. list-table::
    :header-rows: 1
@@ -160,14 +160,14 @@ Outcome of each field:
      - unchanged; ``NULLS`` counts it
    * - key not found, all ways of its set already hold other keys
      - a new handle
-     - the key replaces the set's round-robin victim; the victim's key is forgotten and a later field with it is inserted again with a new handle
+     - the key replaces the set's round-robin victim. Without contention a field with the victim's key that follows the new key's field by up to nine cycles reads the set before the new key is written, so it still receives the victim's old handle and ``HITS`` counts it. That handle's bytes stay in the arena, so the patch is correct. From ten cycles on such a field is inserted again with a new handle
 
 The same key twice, in any two fields at any distance, gives one insert and one handle. Two different keys of one set in consecutive fields are inserted into two different ways. Fields to different banks are processed side by side, but their patches still leave in arrival order. Each bank takes one lookup a cycle, so a run of fields that all hit in one bank is still accepted at one field a cycle, apart from the occasional cycle that a write to that bank's SRAMs takes.
 
 Bank and set of a key
 ^^^^^^^^^^^^^^^^^^^^^
 
-The bank and set of a key follow from its bytes, which decides which keys compete for the four ways of a set. The key is masked to its length (bytes at and above the length read as 0) and XOR-folded to 32 bits, ``fold = k[31:0] ^ k[63:32] ^ k[95:64] ^ k[127:96]``, and the length is XORed into bits 7:0 of the fold. The hash is the low 32 bits of ``fold * 0x9E3779B1``. Hash bits 31:30 give the bank and bits 29:22 the set. Each bank holds 256 sets of four ways. A new key takes the first free way of its set. In a full set it replaces the way that the round-robin pointer of its bank names. That pointer is 0 after every reset and table clear and advances by one, modulo four, at every insert into any set of the bank. Where a way has an insert pending, the new key takes the next way after the pointer that has none. A set that has been offered no more than four different new keys since the last clear, counting keys whose insert was refused for lack of arena space, displaces none of them, and without contention the victim in a full set is exactly the way that the pointer names. Ways are filled from way 0 upwards.
+The bank and set of a key follow from its bytes, which decides which keys compete for the four ways of a set. The key is masked to its length (bytes at and above the length read as 0) and XOR-folded to 32 bits, ``fold = k[31:0] ^ k[63:32] ^ k[95:64] ^ k[127:96]``, and the length is XORed into bits 7:0 of the fold. The hash is the low 32 bits of ``fold * 0x9E3779B1``. Hash bits 31:30 give the bank and bits 29:22 the set. Each bank holds 256 sets of four ways. A new key takes the first free way of its set. In a full set it replaces the way that the round-robin pointer of its bank names. That pointer is 0 after every reset and table clear and advances by one, modulo four, when an insert into any set of the bank is granted space, which without contention happens at the end of the 14th cycle after that insert's field is accepted. A new key chooses its victim in the 9th cycle after its own field, so an earlier insert has moved the pointer for it when its field follows that insert's field by six cycles or more, and has not when it follows by one to five. Where a way has an insert pending, the new key takes the next way after the pointer that has none. A set that has been offered no more than four different new keys since the last clear, counting keys whose insert was refused for lack of arena space, displaces none of them, and without contention the victim in a full set is exactly the way that the pointer names. Ways are filled from way 0 upwards.
 
 Arena allocation
 ^^^^^^^^^^^^^^^^
@@ -259,18 +259,30 @@ Clocks and resets
 
 ``clk`` and ``pclk`` are asynchronous. The configuration, status and counters live in the ``clk`` domain. The APB slave lives in the ``pclk`` domain and reaches them through a four-phase request and acknowledge handshake.
 
-``rst_n`` resets the ``clk`` domain, including the four banks. It is also the reset of the peers on ``clk``: the parser's field stream, the DMA engine's patch stream and the AXI port (its ARESETn), so those peers are reset together with the block. A field or patch that is caught by the edge at which the reset takes effect is lost on both sides, and writes in flight in the fabric are abandoned with the fabric's own reset. While the ``clk`` domain is in reset, ``fld_ready``, ``pat_valid``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are 0, so no port accepts a transfer, and every APB access to a register completes with ``PSLVERR`` (reads return 0, writes are dropped). The registers return to their reset values. When the reset ends, the banks clear their tables (about 260 cycles); ``fld_ready`` stays 0 during that time and while ``CTRL.ENABLE`` is 0, which is its reset value. The APB slave answers normally during the clear.
+``rst_n`` resets the ``clk`` domain, including the four banks. It is also the reset of the peers on ``clk``: the parser's field stream, the DMA engine's patch stream and the AXI port (its ARESETn), so those peers are reset together with the block. A field or patch that is caught by the edge at which the reset takes effect is lost on both sides, and writes in flight in the fabric are abandoned with the fabric's own reset. The handshake outputs below are 0 from the moment given until the ``clk`` domain has left reset, so no port accepts a transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - 0 from
+   * - ``m_axi_awvalid``, ``m_axi_wvalid``
+     - the fall of ``rst_n``, without a clock edge, as AXI4 requires of a master in reset
+   * - ``fld_ready``, ``pat_valid``, ``m_axi_bready``
+     - the third ``clk`` edge after ``rst_n`` falls
+
+While the ``clk`` domain is in reset, every APB access to a register completes with ``PSLVERR`` (reads return 0, writes are dropped). The registers return to their reset values. When the reset ends, the banks clear their tables (about 260 cycles); ``fld_ready`` stays 0 during that time and while ``CTRL.ENABLE`` is 0, which is its reset value. The APB slave answers normally during the clear.
 
 ``presetn`` resets the APB slave and the ``pclk`` half of the handshake. The ``clk`` domain runs on and traffic continues, with the configuration unchanged. While ``presetn`` is low ``apb_pready`` and ``apb_pslverr`` are 0 and no access is taken. An access that was in progress when the reset came is abandoned: a write has either been applied whole or not at all.
 
-Both resets are asserted asynchronously and released synchronously, and their assertion reaches the logic synchronously too, through two further flip-flops after each synchronizer. Each reset must be held low for at least 50 ns, which covers 5 cycles of ``pclk`` and 53 cycles of ``clk``. The resets may be applied alone or together, in any order, and at any point of a transfer between the clocks.
+Both resets are asserted asynchronously and released synchronously, and their assertion reaches the registers synchronously too, through two further flip-flops after each synchronizer. Each reset must be held low for at least 50 ns, which covers 5 cycles of ``pclk`` and 53 cycles of ``clk``. The resets may be applied alone or together, in any order, and at any point of a transfer between the clocks.
 
 An APB access in the first ``pclk`` cycle after ``presetn`` rises is served normally, unless the ``clk`` domain is in reset. The end of ``rst_n`` reaches the APB slave through synchronizers, so an access that starts within 4 ``pclk`` cycles after ``rst_n`` rises can still complete with ``PSLVERR``. A field offered in the first ``clk`` cycle after ``rst_n`` rises is not accepted (``fld_ready`` is 0 until the table clear has ended and ``CTRL.ENABLE`` has been set).
 
 APB slave
 ---------
 
-The slave follows AMBA APB with ``PREADY`` and ``PSLVERR``. An access to a register holds ``apb_pready`` at 0 for several ``pclk`` cycles, because it crosses into the ``clk`` domain and back. Accesses to unused addresses, and accesses while the ``clk`` domain is in reset, complete with ``PSLVERR``; such a write changes nothing and such a read returns 0. Writes to read-only registers are ignored without an error.
+The slave follows AMBA APB with ``PREADY`` and ``PSLVERR``. An access to a register holds ``apb_pready`` at 0 for several ``pclk`` cycles, because it crosses into the ``clk`` domain and back. A read returns the register's value in one ``clk`` cycle during the access. Accesses to unused addresses, and accesses while the ``clk`` domain is in reset, complete with ``PSLVERR``; such a write changes nothing and such a read returns 0. Writes to read-only registers are ignored without an error.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -361,7 +373,9 @@ The slave follows AMBA APB with ``PREADY`` and ``PSLVERR``. An access to a regis
      - 0
      - ``clk`` cycles from the start of the last BIST run to its end
 
-Counters are 32 bits wide, wrap, and are cleared by ``rst_n`` alone. ``FIELDS`` equals ``HITS + INSERTS + NULLS + BAD_LENGTH`` once the block is idle.
+Bits that the table does not name read 0, and writes to them are ignored.
+
+Counters are 32 bits wide, wrap, and are cleared by ``rst_n`` alone. ``FIELDS`` counts a field one cycle after it is accepted, and ``HITS``, ``INSERTS``, ``NULLS`` and ``BAD_LENGTH`` count it when its outcome is taken, before its patch leaves. ``FIELDS`` equals ``HITS + INSERTS + NULLS + BAD_LENGTH`` once the block is idle.
 
 Writes to ``ARENA_BASE_LO``, ``ARENA_BASE_HI`` and ``ARENA_LIMIT`` take effect for allocations and writes granted after the access completes; software changes them only while the block is idle.
 
@@ -455,7 +469,7 @@ After each of these cases the clear ends as usual, and the fields that follow ``
 Memory BIST
 -----------
 
-Writing 1 to ``CTRL.BIST_START`` while the block is idle (``CTRL.ENABLE`` is 0, ``STATUS.IDLE`` is 1 and no clear is running) starts the memory BIST of all 22 macros at once: one controller in each bank for its five macros and one at the top for its two. Otherwise the request is refused, ``STATUS.BIST_REFUSED`` is set and nothing else changes. Revisions 1 and 2 take a start in the second and third cycles of a clear that waited (First cycles of a clear). Each controller runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) twice, first with a solid background (all zeros and all ones), then with a checkerboard (0x55 and 0xAA bytes, inverted on odd addresses). ``STATUS.BIST_BUSY`` is 1 while any controller runs. When all have ended, ``BIST_FAIL`` holds one bit for each macro that returned a wrong value, ``STATUS.BIST_DONE`` is set, ``BIST_CYCLES`` holds the duration, and the tables are cleared again, since BIST overwrites them. A run takes about 5,200 cycles, and at most 15,000.
+Writing 1 to ``CTRL.BIST_START`` while the block is idle (``CTRL.ENABLE`` is 0, ``STATUS.IDLE`` is 1 and no clear is running) starts the memory BIST of all 22 macros at once: one controller in each bank for its five macros and one at the top for its two. Otherwise the request is refused and ``STATUS.BIST_REFUSED`` is set, while the write's ``ENABLE`` and ``CLEAR`` bits act as in any write. A write that sets ``BIST_START`` is refused when ``ENABLE`` is 1 before the write or in the written value. A write of ``CLEAR`` and ``BIST_START`` together on an idle block starts the BIST, and the clear follows the run. Revisions 1 and 2 take a start in the second and third cycles of a clear that waited (First cycles of a clear). Each controller runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) twice, first with a solid background (all zeros and all ones), then with a checkerboard (0x55 and 0xAA bytes, inverted on odd addresses). ``STATUS.BIST_BUSY`` is 1 while any controller runs. When all have ended, ``BIST_FAIL`` holds one bit for each macro that returned a wrong value, ``STATUS.BIST_DONE`` is set, ``BIST_CYCLES`` holds the duration, and the tables are cleared again, since BIST overwrites them. A run takes about 5,200 cycles, and at most 15,000.
 
 .. list-table:: ``BIST_FAIL`` bits
    :header-rows: 1
@@ -494,7 +508,7 @@ Simultaneous requests
    * - an APB access while ``rst_n`` is low
      - completes with ``PSLVERR``
    * - an APB access during BIST
-     - served normally; ``CTRL`` writes other than to ``BIST_START`` take effect at once, a second ``BIST_START`` is refused
+     - served normally; ``ENABLE`` takes effect at once, ``CLEAR`` is carried out after the run, a second ``BIST_START`` is refused
    * - ``CTRL.CLEAR`` while fields are in flight
      - software must disable and wait for ``STATUS.IDLE`` first; a clear that is written while not idle is carried out once idle is reached, and fields are not accepted meanwhile
    * - ``rst_n`` during a transfer between the clocks
