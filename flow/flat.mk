@@ -59,7 +59,8 @@ flat-timing:
 	  --text $(FLAT_OUT)/summary.txt --csv $(FLAT_OUT)/summary.csv || status=1; \
 	exit $$status
 
-# the summary must refuse a session whose report is missing, cut short or marked as development only
+# the summary must refuse a session whose report is missing, cut short or marked as development only, or whose
+# slack is negative; the boundary case is negative inside a bank alone, under a session slack that is not
 FLAT_CASES := tests/cases/flat
 flat-timing-selftest:
 	@mkdir -p $(FLAT_OUT)/selftest
@@ -67,7 +68,8 @@ flat-timing-selftest:
 	  > /dev/null
 	@test -s $(FLAT_OUT)/selftest/good.csv
 	@for case in missing:'no report of session shift_FF' truncated:'mbist_SS/summary.rpt is cut short' \
-	  unparsed:"'-1x.5' is no number" development:'development sessions are no flat sign-off'; do \
+	  unparsed:"'-1x.5' is no number" development:'development sessions are no flat sign-off' \
+	  negative:'func_FF: setup_wns_ps -85.0, hold_wns_ps -30.0' boundary:'shift_SS: inside_hold_ps -4.2'; do \
 	  name=$${case%%:*}; \
 	  if $(FLAT_SUMMARY) --reports $(FLAT_CASES)/$$name --text $(FLAT_OUT)/selftest/$$name.txt \
 	    --csv $(FLAT_OUT)/selftest/$$name.csv > /dev/null 2> $(FLAT_OUT)/selftest/$$name.log; then \

@@ -144,6 +144,16 @@ def main():
         fail("development sessions are no flat sign-off",
              [row["session"] for row in rows if row["development"]])
 
+    # a crossing with no path gives none, which is no violation
+    negative = []
+    for row in rows:
+        figures = [f"{key} {row[key]:.1f}" for key in ["setup_wns_ps", "hold_wns_ps"] + CROSSING
+                   if row[key] is not None and row[key] < 0]
+        if figures:
+            negative.append(f"{row['session']}: {', '.join(figures)}")
+    if negative:
+        fail(f"negative slack in {len(negative)} of {len(rows)} sessions", negative)
+
 
 if __name__ == "__main__":
     main()
