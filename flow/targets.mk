@@ -1,15 +1,26 @@
 BANK_BUILD ?= build/ddu_bank
 TOP_BUILD ?= build/ddu_top
 
-# an empty summary or sram report means the newest stage's in the reports
-TARGETS_BANK_SUMMARY ?=
-TARGETS_BANK_SRAM_IN ?=
-TARGETS_BANK_SRAM_OUT ?=
-TARGETS_TOP_SRAM_IN ?=
-TARGETS_TOP_SRAM_OUT ?=
-TARGETS_TOP_SUMMARY ?= $(TOP_BUILD)/reports/summary.rpt
-TARGETS_BANK_NETLIST ?= $(firstword $(wildcard $(BANK_BUILD)/6_final.v) $(BANK_BUILD)/3_3_detail_place.v)
-TARGETS_TOP_NETLIST ?= $(TOP_BUILD)/15_final.v
+# the layout of each level, by its final DEF
+TARGETS_BANK_DEF ?= $(BANK_BUILD)/6_final.def
+TARGETS_TOP_DEF ?= $(TOP_BUILD)/15_final.def
+
+# the release layout's own reports, set only while its DEF is checked; a check of another layout must name each of
+# them, and one that it leaves out fails as not measured
+targets_release_bank = $(if $(filter $(BANK_BUILD)/6_final.def,$(TARGETS_BANK_DEF)),$(1))
+targets_release_top = $(if $(filter $(TOP_BUILD)/15_final.def,$(TARGETS_TOP_DEF)),$(1))
+TARGETS_BANK_NETLIST ?= $(call targets_release_bank,$(BANK_BUILD)/6_final.v)
+TARGETS_BANK_SUMMARY ?= $(call targets_release_bank,$(BANK_BUILD)/reports/6_final_summary.rpt)
+TARGETS_BANK_SRAM ?= $(call targets_release_bank,$(BANK_BUILD)/reports/6_final_sram.rpt)
+TARGETS_BANK_ROUTE ?= $(call targets_release_bank,$(BANK_BUILD)/reports/5_1_grt_route.rpt)
+TARGETS_BANK_IR ?= $(call targets_release_bank,build/signoff/ddu_bank/report.json)
+TARGETS_TOP_NETLIST ?= $(call targets_release_top,$(TOP_BUILD)/15_final.v)
+TARGETS_TOP_SUMMARY ?= $(call targets_release_top,$(TOP_BUILD)/reports/summary.rpt)
+TARGETS_TOP_SRAM ?= $(call targets_release_top,$(TOP_BUILD)/reports/15_final_sram.rpt)
+TARGETS_TOP_ROUTE ?= $(call targets_release_top,$(TOP_BUILD)/reports/10_grt_route.rpt)
+TARGETS_TOP_IR ?= $(call targets_release_top,build/signoff/ddu_top/report.json)
+
+# floorplan, scan and placement, which a layout changed after routing keeps from its start
 TARGETS_BANK_CHAINS ?= $(BANK_BUILD)/reports/3_2_scan_stitch_chains.rpt
 TARGETS_TOP_STITCH_LOG ?= $(TOP_BUILD)/logs/6_scan_stitch.log
 TARGETS_BANK_FLOORPLAN ?= $(BANK_BUILD)/reports/floorplan.rpt
@@ -17,12 +28,7 @@ TARGETS_TOP_DERIVATION ?= $(TOP_BUILD)/floorplan/derivation.txt
 TARGETS_TOP_SETTINGS ?= flow/ddu_top/settings.tcl
 TARGETS_TOP_START ?= $(TOP_BUILD)/4_scan_swap.odb
 TARGETS_TOP_REGIONS ?= $(TOP_BUILD)/reports/region_utilization.rpt
-TARGETS_BANK_DEF ?= $(BANK_BUILD)/6_final.def
-TARGETS_TOP_DEF ?= $(TOP_BUILD)/15_final.def
-TARGETS_BANK_ROUTE ?= $(BANK_BUILD)/reports/5_1_grt_route.rpt
-TARGETS_TOP_ROUTE ?= $(TOP_BUILD)/reports/10_grt_route.rpt
-TARGETS_BANK_IR ?= build/signoff/ddu_bank/report.json
-TARGETS_TOP_IR ?= build/signoff/ddu_top/report.json
+
 # layouts with spare cells; an empty one leaves its level's spare items unchecked
 TARGETS_BANK_SPARES_DEF ?=
 TARGETS_TOP_SPARES_DEF ?=
@@ -57,13 +63,11 @@ $(TARGETS_TOP_REGIONS): $(or $(wildcard $(abspath $(TARGETS_TOP_START))),targets
 targets-force:
 
 targets: $(if $(filter top,$(TARGETS_SKIP)),,$(TARGETS_TOP_REGIONS))
-	@$(TARGETS_CHECK) --bank-build $(BANK_BUILD) --top-build $(TOP_BUILD) \
+	@$(TARGETS_CHECK) \
 	  $(call targets_option,bank-summary,$(TARGETS_BANK_SUMMARY)) \
-	  $(call targets_option,bank-sram-in,$(TARGETS_BANK_SRAM_IN)) \
-	  $(call targets_option,bank-sram-out,$(TARGETS_BANK_SRAM_OUT)) \
-	  $(call targets_option,top-sram-in,$(TARGETS_TOP_SRAM_IN)) \
-	  $(call targets_option,top-sram-out,$(TARGETS_TOP_SRAM_OUT)) \
 	  $(call targets_option,top-summary,$(TARGETS_TOP_SUMMARY)) \
+	  $(call targets_option,bank-sram,$(TARGETS_BANK_SRAM)) \
+	  $(call targets_option,top-sram,$(TARGETS_TOP_SRAM)) \
 	  $(call targets_option,bank-netlist,$(TARGETS_BANK_NETLIST)) \
 	  $(call targets_option,top-netlist,$(TARGETS_TOP_NETLIST)) \
 	  $(call targets_option,bank-chains,$(TARGETS_BANK_CHAINS)) \
@@ -76,13 +80,15 @@ targets: $(if $(filter top,$(TARGETS_SKIP)),,$(TARGETS_TOP_REGIONS))
 	  $(call targets_option,top-def,$(TARGETS_TOP_DEF)) \
 	  $(call targets_option,bank-route,$(TARGETS_BANK_ROUTE)) \
 	  $(call targets_option,top-route,$(TARGETS_TOP_ROUTE)) \
+	  $(call targets_option,bank-ir,$(TARGETS_BANK_IR)) \
+	  $(call targets_option,top-ir,$(TARGETS_TOP_IR)) \
 	  $(call targets_option,bank-spares-def,$(TARGETS_BANK_SPARES_DEF)) \
 	  $(call targets_option,top-spares-def,$(TARGETS_TOP_SPARES_DEF)) \
 	  $(call targets_option,bank-spares-used,$(TARGETS_BANK_SPARES_USED)) \
 	  $(call targets_option,top-spares-used,$(TARGETS_TOP_SPARES_USED)) \
-	  --spares-plan $(TARGETS_SPARES_PLAN) $(addprefix --spares-lef ,$(TARGETS_SPARES_LEFS)) \
-	  --bank-ir $(TARGETS_BANK_IR) --top-ir $(TARGETS_TOP_IR) $(addprefix --skip ,$(TARGETS_SKIP)) \
-	  --pending $(TARGETS_PENDING)
+	  $(call targets_option,spares-plan,$(TARGETS_SPARES_PLAN)) \
+	  $(call targets_option,pending,$(TARGETS_PENDING)) \
+	  $(addprefix --spares-lef ,$(TARGETS_SPARES_LEFS)) $(addprefix --skip ,$(TARGETS_SKIP))
 
 # each bad case must fail with its message, and a left-out level must not fail
 targets_case = $(TARGETS_CHECK) $(4) > $(TARGETS_OUT)/selftest_$(1).log; status=$$?; \
@@ -116,10 +122,11 @@ targets-selftest:
 	@$(call targets_def,top_over_limit,40001,3001)
 	@$(call targets_case,slvt,1,FAIL slvt_bank 30.00% SLVT,--only slvt --skip top --bank-summary $(TARGETS_CASES)/summary.rpt)
 	@$(call targets_case,sram_slack,1,FAIL sram_slack_bank worst setup slack in 30.0 ps,--only sram_slack --skip top \
-	  --bank-sram-in $(TARGETS_CASES)/sram_in.rpt --bank-sram-out $(TARGETS_CASES)/sram_out.rpt)
-	@$(call targets_case,sram_slack_top,1,FAIL sram_slack_top not measured,--only sram_slack --skip bank --top-build $(TARGETS_CASES))
+	  --bank-sram $(TARGETS_CASES)/sram_bank.rpt)
+	@$(call targets_case,sram_slack_top,1,FAIL sram_slack_top not measured: no file given (TARGETS_TOP_SRAM),\
+	  --only sram_slack --skip bank)
 	@$(call targets_case,sram_slack_top_low,1,FAIL sram_slack_top worst setup slack in 30.0 ps,--only sram_slack \
-	  --skip bank --top-build $(TARGETS_CASES)/top_build)
+	  --skip bank --top-sram $(TARGETS_CASES)/sram_top.rpt)
 	@$(call targets_case,sram_read,1,rd_out[2]: _100_/B1 (AO22x1_ASAP7_75t_R),--only sram_read --skip top \
 	  --bank-netlist $(TARGETS_CASES)/mux.v)
 	@$(call targets_case,sram_read_top,1,rdata_out[1]: _200_/B1 (AO22x1_ASAP7_75t_R),--only sram_read --skip bank \
@@ -138,6 +145,10 @@ targets-selftest:
 	@$(call targets_case,utilization_top_absent,1,FAIL utilization_top not measured,--only utilization --skip bank \
 	  --top-regions $(TARGETS_CASES)/absent.rpt --top-summary $(TARGETS_CASES)/top_summary.rpt \
 	  --top-derivation $(TARGETS_CASES)/derivation.txt --top-settings $(TARGETS_CASES)/settings_055.tcl)
+	@$(call targets_case,channel_wide,1,FAIL channel_top channels between banks 12.042,--only channel --skip bank \
+	  --top-def $(TARGETS_CASES)/final/channel_wide.def --top-derivation $(TARGETS_CASES)/derivation.txt)
+	@$(call targets_case,channel_met,0,PASS channel_top channels between banks 11.610,--only channel --skip bank \
+	  --top-def $(TARGETS_CASES)/final/channel_met.def --top-derivation $(TARGETS_CASES)/derivation.txt)
 	@$(call targets_case,band_height,1,FAIL band_height band 51.56 um,--only utilization --skip bank \
 	  --top-regions $(TARGETS_CASES)/region_utilization.rpt --top-summary $(TARGETS_CASES)/top_summary.rpt \
 	  --top-derivation $(TARGETS_CASES)/derivation.txt --top-settings $(TARGETS_CASES)/settings_055.tcl)
@@ -157,7 +168,7 @@ targets-selftest:
 	@$(call targets_case,ir_drop_top,1,FAIL ir_drop top not measured,--only ir_drop \
 	  --bank-ir $(TARGETS_CASES)/ir_bank.json --top-ir $(TARGETS_CASES)/absent.json)
 	@$(call targets_case,skip,0,SKIP sram_slack_top not checked,--only sram_slack --skip top \
-	  --bank-sram-in $(TARGETS_CASES)/sram_out.rpt --bank-sram-out $(TARGETS_CASES)/sram_out.rpt)
+	  --bank-sram $(TARGETS_CASES)/sram_bank_good.rpt)
 	@$(call targets_case,cells_at_limit,0,PASS cells_block 134000 cells,--only cells --only hold_buffers \
 	  --bank-def $(TARGETS_OUT)/bank_at_limit.def --top-def $(TARGETS_OUT)/top_at_limit.def)
 	@$(call targets_case,cells_bank,1,FAIL cells_bank 23501 cells,--only cells --skip top \
@@ -188,6 +199,8 @@ targets-selftest:
 	  --skip top --bank-route $(TARGETS_CASES)/route_unread.rpt)
 	@$(call targets_case,overflow_absent,1,FAIL overflow_top not measured: no,--only overflow --skip bank \
 	  --top-route $(TARGETS_CASES)/absent.rpt)
+	@$(call targets_case,overflow_unset,1,FAIL overflow_bank not measured: no file given (TARGETS_BANK_ROUTE),\
+	  --only overflow --skip top)
 	@$(call targets_case,pending_open,0,OPEN overflow_top the last of 2 global routes ends with an overflow of 3,\
 	  --only overflow --skip bank --top-route $(TARGETS_CASES)/route_top.rpt --pending $(TARGETS_CASES)/pending_open.txt)
 	@$(call targets_case,pending_met,1,but signoff/pending still lists it: remove the row,--only overflow --skip top \

@@ -4,7 +4,6 @@ flow's reports and netlists of the bank and the top."""
 import argparse
 import collections
 import functools
-import glob
 import json
 import os
 import re
@@ -24,6 +23,7 @@ BANK_UTILIZATION_TOLERANCE = 1.0
 TOP_UTILIZATION = 46.0
 TOP_UTILIZATION_TOLERANCE = 5.0
 BAND_TRACKS_PER_UM = 35.35
+CHANNEL_UM = 12.0
 IR_DROP_PCT = 3.0
 REGION_COLUMNS = ["region", "cells_um2", "free_um2", "utilization"]
 BANKS = 4
@@ -63,6 +63,7 @@ class Result:
 
     def report(self, name, good, text, path):
         self.reported.add(name)
+        path = path or "-"
         if name in self.listed and good:
             print(f"FAIL {name} {text} ({path}), but signoff/pending still lists it: remove the row")
             self.failed += 1
@@ -103,31 +104,26 @@ def read(path):
         return handle.read()
 
 
-def stage_key(path):
-    stage = os.path.basename(path).split("_summary")[0].split("_sram")[0]
-    return tuple(int(number) for number in re.findall(r"\d+", stage)), os.path.getmtime(path)
+def given(options, option):
+    """The file of an option, or NotMeasured with the make variable that names it; nothing is looked for."""
+    path = getattr(options, option)
+    variable = f"TARGETS_{option.upper()}"
+    if not path:
+        raise NotMeasured(f"not measured: no file given ({variable})")
+    if not os.path.isfile(path):
+        raise NotMeasured(f"not measured: no {path} ({variable})")
+    return path
 
 
-def newest(paths):
-    return sorted(paths, key=stage_key)[-1] if paths else None
-
-
-def bank_summary(path, reports):
-    if path:
-        candidates = [path]
-    else:
-        candidates = sorted(glob.glob(os.path.join(reports, "*_summary.rpt")), key=stage_key, reverse=True)
-    for candidate in candidates:
-        if not os.path.isfile(candidate):
-            continue
-        figures = {}
-        for line in read(candidate).splitlines():
-            words = line.split()
-            if len(words) == 2 and words[0] in ("cells", "cells_slvt"):
-                figures[words[0]] = int(words[1])
-        if "cells" in figures and "cells_slvt" in figures:
-            return figures["cells_slvt"], figures["cells"], candidate
-    raise NotMeasured(f"not measured: no summary with cells and cells_slvt in {path or reports}")
+def bank_summary(path):
+    figures = {}
+    for line in read(path).splitlines():
+        words = line.split()
+        if len(words) == 2 and words[0] in ("cells", "cells_slvt") and words[1].isdigit():
+            figures[words[0]] = int(words[1])
+    if "cells" not in figures or "cells_slvt" not in figures:
+        raise NotMeasured(f"not measured: no cells and cells_slvt in {path}")
+    return figures["cells_slvt"], figures["cells"], path
 
 
 def top_summary(path):
@@ -144,15 +140,14 @@ def share_text(slvt, cells):
 
 def check_slvt(result, options, levels):
     counts = {}
-    for level, reader in (("bank", lambda: bank_summary(options.bank_summary, options.bank_reports)),
-                          ("top", lambda: top_summary(options.top_summary))):
+    for level, reader in (("bank", bank_summary), ("top", top_summary)):
         if level not in levels:
             result.skip(f"slvt_{level}", level)
             continue
         try:
-            slvt, cells, path = reader()
+            slvt, cells, path = reader(given(options, f"{level}_summary"))
         except NotMeasured as error:
-            result.report(f"slvt_{level}", False, str(error), "-")
+            result.report(f"slvt_{level}", False, str(error), getattr(options, f"{level}_summary"))
             continue
         counts[level] = (slvt, cells, path)
         result.report(f"slvt_{level}", cells > 0 and slvt <= SLVT_LIMIT * cells, share_text(slvt, cells), path)
@@ -168,84 +163,46 @@ def check_slvt(result, options, levels):
 
 
 def is_sram(point):
-    """Every SRAM of both levels stands in its wrapper as u_macro; the top's report also holds the paths of the bank
-    partitions, which are hardened blocks and no SRAMs."""
+    """Every SRAM of both levels stands in its wrapper as u_macro; the top's report also lists the bank partitions,
+    which are hardened blocks and no SRAMs."""
     return point.split("/")[0].split(".")[-1] == "u_macro"
-
-
-def worst_path(path):
-    worst = None
-    start = end = corner = "?"
-    for line in read(path).splitlines():
-        if line.startswith("Startpoint:"):
-            start = line.split()[1]
-        elif line.startswith("Endpoint:"):
-            end = line.split()[1]
-        elif line.startswith("Corner:"):
-            corner = line.split()[1]
-        match = re.match(r"\s*(-?\d+(?:\.\d+)?)\s+slack \((MET|VIOLATED)", line)
-        if match and (is_sram(start) or is_sram(end)):
-            slack = float(match.group(1))
-            if worst is None or slack < worst[0]:
-                worst = (slack, start, end, corner)
-    if worst is None:
-        raise NotMeasured(f"not measured: no path to or from an SRAM in {path}")
-    return worst
-
-
-def sram_reports(given_in, given_out, reports):
-    if given_in or given_out:
-        return given_in, given_out
-    stages = {}
-    for side in ("in", "out"):
-        for path in glob.glob(os.path.join(reports, f"*sram_{side}.rpt")):
-            stages.setdefault(os.path.basename(path)[:-len(f"sram_{side}.rpt")], {})[side] = path
-    complete = [sides for sides in stages.values() if len(sides) == 2]
-    if not complete:
-        raise NotMeasured(f"not measured: no sram_in and sram_out reports in {reports}")
-    pair = max(complete, key=lambda sides: stage_key(sides["in"]))
-    return pair["in"], pair["out"]
 
 
 def macro_report_sram_slack(path):
     """Worst slack into and out of the SRAMs from a stage's macro report, lines 'sram_in|sram_out NAME SCENE SLACK'."""
     worst = {}
-    for line in read(path).splitlines():
+    for number, line in enumerate(read(path).splitlines(), 1):
         words = line.split()
         if len(words) == 4 and words[0] in ("sram_in", "sram_out") and is_sram(words[1]):
             side = words[0][5:]
-            slack = float(words[3])
+            try:
+                slack = float(words[3])
+            except ValueError:
+                raise NotMeasured(f"not measured: line {number} of {path} gives no slack: {line.strip()!r}")
             if side not in worst or slack < worst[side][0]:
-                worst[side] = (slack, words[1] if side == "out" else "*", words[1] if side == "in" else "*", words[2])
+                worst[side] = (slack, words[1], words[2])
     if set(worst) != {"in", "out"}:
         raise NotMeasured(f"not measured: no sram_in and sram_out lines of an SRAM in {path}")
     return [worst["in"], worst["out"]]
 
 
 def check_sram_slack(result, options, levels):
-    for level, given_in, given_out, reports in (
-            ("bank", options.bank_sram_in, options.bank_sram_out, options.bank_reports),
-            ("top", options.top_sram_in, options.top_sram_out, options.top_reports)):
+    for level in ("bank", "top"):
         name = f"sram_slack_{level}"
         if level not in levels:
             result.skip(name, level)
             continue
+        # the stage's macro report, since the top's path reports hold the banks' ports among its macros
+        path = getattr(options, f"{level}_sram")
         try:
-            if level == "top" and not (given_in or given_out):
-                # the top's path reports hold the worst paths of all its macros, which are the banks' ports; its
-                # stage report of macro slacks gives each SRAM's worst slack on either side
-                paths = [newest(glob.glob(os.path.join(reports, "*_sram.rpt")))]
-                worst = macro_report_sram_slack(paths[0])
-            else:
-                paths = sram_reports(given_in, given_out, reports)
-                worst = [worst_path(path) for path in paths]
+            worst = macro_report_sram_slack(given(options, f"{level}_sram"))
         except NotMeasured as error:
-            result.report(name, False, str(error), reports)
+            result.report(name, False, str(error), path)
             continue
-        text = ", ".join(f"{side} {slack:.1f} ps ({start} to {end}, {corner})"
-                         for side, (slack, start, end, corner) in zip(("in", "out"), worst))
+        text = ", ".join(f"{side} {slack:.1f} ps at {macro} ({scene})"
+                         for side, (slack, macro, scene) in zip(("in", "out"), worst))
         good = all(slack >= SRAM_SLACK_PS for slack, *_ in worst)
-        result.report(name, good, f"worst setup slack {text} (limit {SRAM_SLACK_PS:.0f} ps)", ", ".join(paths))
+        result.report(name, good, f"worst setup slack {text} (limit {SRAM_SLACK_PS:.0f} ps)", path)
 
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
@@ -389,15 +346,14 @@ def sram_loads(module):
 
 
 def check_sram_read(result, options, levels):
-    for level, path, masters, required in (
-            ("bank", options.bank_netlist, BANK_SRAMS, {}),
-            ("top", options.top_netlist, set(TOP_SRAMS.values()), TOP_SRAMS)):
+    for level, masters, required in (("bank", BANK_SRAMS, {}), ("top", set(TOP_SRAMS.values()), TOP_SRAMS)):
         name = f"sram_read_{level}"
         if level not in levels:
             result.skip(name, level)
             continue
+        path = getattr(options, f"{level}_netlist")
         try:
-            modules = parse_netlist(path)
+            modules = parse_netlist(given(options, f"{level}_netlist"))
         except NotMeasured as error:
             result.report(name, False, str(error), path)
             continue
@@ -462,20 +418,15 @@ def walk(net, loads, ports, buffered, driver):
 
 
 def check_scan(result, options, levels):
-    for level in ("bank", "top"):
+    for level, option, pattern in (("bank", "bank_chains", r"^chain \d+ (\d+) \S+ \S+"),
+                                   ("top", "top_stitch_log", r"^scan_stitch: chain \d+, (\d+) flops")):
         name = f"scan_balance_{level}"
         if level not in levels:
             result.skip(name, level)
             continue
+        path = getattr(options, option)
         try:
-            if level == "bank":
-                path = options.bank_chains
-                lengths = [int(match.group(1)) for match in
-                           re.finditer(r"^chain \d+ (\d+) \S+ \S+", read(path), re.M)]
-            else:
-                path = options.top_stitch_log
-                lengths = [int(match.group(1)) for match in
-                           re.finditer(r"^scan_stitch: chain \d+, (\d+) flops", read(path), re.M)]
+            lengths = [int(match.group(1)) for match in re.finditer(pattern, read(given(options, option)), re.M)]
             if not lengths:
                 raise NotMeasured(f"not measured: no chains in {path}")
         except NotMeasured as error:
@@ -493,7 +444,7 @@ def check_utilization(result, options, levels):
     if "bank" in levels:
         path = options.bank_floorplan
         try:
-            match = re.search(r"^start utilization\s+([\d.]+)%", read(path), re.M)
+            match = re.search(r"^start utilization\s+([\d.]+)%", read(given(options, "bank_floorplan")), re.M)
             if not match:
                 raise NotMeasured(f"not measured: no start utilization in {path}")
             value = float(match.group(1))
@@ -510,11 +461,9 @@ def check_utilization(result, options, levels):
         return
     path = options.top_regions
     try:
-        regions = start_regions(path)
-        sized = None
-        if os.path.isfile(options.top_derivation):
-            match = re.search(r"^logic regions at ([\d.]+)%", read(options.top_derivation), re.M)
-            sized = float(match.group(1)) if match else None
+        regions = start_regions(given(options, "top_regions"))
+        match = re.search(r"^logic regions at ([\d.]+)%", read(given(options, "top_derivation")), re.M)
+        sized = float(match.group(1)) if match else None
         outside = [f"{region} {value:.1f}%" for region, value in regions
                    if abs(value - TOP_UTILIZATION) > TOP_UTILIZATION_TOLERANCE]
         if sized is not None and abs(sized - TOP_UTILIZATION) > 1e-6:
@@ -531,7 +480,7 @@ def check_utilization(result, options, levels):
     # placement adds repair buffers to the regions, so the figure after placement is shown and not judged
     path = options.top_summary
     try:
-        text = read(path).split("utilization of the logic regions:", 1)
+        text = read(given(options, "top_summary")).split("utilization of the logic regions:", 1)
         placed = re.findall(r"^\s+(\S+)\s+([\d.]+)%", text[1], re.M) if len(text) == 2 else []
         if not placed:
             raise NotMeasured(f"not measured: no utilization of the logic regions in {path}")
@@ -539,7 +488,7 @@ def check_utilization(result, options, levels):
                                                                              for region, value in placed), path)
     except NotMeasured as error:
         result.info("utilization_top_placed", str(error), path)
-    check_band(result, options.top_derivation, options.top_settings)
+    check_band(result, options)
 
 
 def start_regions(path):
@@ -564,8 +513,6 @@ def start_regions(path):
 
 def track_share(path):
     """The floorplan's own share of the band's tracks for the long nets."""
-    if not os.path.isfile(path):
-        raise NotMeasured(f"not measured: no {path}")
     value = read_settings(path).get("fp_track_share")
     try:
         share = float(value)
@@ -576,11 +523,12 @@ def track_share(path):
     return share
 
 
-def check_band(result, path, settings):
-    paths = f"{path}, {settings}"
+def check_band(result, options):
+    path = options.top_derivation
+    paths = f"{path}, {options.top_settings}"
     try:
-        share = track_share(settings)
-        text = read(path)
+        share = track_share(given(options, "top_settings"))
+        text = read(given(options, "top_derivation"))
         crossings = [int(value) for value in re.findall(r"^\s+across the channel .*: (\d+)$", text, re.M)]
         band = re.search(r"^\s+\d+ nets / .* band ([\d.]+) um", text, re.M)
         if not crossings or not band:
@@ -601,6 +549,35 @@ def check_band(result, path, settings):
                   f"(limit {100 * share:g}%, fp_track_share)", paths)
 
 
+def check_channel(result, options, levels):
+    """Plain channels between the banks, from the banks' places in the top's DEF and their abstract's width."""
+    if "top" not in levels:
+        result.skip("channel_top", "top")
+        return
+    paths = f"{options.top_def}, {options.top_derivation}"
+    try:
+        text = read(given(options, "top_derivation"))
+        match = re.search(r"^bank abstract \S+ ([\d.]+) x [\d.]+ um", text, re.M)
+        if not match:
+            raise NotMeasured(f"not measured: no bank abstract in {options.top_derivation}")
+        width = float(match.group(1))
+        definition = read(given(options, "top_def"))
+        units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", definition, re.M)
+        places = [int(x) / int(units.group(1)) for x in
+                  re.findall(r"^\s*- \S+ ddu_bank\b.*?\+ (?:PLACED|FIXED) \( (-?\d+) -?\d+ \)", definition, re.M)] \
+            if units else []
+        if len(places) != BANKS:
+            raise NotMeasured(f"not measured: {len(places)} banks placed in {options.top_def}, not {BANKS}")
+    except NotMeasured as error:
+        result.report("channel_top", False, str(error), paths)
+        return
+    places.sort()
+    channels = [right - left - width for left, right in zip(places, places[1:])]
+    result.report("channel_top", max(channels) <= CHANNEL_UM + 1e-6,
+                  "channels between banks " + ", ".join(f"{channel:.3f}" for channel in channels)
+                  + f" um (limit {CHANNEL_UM:g} um)", paths)
+
+
 def ir_drop(path):
     try:
         figures = json.loads(read(path)).get("figures", {})
@@ -618,9 +595,9 @@ def check_ir(result, options, levels):
         return
     drops = {}
     missing = []
-    for level, path in (("bank", options.bank_ir), ("top", options.top_ir)):
+    for level in ("bank", "top"):
         try:
-            drops[level] = ir_drop(path)
+            drops[level] = ir_drop(given(options, f"{level}_ir"))
         except NotMeasured as error:
             missing.append(f"{level} {error}")
     paths = f"{options.bank_ir}, {options.top_ir}"
@@ -638,7 +615,7 @@ def check_power(result, options, levels):
         result.skip("power_block", "top")
         return
     try:
-        figures = json.loads(read(options.top_ir)).get("figures", {})
+        figures = json.loads(read(given(options, "top_ir"))).get("figures", {})
     except ValueError:
         result.report("power_block", False, f"not measured: {options.top_ir} is not json", options.top_ir)
         return
@@ -657,8 +634,6 @@ def check_power(result, options, levels):
 def final_cells(path):
     """Cells, taps, fill, macros and hold buffers among the components of a final DEF, and the stage summary that
     agrees with them, if there is one."""
-    if not path or not os.path.isfile(path):
-        raise NotMeasured(f"not measured: no {path or 'file given'}")
     lines = []
     with open(path, errors="replace") as handle:
         for line in handle:
@@ -717,13 +692,14 @@ def final_cells(path):
 
 def check_cells(result, options, levels):
     counts = {}
-    for level, path in (("bank", options.bank_def), ("top", options.top_def)):
+    for level in ("bank", "top"):
         name = f"cells_{level}"
         if level not in levels:
             result.skip(name, level)
             continue
+        path = getattr(options, f"{level}_def")
         try:
-            figures, summary = final_cells(path)
+            figures, summary = final_cells(given(options, f"{level}_def"))
         except NotMeasured as error:
             result.report(name, False, str(error), path)
             continue
@@ -742,13 +718,14 @@ def check_cells(result, options, levels):
 
 
 def check_hold_buffers(result, options, levels):
-    for level, path in (("bank", options.bank_def), ("top", options.top_def)):
+    for level in ("bank", "top"):
         name = f"hold_buffers_{level}"
         if level not in levels:
             result.skip(name, level)
             continue
+        path = getattr(options, f"{level}_def")
         try:
-            figures, _ = final_cells(path)
+            figures, _ = final_cells(given(options, f"{level}_def"))
         except NotMeasured as error:
             result.report(name, False, str(error), path)
             continue
@@ -757,13 +734,14 @@ def check_hold_buffers(result, options, levels):
 
 
 def check_overflow(result, options, levels):
-    for level, path in (("bank", options.bank_route), ("top", options.top_route)):
+    for level in ("bank", "top"):
         name = f"overflow_{level}"
         if level not in levels:
             result.skip(name, level)
             continue
+        path = getattr(options, f"{level}_route")
         try:
-            totals, overflow = route_overflow(read(path).splitlines())
+            totals, overflow = route_overflow(read(given(options, f"{level}_route")).splitlines())
             if not totals:
                 raise NotMeasured(f"not measured: no congestion report of a global route in {path}")
         except (IndexError, ValueError):
@@ -790,9 +768,10 @@ def check_spare(result, options, levels):
             result.skip(distance, level, reason)
             continue
         try:
-            spares = check_spares.measure(path, SPARE_LEVELS[level], options.spares_plan, tuple(options.spares_lef),
+            spares = check_spares.measure(given(options, f"{level}_spares_def"), SPARE_LEVELS[level],
+                                          given(options, "spares_plan"), tuple(options.spares_lef),
                                           None if used in (None, "", "find") else used, used == "find")
-        except check_spares.NotMeasured as error:
+        except (NotMeasured, check_spares.NotMeasured) as error:
             result.report(count, False, str(error), path)
             result.report(distance, False, str(error), path)
             continue
@@ -810,6 +789,7 @@ CHECKS = {
     "sram_read": check_sram_read,
     "scan_balance": check_scan,
     "utilization": check_utilization,
+    "channel": check_channel,
     "ir_drop": check_ir,
     "cells": check_cells,
     "hold_buffers": check_hold_buffers,
@@ -821,54 +801,35 @@ CHECKS = {
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--bank-build", default="build/ddu_bank")
-    parser.add_argument("--top-build", default="build/ddu_top")
-    parser.add_argument("--bank-summary", help="a summary with cells and cells_slvt, else the newest stage's")
-    parser.add_argument("--top-summary")
+    # every file is named by its option, as TARGETS_<OPTION> of the make file; a check whose file is not given fails
+    parser.add_argument("--bank-summary", help="the bank's final summary, with cells and cells_slvt")
+    parser.add_argument("--top-summary", help="the top's summary line of cells and slvt, and its placed regions")
     parser.add_argument("--top-regions", help="the region report of the floorplan after scan substitution")
-    parser.add_argument("--bank-sram-in")
-    parser.add_argument("--bank-sram-out")
-    parser.add_argument("--top-sram-in")
-    parser.add_argument("--top-sram-out")
-    parser.add_argument("--bank-netlist", help="else 6_final.v, or 3_3_detail_place.v before routing")
+    parser.add_argument("--bank-sram", help="the bank's final macro report, lines sram_in and sram_out")
+    parser.add_argument("--top-sram")
+    parser.add_argument("--bank-netlist")
     parser.add_argument("--top-netlist")
     parser.add_argument("--bank-chains")
     parser.add_argument("--top-stitch-log")
     parser.add_argument("--bank-floorplan")
     parser.add_argument("--top-derivation")
-    parser.add_argument("--top-settings", default="flow/ddu_top/settings.tcl", help="the settings with fp_track_share")
-    parser.add_argument("--bank-def", help="the final database, else 6_final.def")
-    parser.add_argument("--top-def", help="else 15_final.def")
-    parser.add_argument("--bank-route", help="the global route's report, else 5_1_grt_route.rpt")
-    parser.add_argument("--top-route", help="else 10_grt_route.rpt")
-    parser.add_argument("--bank-ir", default="build/signoff/ddu_bank/report.json")
-    parser.add_argument("--top-ir", default="build/signoff/ddu_top/report.json")
+    parser.add_argument("--top-settings", help="the settings with fp_track_share")
+    parser.add_argument("--bank-def", help="the final DEF")
+    parser.add_argument("--top-def")
+    parser.add_argument("--bank-route", help="the report of the layout's last global route")
+    parser.add_argument("--top-route")
+    parser.add_argument("--bank-ir", help="the sign-off report")
+    parser.add_argument("--top-ir")
     parser.add_argument("--bank-spares-def", help="the bank's layout with spare cells; none leaves its spare items out")
     parser.add_argument("--top-spares-def")
     parser.add_argument("--bank-spares-used", help="a list of the spares in use after a metal-only change, or find")
     parser.add_argument("--top-spares-used")
-    parser.add_argument("--spares-plan", default="flow/spares/plan.json")
+    parser.add_argument("--spares-plan")
     parser.add_argument("--spares-lef", action="append", default=[], help="the kit's cell LEFs, for the cells' centres")
     parser.add_argument("--skip", action="append", default=[], choices=["bank", "top"], help="a level left out")
     parser.add_argument("--only", action="append", default=[], choices=sorted(CHECKS))
     parser.add_argument("--pending", help="a pending list whose rows without a colon name target items that stay open")
     options = parser.parse_args()
-    options.bank_reports = os.path.join(options.bank_build, "reports")
-    options.top_reports = os.path.join(options.top_build, "reports")
-    options.top_summary = options.top_summary or os.path.join(options.top_reports, "summary.rpt")
-    if not options.bank_netlist:
-        routed = os.path.join(options.bank_build, "6_final.v")
-        options.bank_netlist = routed if os.path.isfile(routed) else os.path.join(options.bank_build, "3_3_detail_place.v")
-    options.top_regions = options.top_regions or os.path.join(options.top_reports, "region_utilization.rpt")
-    options.top_netlist = options.top_netlist or os.path.join(options.top_build, "15_final.v")
-    options.bank_chains = options.bank_chains or os.path.join(options.bank_reports, "3_2_scan_stitch_chains.rpt")
-    options.top_stitch_log = options.top_stitch_log or os.path.join(options.top_build, "logs", "6_scan_stitch.log")
-    options.bank_floorplan = options.bank_floorplan or os.path.join(options.bank_reports, "floorplan.rpt")
-    options.top_derivation = options.top_derivation or os.path.join(options.top_build, "floorplan", "derivation.txt")
-    options.bank_def = options.bank_def or os.path.join(options.bank_build, "6_final.def")
-    options.top_def = options.top_def or os.path.join(options.top_build, "15_final.def")
-    options.bank_route = options.bank_route or os.path.join(options.bank_reports, "5_1_grt_route.rpt")
-    options.top_route = options.top_route or os.path.join(options.top_reports, "10_grt_route.rpt")
     levels = [level for level in ("bank", "top") if level not in options.skip]
     try:
         listed = read_pending(options.pending) if options.pending else {}
