@@ -1,0 +1,34 @@
+# revision 4: the top's rtl and bench are release 1.1's with the patches of revisions 2, 3 and 4 applied in order
+# to a copy under build/rev4, which release 1.1's sources never see; the top is laid out from that copy
+REV4_BUILD ?= build/rev4
+REV4_SRC := $(REV4_BUILD)/src
+REV4_RTL_PATCHES := eco/rtl.patch eco/rev3_rtl.patch eco/rev4_rtl.patch
+REV4_BENCH_PATCHES := eco/bench.patch eco/rev3_bench.patch eco/rev4_bench.patch
+REV4_ID := 44445504
+
+# a copy of rtl/ and tb/ with the rtl patches and then the bench patches applied, and its design description:
+# folder, rtl patches, bench patches
+define rev4_copy
+$(1)/design.json: design.json sim/design.f $(2) $(3) $$(wildcard rtl/*.sv) $$(wildcard tb/*) flow/scripts/eco_design.py
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp -r rtl tb $(1)/
+	@for patch in $(2) $(3); do patch -p1 -F0 -s -d $(1) < $$$$patch || exit 1; done
+	@sed 's|^rtl/|$(1)/rtl/|' sim/design.f > $(1)/design.f
+	@python3 flow/scripts/eco_design.py design.json $(1) --out $$@
+endef
+
+$(eval $(call rev4_copy,$(REV4_SRC),$(REV4_RTL_PATCHES),$(REV4_BENCH_PATCHES)))
+# the copy's files are written with its design description
+$(REV4_SRC)/rtl/%.sv: $(REV4_SRC)/design.json ;
+
+.PHONY: rev4-src rev4-fourstate
+rev4-src: $(REV4_SRC)/design.json
+
+rev4-fourstate: $(REV4_SRC)/design.json
+	@mkdir -p $(REV4_BUILD)/fourstate
+	@{ echo '-f $(REV4_SRC)/design.f'; grep -v '^-f ' tests/fourstate/files.f; } > $(REV4_SRC)/fourstate.f
+	@$(FOURSTATE_RUN) $(REV4_SRC)/fourstate.f $(REV4_BUILD)/fourstate/fourstate.log +id=$(REV4_ID) \
+	  && grep -qx 'FOURSTATE PASS' $(REV4_BUILD)/fourstate/fourstate.log \
+	  || { tail -20 $(REV4_BUILD)/fourstate/fourstate.log; exit 1; }
+	@tail -3 $(REV4_BUILD)/fourstate/fourstate.log
