@@ -150,6 +150,18 @@ def label_groups(instances, groups, sizes, fanout_limit, depth_limit):
         for other in sorted(votes):
             label[other] = votes[other].most_common(1)[0][0]
             frontier.append(other)
+
+    # a gate whose nets all fan out too far to vote joins the group that holds most of their cells; left in no
+    # group, the placer pushes such a gate out of the fenced regions around it, up to 200 um from its loads
+    placed = [name for name, (cell, _) in instances.items() if cell in sizes and sizes[cell][1] <= ROW_HEIGHT + 1e-6]
+    for name in sorted(set(placed) - set(label)):
+        votes = collections.Counter()
+        for net in sorted(instances[name][1].values()):
+            for other in loads[net]:
+                if other in label:
+                    votes[label[other]] += 1
+        if votes:
+            label[name] = votes.most_common(1)[0][0]
     return label
 
 
@@ -177,16 +189,20 @@ def main():
     bank_names = tcl_words(settings["fp_bank_instances"])
     bank_cell = instances[bank_names[0]][0]
     bank_width, bank_height = sizes[bank_cell]
-    # x on the lowest common step of sites and M5 tracks, so that the bank's pins stay on the top's tracks
+    # x on the lowest common step of sites and M5 tracks, so that the bank's pins stay on the top's tracks, each
+    # bank at the last such step that keeps its channel within the limit
     step = 0.432
-    channel = snap(number("fp_channel_um"), step)
+    channel_limit = number("fp_channel_um")
     west = snap(number("fp_west_margin_um"), step, up=True)
     bank_x = [west]
     for _ in bank_names[1:]:
-        bank_x.append(snap(bank_x[-1] + bank_width + channel, step, up=True))
+        bank_x.append(snap(bank_x[-1] + bank_width + channel_limit, step))
     row_end = bank_x[-1] + bank_width
+    channel_widths = [round(bank_x[i + 1] - bank_x[i] - bank_width, 4) for i in range(len(bank_x) - 1)]
     report.append(f"bank abstract {bank_cell}: {bank_width:.3f} x {bank_height:.3f} um, {len(bank_names)} in a row, R0")
-    report.append(f"channels between banks: {bank_x[1] - bank_x[0] - bank_width:.3f} um (at most {number('fp_channel_um')})")
+    report.append(f"channels between banks: {max(channel_widths):.3f} um (at most {channel_limit})")
+    if max(channel_widths) > channel_limit:
+        raise SystemExit(f"top_floorplan: a channel between banks is {max(channel_widths):.3f} um, over the limit of {channel_limit} um")
 
     # macro column at the east end of the bank row
     column = tcl_words(settings["fp_column_macros"])
@@ -208,7 +224,7 @@ def main():
     label = label_groups(instances, groups, sizes, int(settings["fp_group_fanout_limit"]),
                          int(settings["fp_group_depth"]))
     banks = len(bank_names)
-    channel_x = [bank_x[i] + bank_width + channel / 2 for i in range(banks - 1)]
+    channel_x = [bank_x[i] + bank_width + channel_widths[i] / 2 for i in range(banks - 1)]
     column_x = (row_end + die_width) / 2
     place = {}
     for name, _, anchor in groups:
