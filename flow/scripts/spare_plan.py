@@ -120,13 +120,25 @@ def main():
     design = read_def(args.def_path)
     points = logic_points(design, lef_sizes(args.lef), plan["prefix"])
 
+    per_cluster = sum(kind["count"] for kind in plan["kinds"]) + 2
     centres = first_centres(points, square, square / math.sqrt(2))
     centres = refine(points, centres, 40)
     centres = onto_cells(points, centres, 8)
     nearest = nearest_centre(points, centres)
     reach = numpy.sqrt(((points - centres[nearest]) ** 2).sum(axis=1))
 
-    per_cluster = sum(kind["count"] for kind in plan["kinds"]) + 2
+    # sparse logic, such as the port cells at the foot of a channel, can leave a cell farther from its centre than
+    # the plan allows once the centres have moved: a cluster goes to the farthest cell until none is
+    while reach.max() > level["reach_um"]:
+        if per_cluster * (len(centres) + 1) > level["share_pct"] / 100.0 * len(points):
+            sys.exit(f"spare_plan: {len(centres)} clusters leave a cell {reach.max():.2f} um from its centre, and one "
+                     f"more would pass {level['share_pct']}% of the logic cells")
+        centres = numpy.vstack([centres, points[reach.argmax()]])
+        centres = refine(points, centres, 40)
+        centres = onto_cells(points, centres, 8)
+        nearest = nearest_centre(points, centres)
+        reach = numpy.sqrt(((points - centres[nearest]) ** 2).sum(axis=1))
+
     with open(args.tcl, "w") as out:
         out.write(f"set spare_prefix {plan['prefix']}\n")
         out.write("set spare_ties {hi %s lo %s}\n" % (plan["tie"]["hi"], plan["tie"]["lo"]))
