@@ -2,6 +2,8 @@ NUM_THREADS ?= 4
 export NUM_THREADS
 
 include tools/tools.mk
+-include flow/rev4.mk
+-include flow/rev4_bench.mk
 -include flow/bank.mk
 -include flow/top.mk
 -include flow/flat.mk
@@ -12,10 +14,7 @@ include tools/tools.mk
 -include flow/targets.mk
 -include flow/handoff.mk
 -include flow/sizes.mk
--include flow/eco.mk
 -include flow/spares.mk
--include flow/rev3.mk
--include flow/eco_trial.mk
 
 SIGNOFF ?= signoff
 
@@ -29,7 +28,7 @@ ci:
 signoff:
 	bash scripts/signoff.sh
 
-bench-top:
+bench-top: $(REV4_SRC)/design.json
 	$(SIGNOFF) run signoff/ddu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 
 bench-bank:

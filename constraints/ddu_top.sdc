@@ -37,8 +37,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # resets
-# rst_n and presetn are asserted asynchronously and reach only the clear pins of their synchronizers, so their delay
-# is bounded like a crossing and has no hold check
+# rst_n and presetn are asserted asynchronously and reach the clear pins of their synchronizers, and through the
+# first stages the outputs that follow a reset at once (apb_pready, apb_pslverr, m_axi_awvalid, m_axi_wvalid), so
+# their delay is bounded like a crossing and has no hold check
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # no hold check from an asynchronous reset, as above
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -12,8 +12,8 @@ BIST_PLACED_NETLISTS := $(BIST_PLACED)/7_detail_place.v $(BIST_BANK)/3_3_detail_
 
 # the frozen RTL's BIST_CYCLES, which every netlist must repeat
 BIST_CYCLES ?= 5131
-# more plusargs of every run, such as the ID of another revision
-BIST_PLUSARGS ?=
+# more plusargs of every run, the ID of the top's revision among them
+BIST_PLUSARGS ?= +id=$(REV4_ID)
 
 # every macro with its BIST_FAIL bit
 BIST_FAULTS := u_bank0.u_key0:0 u_bank0.u_key1:1 u_bank0.u_key2:2 u_bank0.u_key3:3 u_bank0.u_meta:4 \

@@ -1,5 +1,5 @@
-# release 1.3: spare cells in free sites of the routed layouts of both levels, the bank on release 1.1's final
-# bank and the top on revision 2's final top with the spared bank's views
+# spare cells in free sites of the routed layouts of both levels, the bank on release 1.1's final bank and the
+# top on its final layout from revision 4's rtl with the spared bank's views
 SPARES_BUILD ?= build/spares
 SPARES_PLAN := flow/spares/plan.json
 SPARES_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
@@ -17,7 +17,8 @@ endef
 # the start layouts' DEF files, which their stages write beside the database
 $(BANK_OUT)/6_final.def: $(BANK_OUT)/6_final.odb
 	@test -f $@
-$(ECO_TOP)/15_final.def: $(ECO_TOP)/15_final.odb
+# the top's final layout once its checks have passed
+$(TOP_BUILD)/15_final.def: $(TOP_BUILD)/15_final.ok
 	@test -f $@
 
 # cluster centres from the logic of the start layout
@@ -47,7 +48,8 @@ $(SPARES_BANK)/$(1).odb: $(SPARES_BANK)/stamps/$(1).sha
 endef
 
 $(eval $(call spares_bank_stage,1_insert,$(BANK_OUT)/6_final.odb,flow/spares/insert.tcl,$(SPARES_PLAN) $(SPARES_BANK)/centres.tcl,\
-  SPARES_LEVEL=ddu_bank SPARES_CENTRES=$(SPARES_BANK)/centres.tcl SPARES_MAX_DISPLACEMENT_UM=10,))
+  SPARES_LEVEL=ddu_bank SPARES_CENTRES=$(SPARES_BANK)/centres.tcl SPARES_MAX_DISPLACEMENT_UM=10,\
+  $(BANK_CHECK) overflow $(SPARES_BANK)/reports/1_insert_route.rpt --most 0))
 $(eval $(call spares_bank_stage,2_route,$(SPARES_BANK)/1_insert.odb,flow/common/detail_route.tcl,,,\
   $(BANK_CHECK) drc $(SPARES_BANK)/reports/2_route_drc.rpt))
 $(eval $(call spares_bank_stage,3_fill,$(SPARES_BANK)/2_route.odb,flow/common/fill.tcl,flow/common/supply_report.tcl,,\
@@ -85,14 +87,14 @@ SPARES_BANK_VIEW_FILES := $(foreach corner,$(BANK_VIEW_CORNERS),$(SPARES_BANK_VI
 spares-bank: $(SPARES_BANK)/6_final.gds
 spares-bank-views: $(SPARES_BANK_VIEW_FILES)
 
-# the top, on revision 2's final top, with the spared bank's views
+# the top, on its final layout, with the spared bank's views
 SPARES_TOP := $(SPARES_BUILD)/ddu_top
 SPARES_TOP_BANK_LIBS := $(SPARES_BANK_VIEWS)/$(BANK)_SS.lib $(SPARES_BANK_VIEWS)/$(BANK)_FF.lib
 SPARES_TOP_ENV = $(top_env) $(top_scene_env) TOP_BANK_LEF=$(SPARES_BANK_VIEWS)/$(BANK).lef \
   TOP_BANK_LIB=$(SPARES_BANK_VIEWS)/$(BANK)_SS.lib TOP_REPORTS=$(SPARES_TOP)/reports CLOCK_TREE_BUILT=1 \
   FLOW_LIBS_slow="$(call top_corner_libs,SS) $(SPARES_BANK_VIEWS)/$(BANK)_SS.lib" \
   FLOW_LIBS_fast="$(call top_corner_libs,FF) $(SPARES_BANK_VIEWS)/$(BANK)_FF.lib"
-$(eval $(call spares_centres,ddu_top,$(ECO_TOP)/15_final.def))
+$(eval $(call spares_centres,ddu_top,$(TOP_BUILD)/15_final.def))
 
 define spares_top_stage
 $(eval $(call spares_stamp,$(SPARES_TOP)/stamps/$(1).sha,$(2).odb $(3) $(TOP_FLOW)/load.tcl $(TOP_SETTINGS) $(TOP_SDC) \
@@ -105,14 +107,15 @@ $(SPARES_TOP)/$(1).odb: $(SPARES_TOP)/stamps/$(1).sha
 	$(6)
 endef
 
-$(eval $(call spares_top_stage,1_insert,$(ECO_TOP)/15_final,flow/spares/insert.tcl,$(SPARES_TOP)/centres.tcl,\
-  SPARES_LEVEL=ddu_top SPARES_CENTRES=$(SPARES_TOP)/centres.tcl SPARES_MAX_DISPLACEMENT_UM=10,))
+$(eval $(call spares_top_stage,1_insert,$(TOP_BUILD)/15_final,flow/spares/insert.tcl,$(SPARES_TOP)/centres.tcl,\
+  SPARES_LEVEL=ddu_top SPARES_CENTRES=$(SPARES_TOP)/centres.tcl SPARES_MAX_DISPLACEMENT_UM=10,\
+  $(TOP_CHECK) overflow $(SPARES_TOP)/reports/1_insert_route.rpt --most 0))
 $(eval $(call spares_top_stage,2_route,$(SPARES_TOP)/1_insert,$(TOP_FLOW)/detail_route.tcl,,,\
   $(TOP_CHECK) drc $(SPARES_TOP)/reports/2_route_drc.rpt))
 $(eval $(call spares_top_stage,3_fill,$(SPARES_TOP)/2_route,$(TOP_FLOW)/fill.tcl,flow/common/supply_report.tcl,,\
   $(TOP_CHECK) supply $(SPARES_TOP)/reports/3_fill_supply.rpt))
 $(eval $(call spares_top_stage,15_final,$(SPARES_TOP)/3_fill,$(TOP_FLOW)/final.tcl,,,\
-  $(TOP_CHECK) drc $(SPARES_TOP)/reports/15_final_drc.rpt))
+  $(TOP_CHECK) drc $(SPARES_TOP)/reports/15_final_drc.rpt && $(TOP_CHECK) electrical $(SPARES_TOP)/reports/15_final_electrical.rpt))
 
 SPARES_TOP_GDS := $(foreach vt,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SPARES_BANK)/6_final.gds
 $(SPARES_TOP)/15_final.gds: $(SPARES_TOP)/15_final.odb flow/scripts/stream.py $(SPARES_BANK)/6_final.gds
@@ -124,109 +127,15 @@ $(SPARES_TOP)/15_final.gds: $(SPARES_TOP)/15_final.odb flow/scripts/stream.py $(
 .PHONY: spares-top
 spares-top: $(SPARES_TOP)/15_final.gds
 
-# revision 3: a metal-only change on the spared top, which rewires spare cells and moves none
-REV3_BUILD ?= build/rev3
-REV3_TOP := $(REV3_BUILD)/ddu_top
-REV3_FLOW := flow/ddu_top_rev3
-REV3_TOP_ENV = $(SPARES_TOP_ENV) TOP_REPORTS=$(REV3_TOP)/reports
-
-define rev3_stage
-$(eval $(call spares_stamp,$(REV3_TOP)/stamps/$(1).sha,$(2).odb $(3) $(TOP_FLOW)/load.tcl $(TOP_SETTINGS) $(TOP_SDC) \
-  $(TOP_REPORTING) $(SPARES_BANK_VIEWS)/$(BANK).lef $(SPARES_TOP_BANK_LIBS) $(4),))
-$(REV3_TOP)/$(1).odb: $(REV3_TOP)/stamps/$(1).sha
-	@mkdir -p $(REV3_TOP)/logs $(REV3_TOP)/reports
-	@echo "rev3: $(1)"
-	@$(REV3_TOP_ENV) STAGE_IN=$(2).odb STAGE_OUT=$(REV3_TOP)/$(1) $(5) \
-	  $(PNR_RUN) $(3) > $(REV3_TOP)/logs/$(1).log 2>&1 || { tail -40 $(REV3_TOP)/logs/$(1).log; exit 1; }
-	$(6)
-endef
-
-$(eval $(call rev3_stage,1_edit,$(SPARES_TOP)/15_final,$(REV3_FLOW)/edit.tcl,$(REV3_FLOW)/spare_procs.tcl \
-  $(ECO_FLOW)/edit_procs.tcl,,))
-# the edit's netlist is proved equal to the synthesis of revision 3's rtl, register by register, before anything
-# is routed
-REV3_EQUIV_LIBS = $(call top_libs,RVT LVT SLVT) $(TOP_MACRO_LIBS) $(BANK_NLDM)/fakeram_256x128.lib \
-  $(SPARES_BANK_VIEWS)/$(BANK)_SS.lib
-rev3_equivalence = $(SPARES_PYTHON) $(EQUIV_JOB) --top ddu_top --work $(2) --reference $(REV3_SYNTH) --netlist $(1) \
-  --libs "$(REV3_EQUIV_LIBS)" --clock clk --clock pclk --hold scan_en=0 --hold test_mode=0 --remove-port scan_out \
-  --threads $(NUM_THREADS)
-$(REV3_TOP)/equivalence.ok: $(REV3_TOP)/1_edit.odb $(REV3_SYNTH) $(EQUIV_JOB)
-	@rm -f $@
-	$(call rev3_equivalence,$(REV3_TOP)/1_edit.v,$(REV3_TOP)/equivalence)
-	@touch $@
-$(REV3_TOP)/2_route.odb: | $(REV3_TOP)/equivalence.ok
-
-# the same proof must fail on the spared top's netlist, which still reads revision 2's STATUS and ID
-.PHONY: rev3-equivalence rev3-equivalence-selftest
-rev3-equivalence: $(REV3_TOP)/equivalence.ok
-rev3-equivalence-selftest: $(SPARES_TOP)/15_final.gds $(REV3_SYNTH)
-	$(call rev3_equivalence,$(SPARES_TOP)/15_final.v,$(REV3_BUILD)/equivalence_selftest) \
-	  --expect-difference u_control.u_bridge_clk.ack_rdata > $(REV3_BUILD)/equivalence_selftest.log 2>&1 \
-	  || { tail -5 $(REV3_BUILD)/equivalence_selftest.log; exit 1; }
-	@tail -1 $(REV3_BUILD)/equivalence_selftest.log
-
-$(eval $(call rev3_stage,2_route,$(REV3_TOP)/1_edit,$(TOP_FLOW)/detail_route.tcl,,,\
-  $(TOP_CHECK) drc $(REV3_TOP)/reports/2_route_drc.rpt))
-$(eval $(call rev3_stage,15_final,$(REV3_TOP)/2_route,$(TOP_FLOW)/final.tcl,,,\
-  $(TOP_CHECK) drc $(REV3_TOP)/reports/15_final_drc.rpt))
-
-$(REV3_TOP)/15_final.gds: $(REV3_TOP)/15_final.odb flow/scripts/stream.py $(SPARES_BANK)/6_final.gds
-	python3 flow/scripts/stream.py --def $(REV3_TOP)/15_final.def --top ddu_top --tech $(TOP_PLATFORM)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(TOP_TECH_LEF) $(TOP_LEFS) $(SPARES_BANK_VIEWS)/$(BANK).lef) $(addprefix --gds ,$(SPARES_TOP_GDS)) \
-	  --allow-empty 'fake.*' --out $@ > $(REV3_TOP)/logs/15_gds.log 2>&1 || { tail -20 $(REV3_TOP)/logs/15_gds.log; exit 1; }
-	@tail -3 $(REV3_TOP)/logs/15_gds.log
-
-.PHONY: rev3-edit rev3-gds
-rev3-edit: $(REV3_TOP)/1_edit.odb
-rev3-gds: $(REV3_TOP)/15_final.gds
-
-# synthesis of revision 3's rtl, which equivalence and the gate-level runs compare with the layout
-REV3_SYNTH := $(REV3_BUILD)/synth/ddu_top.v
-REV3_RTL = $(addprefix $(REV3_BUILD)/src/,$(TOP_RTL))
-$(eval $(call spares_stamp,$(REV3_TOP)/stamps/synth.sha,$(REV3_BUILD)/src/design.json $(TOP_SDC) $(SYNTH_SCRIPT) \
-  $(SPARES_BANK_VIEWS)/$(BANK)_SS.lib $(SPARES_BANK_VIEWS)/$(BANK).lef $(TOP_SETTINGS),$(TOP_SYNTH_VT)))
-$(REV3_SYNTH): $(REV3_TOP)/stamps/synth.sha
-	@mkdir -p $(@D)/stages $(REV3_TOP)/logs
-	@echo "rev3: synthesis of revision 3's rtl"
-	@SYNTH_LIBS="$(call top_libs,$(TOP_SYNTH_VT)) $(SPARES_BANK_VIEWS)/$(BANK)_SS.lib $(TOP_MACRO_LIBS)" \
-	  SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_LEFS) $(SPARES_BANK_VIEWS)/$(BANK).lef" \
-	  SYNTH_TOP=ddu_top SYNTH_RESETS="rst_n presetn" SYNTH_RTL="$(REV3_RTL)" SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
-	  SYNTH_SDC=$(TOP_SDC) SYNTH_STAGES=$(@D)/stages SYNTH_REPORTS=$(@D) SYNTH_NETLIST=$@ SIGNOFF_MODE=func \
-	  $(SYNTH_RUN) > $(REV3_TOP)/logs/synth.log 2>&1 || { tail -40 $(REV3_TOP)/logs/synth.log; exit 1; }
-	@python3 flow/scripts/check_reports.py log $(REV3_TOP)/logs/synth.log $(SYNTH_LOG_FAILS)
-
-# the worst setup and hold into the registers whose inputs revision 3 changed, one corner a session; a path short
-# of release 1.1's eco margins fails
-define rev3_paths
-$(REV3_TOP)/reports/paths_$(1).rpt: $(REV3_TOP)/15_final.odb $(REV3_FLOW)/paths.tcl
-	@mkdir -p $$(@D)
-	@$(REV3_TOP_ENV) FLOW_CORNERS=$(1) STAGE_IN=$(REV3_TOP)/15_final.odb TIMING_PARASITICS=$(REV3_TOP)/15_final.spef \
-	  REV3_CHANGED=$(REV3_TOP)/1_edit_changed.txt \
-	  TIMING_REPORT=$$@.new $(PNR_RUN) $(REV3_FLOW)/paths.tcl > $$(@D)/paths_$(1).log 2>&1 \
-	  || { tail -20 $$(@D)/paths_$(1).log; cat $$@.new; exit 1; }
-	@mv $$@.new $$@
-endef
-$(foreach corner,slow fast,$(eval $(call rev3_paths,$(corner))))
-REV3_PATHS := $(foreach corner,slow fast,$(REV3_TOP)/reports/paths_$(corner).rpt)
-
-.PHONY: rev3-synth rev3-paths
-rev3-synth: $(REV3_SYNTH)
-rev3-paths: $(REV3_PATHS)
-	@cat $^
-
-# sign-off of the spared levels and of revision 3
+# sign-off of the spared levels
 SPARES_SIGNOFF_ARGS ?=
-REV3_SIGNOFF_ARGS ?=
-.PHONY: spares-bank-signoff spares-top-signoff rev3-signoff
+.PHONY: spares-bank-signoff spares-top-signoff
 spares-bank-signoff: $(SPARES_BANK)/6_final.gds $(SPARES_BANK_VIEW_FILES)
 	$(SIGNOFF) run signoff/ddu_bank_spares.toml -j $(NUM_THREADS) --out build/signoff/ddu_bank_spares $(SPARES_SIGNOFF_ARGS)
 
 # the top's sign-off reads the spared bank's report, so it waits for that sign-off
 spares-top-signoff: $(SPARES_TOP)/15_final.gds | spares-bank-signoff
 	$(SIGNOFF) run signoff/ddu_top_spares.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/ddu_top_spares $(SPARES_SIGNOFF_ARGS)
-
-rev3-signoff: $(REV3_TOP)/15_final.gds $(REV3_SYNTH) $(REV3_BUILD)/src/design.json $(REV3_PATHS) | spares-bank-signoff
-	$(SIGNOFF) run signoff/ddu_top_rev3.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/ddu_top_rev3 $(REV3_SIGNOFF_ARGS)
 
 # the spared bank against the targets of the routed bank: slack met everywhere, 40 ps on functional sram paths,
 # at most a quarter of the cells SLVT
@@ -243,7 +152,8 @@ spares-scan-sim-bank: $(SPARES_BANK)/6_final.gds $(SCAN_BANK_DESCRIPTION)
 	  SCAN_REPORTS="--scan-report $(BANK_OUT)/reports/2_4_scan_swap_scan.rpt"
 
 # a spared top with the spared bank: name, top folder, build folder, ID, the top's sign-off report, further
-# target variables
+# target variables; a spared level's global route is its start layout's, since the insertion routes the tie nets
+# alone, and their own incremental route must end without overflow at the insertion
 define spared_top_checks
 .PHONY: $(1)-flat-timing $(1)-scan-sim-top $(1)-bist-sim-top $(1)-targets
 $(1)-flat-timing: $(2)/15_final.gds
@@ -267,19 +177,14 @@ $(1)-targets: $(2)/15_final.gds $(SPARES_BANK)/6_final.gds
 	  TARGETS_TOP_NETLIST=$(2)/15_final.v TARGETS_TOP_DEF=$(2)/15_final.def \
 	  TARGETS_TOP_SUMMARY=$(2)/reports/summary.rpt TARGETS_TOP_IR=$(5) \
 	  TARGETS_BANK_SPARES_DEF=$(SPARES_BANK)/6_final.def TARGETS_TOP_SPARES_DEF=$(2)/15_final.def \
+	  TARGETS_BANK_SRAM=$(SPARES_BANK)/reports/6_final_sram.rpt TARGETS_TOP_SRAM=$(2)/reports/15_final_sram.rpt \
+	  TARGETS_BANK_ROUTE=$(BANK_OUT)/reports/5_1_grt_route.rpt TARGETS_TOP_ROUTE=$(TOP_BUILD)/reports/10_grt_route.rpt \
 	  $(6)TARGETS_OUT=$(3)/targets
 endef
-$(eval $(call spared_top_checks,spares,$(SPARES_TOP),$(SPARES_BUILD),$(ECO_ID),build/signoff/ddu_top_spares/report.json,))
+$(eval $(call spared_top_checks,spares,$(SPARES_TOP),$(SPARES_BUILD),$(REV4_ID),build/signoff/ddu_top_spares/report.json,))
 
 spares-checks: spares-bank-route-checks spares-flat-timing spares-scan-sim-bank spares-scan-sim-top spares-bist-sim-top \
   spares-targets
-
-# revision 3's targets find the spares that it took as those no longer on their tie nets, and the rest must still
-# be tied
-$(eval $(call spared_top_checks,rev3,$(REV3_TOP),$(REV3_BUILD),$$(REV3_ID),build/signoff/ddu_top_rev3/report.json,\
-  TARGETS_TOP_SPARES_USED=find ))
-.PHONY: rev3-checks
-rev3-checks: rev3-paths rev3-flat-timing rev3-scan-sim-top rev3-bist-sim-top rev3-fourstate rev3-targets
 
 # the spared bank's insertion delays, as the bank's flow reports them
 $(SPARES_BANK)/reports/insertion.rpt: $(SPARES_BANK_VIEW_FILES) flow/scripts/insertion.py
@@ -289,7 +194,6 @@ $(SPARES_BANK)/reports/insertion.rpt: $(SPARES_BANK_VIEW_FILES) flow/scripts/ins
 # the views of both spared levels and of revision 3, by release 1.1's hand-off rules: the rules are made again with
 # each hand-off folder and final layouts, and the variables are set back after
 SPARES_HANDOFF := $(HANDOFF)/spares
-REV3_HANDOFF := $(HANDOFF)/rev3
 # the hand-off rules of some levels, the top's timing views among them, for the folder and layouts set at the call
 spares_handoff_rules = \
   $(foreach level,$(1),$(eval $(call handoff_copies,$(level)))) \
@@ -316,14 +220,6 @@ HANDOFF_VIEW_REPORT_ddu_top := $(SPARES_HANDOFF)/view_check.rpt
 HANDOFF_VIEW_REPORT_ddu_bank := $(SPARES_HANDOFF)/view_check_bank.rpt
 $(call spares_handoff_rules,$(HANDOFF_LEVELS))
 
-HANDOFF := $(REV3_HANDOFF)
-HANDOFF_WORK := $(REV3_HANDOFF)/work
-TOP_BUILD := $(REV3_TOP)
-HANDOFF_DONE_ddu_top := $(REV3_TOP)/15_final.gds
-HANDOFF_FINAL_ddu_top := $(REV3_TOP)/15_final
-HANDOFF_VIEW_REPORT_ddu_top := $(REV3_HANDOFF)/view_check.rpt
-$(call spares_handoff_rules,ddu_top)
-
 $(foreach name,$(spares_saved),$(eval $(name) := $(spares_saved_$(name))))
 
 # the spared bank's abstract and timing views, as its flow wrote them
@@ -332,7 +228,7 @@ $(SPARES_HANDOFF)/ddu_bank/ddu_bank.lef $(foreach corner,$(HANDOFF_VIEW_CORNERS)
 	@mkdir -p $(@D)
 	cp $(if $(filter %insertion.rpt,$@),$(SPARES_BANK)/reports/insertion.rpt,$(SPARES_BANK_VIEWS)/$(notdir $@)) $@
 
-$(SPARES_HANDOFF)/work/ddu_top/views.sdc $(REV3_HANDOFF)/work/ddu_top/views.sdc: $(TOP_SDC)
+$(SPARES_HANDOFF)/work/ddu_top/views.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
@@ -350,8 +246,7 @@ $(1)/ddu_top/ddu_top_insertion.rpt: $(foreach corner,$(HANDOFF_VIEW_CORNERS),$(1
 	$(HANDOFF_PYTHON) flow/scripts/insertion.py --design ddu_top \
 	  $(foreach corner,$(HANDOFF_VIEW_CORNERS),--corner $(corner) $(1)/work/ddu_top/reports/views_$(corner)_clock.rpt) > $$@
 endef
-$(eval $(call spares_top_abstract,$(SPARES_HANDOFF),$(ECO_HANDOFF)))
-$(eval $(call spares_top_abstract,$(REV3_HANDOFF),$(SPARES_HANDOFF)))
+$(eval $(call spares_top_abstract,$(SPARES_HANDOFF),$(HANDOFF)))
 
 # the bank's abstract is release 1.1's, and release 1.1's timing view still describes the spared bank's ports
 # within the view check's tolerance
@@ -385,13 +280,12 @@ $(1)/scan_chains.txt: $(2).gds $(SPARES_BANK)/6_final.gds $(3) flow/scripts/scan
 	cmp $$@.new $(3) || { echo "handoff: the chains in $(1) differ from $(3)"; exit 1; }
 	mv $$@.new $$@
 endef
-$(eval $(call spares_top_chains,$(SPARES_HANDOFF),$(SPARES_TOP)/15_final,$(ECO_HANDOFF)/scan_chains.txt))
-$(eval $(call spares_top_chains,$(REV3_HANDOFF),$(REV3_TOP)/15_final,$(SPARES_HANDOFF)/scan_chains.txt))
+$(eval $(call spares_top_chains,$(SPARES_HANDOFF),$(SPARES_TOP)/15_final,$(HANDOFF)/scan_chains.txt))
 
 spares_views = $(addprefix $(1)/$(2)/$(2),.gds .lef .v .spef $(foreach corner,$(HANDOFF_VIEW_CORNERS),_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _insertion.rpt)
 
-.PHONY: spares-handoff rev3-handoff
+.PHONY: spares-handoff
 spares-handoff: $(call spares_views,$(SPARES_HANDOFF),ddu_bank) $(call spares_views,$(SPARES_HANDOFF),ddu_top) \
   $(SPARES_HANDOFF)/scan_chains.txt $(SPARES_HANDOFF)/ddu_bank/ddu_bank_scan_chains.txt \
   $(foreach level,ddu_top ddu_bank,$(SPARES_HANDOFF)/work/$(level)/view_check.ok $(SPARES_HANDOFF)/work/$(level)/lef_check.ok) \
@@ -402,24 +296,6 @@ spares-handoff: $(call spares_views,$(SPARES_HANDOFF),ddu_bank) $(call spares_vi
 	@echo "spares-handoff: the spared levels' views in $(SPARES_HANDOFF), the bank's abstract and release 1.1's view within\
 	  tolerance, the top's abstract and both levels' chains equal to the earlier ones"
 
-rev3-handoff: $(call spares_views,$(REV3_HANDOFF),ddu_top) $(REV3_HANDOFF)/scan_chains.txt \
-  $(REV3_HANDOFF)/work/ddu_top/view_check.ok $(REV3_HANDOFF)/work/ddu_top/lef_check.ok
-	@cat $(REV3_HANDOFF)/view_check.rpt
-	@echo "rev3-handoff: revision 3's views of ddu_top in $(REV3_HANDOFF), its abstract and chains equal to the spared top's"
+# make handoff writes the spared levels' views too
+handoff: spares-handoff
 
-# make handoff writes the spared levels' and revision 3's views too
-handoff: spares-handoff rev3-handoff
-
-# pictures of revision 3: the whole top with every spare cell, and the register decode with the spares that
-# revision 3 took and their nets; runs/pictures/ddu_top_rev3_spares.png and ddu_top_rev3_decode.png are copies
-define rev3_picture
-$(REV3_TOP)/reports/15_final_$(1).png: $(REV3_TOP)/15_final.def $(REV3_FLOW)/picture.tcl $(REV3_FLOW)/picture_view.tcl
-	@FLOW_LEFS="$(TOP_TECH_LEF) $(TOP_LEFS) $(SPARES_BANK_VIEWS)/$(BANK).lef" PICTURE_DEF=$(REV3_TOP)/15_final.def \
-	  PICTURE_OUT=$$@ PICTURE_AREA="$(2)" PICTURE_PIXELS=$(3) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit -threads $(NUM_THREADS) $(REV3_FLOW)/picture.tcl < /dev/null > $(REV3_TOP)/logs/picture_$(1).log 2>&1 \
-	  || { tail -20 $(REV3_TOP)/logs/picture_$(1).log; exit 1; }
-endef
-$(eval $(call rev3_picture,spares,0 0 400.788 274.32,1500))
-$(eval $(call rev3_picture,decode,180 200 215 240,900))
-.PHONY: rev3-pictures
-rev3-pictures: $(REV3_TOP)/reports/15_final_spares.png $(REV3_TOP)/reports/15_final_decode.png

@@ -4,10 +4,12 @@ TOP_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 TOP_SDC := constraints/ddu_top.sdc
 TOP_SETTINGS := $(TOP_FLOW)/settings.tcl
 
-# the banks are hardened: the top reads their abstract and timing views, never their rtl
-TOP_RTL ?= rtl/ddu_pkg.sv $(filter-out rtl/ddu_pkg.sv rtl/ddu_bank%.sv rtl/ddu_sram_256x128.sv,$(sort $(wildcard rtl/*.sv)))
-TOP_BANK_LEF ?= build/ddu_bank/views/ddu_bank.lef
-TOP_BANK_LIB ?= build/ddu_bank/views/ddu_bank_SS.lib
+# the top is laid out from revision 4's rtl, and the banks are the spared ones: the top reads their abstract and
+# timing views, never their rtl
+TOP_RTL ?= $(addprefix $(REV4_SRC)/,rtl/ddu_pkg.sv $(filter-out rtl/ddu_pkg.sv rtl/ddu_bank%.sv rtl/ddu_sram_256x128.sv,\
+  $(sort $(wildcard rtl/*.sv))))
+TOP_BANK_LEF ?= build/spares/ddu_bank/views/ddu_bank.lef
+TOP_BANK_LIB ?= build/spares/ddu_bank/views/ddu_bank_SS.lib
 
 # libraries at the slow corner; synthesis maps to the first two flavours
 TOP_SYNTH_VT ?= RVT LVT
@@ -180,10 +182,11 @@ $(TOP_BUILD)/14_eco.odb: | $(TOP_BUILD)/13_final.ok
 $(TOP_BUILD)/15_final.ok: $(TOP_BUILD)/15_final.odb
 	$(TOP_CHECK) drc $(TOP_REPORTS)/14_eco_drc.rpt $(TOP_REPORTS)/15_final_drc.rpt
 	$(TOP_CHECK) supply $(TOP_REPORTS)/14_eco_supply.rpt
+	$(TOP_CHECK) electrical $(TOP_REPORTS)/15_final_electrical.rpt
 	@touch $@
 
 # the layout streamed with the cells' and the banks' own layouts, which stay instances
-TOP_BANK_GDS ?= build/ddu_bank/6_final.gds
+TOP_BANK_GDS ?= build/spares/ddu_bank/6_final.gds
 TOP_GDS := $(foreach vt,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_BANK_GDS)
 $(TOP_BUILD)/15_final.gds: $(TOP_BUILD)/15_final.ok flow/scripts/stream.py $(TOP_BANK_GDS)
 	python3 flow/scripts/stream.py --def $(TOP_BUILD)/15_final.def --top ddu_top --tech $(TOP_PLATFORM)/KLayout/asap7.lyt \

@@ -25,17 +25,17 @@ step() {
 step "reference model" python3 model/test_ddu_model.py
 step "documents" python3 scripts/check_docs.py doc/*.rst README.rst
 step "document check on a bad input" python3 scripts/check_docs.py --expect-fail tests/cases/docs/bad.rst
-step "bench, coverage and mutants of ddu_top" make bench-top
+step "bench, coverage and mutants of ddu_top on revision 4's rtl" make bench-top
 step "bench, coverage and mutants of ddu_bank" make bench-bank
-step "revision 2: the patched bench on the patched rtl" make eco-bench
-step "revision 3: its bench on its rtl" make rev3-bench
+step "the AXI reset test on revision 3's rtl, which fails at exactly its checks" make rev4-before-mend
 step "flow of ddu_bank through placement, equivalence, early sign-off, floorplan check" make ci-bank
 step "flow of ddu_top through placement on the placed bank views, checks, early sign-off" make ci-top-placed
-step "four-state reset simulation" make fourstate
+step "four-state reset simulation of revision 4's rtl" make rev4-fourstate
 step "four-state check on a bad input" make fourstate-selftest
 step "scan shift simulation of the placed bank" make scan-sim
 step "scan shift check on crossed chains" make scan-sim-selftest
 step "target checks on bad inputs" make targets-selftest
+step "flat timing summary on bad inputs" make flat-timing-selftest
 step "memory BIST through the ports of the placed netlists" make bist-sim-top-placed
 step "memory BIST check on a bad input" make bist-sim-selftest
 step "hand-off checks on bad inputs" make handoff-selftest

@@ -1,8 +1,8 @@
 include = "signoff/ddu_top.limits.toml"
-design = "design.json"
+design = "build/rev4/src/design.json"
 
 [vars]
-bank_views = "build/ddu_bank/views"
+bank_views = "build/spares/ddu_bank/views"
 
 [files]
 synth = "build/ddu_top/synth/ddu_top.v"
@@ -35,9 +35,9 @@ output_pct = [0, 40]
 [[macro]]
 name = "ddu_bank"
 lef = "$bank_views/ddu_bank.lef"
-gds = "build/ddu_bank/6_final.gds"
+gds = "build/spares/ddu_bank/6_final.gds"
 lib = { slow = "$bank_views/ddu_bank_SS.lib", typical = "$bank_views/ddu_bank_TT.lib", fast = "$bank_views/ddu_bank_FF.lib" }
-report = "build/signoff/ddu_bank/report.json"
+report = "build/signoff/ddu_bank_spares/report.json"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,27 +1,27 @@
 include = "signoff/ddu_top.limits.toml"
-design = "build/eco/src/design.json"
+design = "build/rev4/src/design.json"
 
 [vars]
 bank_views = "build/spares/ddu_bank/views"
 
-# revision 2's top with spare cells in free sites of its routed layout, and the spared bank
+# the top laid out from revision 4's rtl, with spare cells in free sites of its routed layout, and the spared bank
 [files]
-synth = "build/eco/synth/ddu_top.v"
+synth = "build/ddu_top/synth/ddu_top.v"
 def = "build/spares/ddu_top/15_final.def"
 gds = "build/spares/ddu_top/15_final.gds"
 
 [frozen]
-start = "build/eco/ddu_top/15_final.def"
+start = "build/ddu_top/15_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
 except = ["spare_*"]
-reason = "spare cells and their tie cells go into free sites of revision 2's routed top, and their tie nets alone are routed; no cell of revision 2 moves or changes"
+reason = "spare cells and their tie cells go into free sites of the routed top, and their tie nets alone are routed; no cell of the routed top moves or changes"
 
-# the plan's 49 clusters of 16 cells; each cluster's two tie nets are routed, and the router may move up to four
+# the plan's 47 clusters of 16 cells; each cluster's two tie nets are routed, and the router may move up to four
 # existing nets aside to reach the cluster's pins
 [[goal]]
 figure = "cells_added"
-min = 784
-max = 784
+min = 752
+max = 752
 
 [[goal]]
 figure = "cells_moved"
@@ -37,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 294
+max = 282
 
 [[mode]]
 name = "func"
