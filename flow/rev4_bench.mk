@@ -21,7 +21,7 @@ $(2)/design.json: $(3)/design.json signoff/ddu_top.toml
 
 .PHONY: $(1)
 $(1): $(2)/design.json $(2)/expected.txt
-	@$(SIGNOFF) run $(2)/ddu_top.toml --only design,bench -j $(NUM_THREADS) --out $(REV4_SIGNOFF_OUT)/rev4_$(notdir $(2)) \
+	@$$(SIGNOFF) run $(2)/ddu_top.toml --only design,bench -j $(NUM_THREADS) --out $(REV4_SIGNOFF_OUT)/rev4_$(notdir $(2)) \
 	  || echo "$(1): the bench failed, and its failures are compared with the list"
 	@rm -f $(2)/run.*.log
 	@cp $(REV4_SIGNOFF_OUT)/rev4_$(notdir $(2))/bench/run.*.log $(2)/
