@@ -85,7 +85,7 @@ bist-sim-selftest:
 	$(bist_placed_netlist)
 	@$(BIST_LIBRARIES) $(BIST_SELFTEST) $(BIST_PLACED_NETLISTS)
 	@if $(BIST_RUN) netlist $(BIST_SELFTEST)/fail_bit $(BIST_SELFTEST)/cache $(BIST_SELFTEST_SOURCES) \
-	  +run=fail_bit +bist_cycles=$(BIST_CYCLES) +fault=u_bank1.u_meta +fail_bit=8 > /dev/null; then \
+	  +run=fail_bit +bist_cycles=$(BIST_CYCLES) +fault=u_bank1.u_meta +fail_bit=8 $(BIST_PLUSARGS) > /dev/null; then \
 	  echo "bist-sim-selftest: a stuck bit in u_bank1.u_meta passed as one in u_bank1.u_key3"; exit 1; fi
 	@log=$(BIST_SELFTEST)/fail_bit/sim.log; [ $$(grep -c '^error: ' $$log) -eq 2 ] \
 	  && grep -qx 'error: BIST_FAIL bit 8 (u_bank1.u_key3) is 0, expected 1' $$log \
@@ -93,7 +93,7 @@ bist-sim-selftest:
 	  && grep -qx 'BIST FAIL' $$log \
 	  || { tail -20 $$log; echo "bist-sim-selftest: the fault run failed for another reason"; exit 1; }
 	@if $(BIST_RUN) netlist $(BIST_SELFTEST)/cycles $(BIST_SELFTEST)/cache $(BIST_SELFTEST_SOURCES) \
-	  +run=cycles +bist_cycles=$$(($(BIST_CYCLES) - 1)) > /dev/null; then \
+	  +run=cycles +bist_cycles=$$(($(BIST_CYCLES) - 1)) $(BIST_PLUSARGS) > /dev/null; then \
 	  echo "bist-sim-selftest: BIST_CYCLES passed against another count"; exit 1; fi
 	@log=$(BIST_SELFTEST)/cycles/sim.log; [ $$(grep -c '^error: ' $$log) -eq 1 ] \
 	  && grep -qx "error: BIST_CYCLES $(BIST_CYCLES), expected $$(($(BIST_CYCLES) - 1))" $$log \
