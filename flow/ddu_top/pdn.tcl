@@ -10,6 +10,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $pdn_rail_width_um -pitch $pdn_rail_pitch_um -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width $pdn_rail_width_um -pitch $pdn_rail_pitch_um -offset 0 -followpins
+# the vertical straps are counted from the east edge, so that they keep their places against the macro column,
+# whose rows draw the most current between few straps: counted from the west edge, a narrower bank row moves them
+# against the column, and 1.3 um took the top's drop from 1.7% to 2.1% beside the patch queue's register file
+set die_width [expr {[[[ord::get_db_block] getDieArea] xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+foreach layer {M5 M7 M9} {
+  set strap [set pdn_[string tolower $layer]]
+  dict set strap offset [format %.3f [expr {fmod($die_width - [dict get $strap east_offset], [dict get $strap pitch])}]]
+  set pdn_[string tolower $layer] [dict remove $strap east_offset]
+}
+
 foreach layer {M5 M6 M7 M8 M9} {
   set strap [set pdn_[string tolower $layer]]
   add_pdn_stripe -grid top -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \

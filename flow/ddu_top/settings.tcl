@@ -57,13 +57,14 @@ set tap_halo_um 1.0
 # power grid: M1 and M2 rails, M5 and M6 straps in the top's own area, M7 to M9 over the whole die
 set pdn_rail_width_um 0.018
 set pdn_rail_pitch_um 0.54
-# M5 straps stand 6 um in from both die edges: with 2 um the rails east of the last strap ran 10 um from it and
-# dropped 2.7%; at half the pitch the via stacks cost the band's M4 tracks and the placement lost 50 ps
-set pdn_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 6.0}
+# the vertical straps are placed by their offset from the east edge; M5 straps stand 6 um in from it: with 2 um
+# the rails east of the last strap ran 10 um from it and dropped 2.7%; at half the pitch the via stacks cost the
+# band's M4 tracks and the placement lost 50 ps
+set pdn_m5 {width 0.12 spacing 0.072 pitch 10.8 east_offset 5.988}
 set pdn_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
-set pdn_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 4.0}
+set pdn_m7 {width 0.544 spacing 0.256 pitch 10.8 east_offset 7.988}
 set pdn_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
-set pdn_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 6.0}
+set pdn_m9 {width 1.6 spacing 1.0 pitch 21.6 east_offset 5.988}
 # over the srams, so that the narrow register file gets three straps and not one, and M6 as densely: with the
 # top's M6 alone the register file still dropped 2.3%
 set pdn_sram_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 1.5}
