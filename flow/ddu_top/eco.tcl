@@ -57,9 +57,14 @@ set ::sta_crpr_enabled 1
 # thresholds back to the regular flavour where setup slack allows
 source flow/common/thresholds.tcl
 recover_thresholds $threshold_setup_margin $threshold_floors $recovery_slew_ceiling
+
+# the detailed route lays some nets longer than global routing estimated them, a little over the slew limit
+source $::env(TOP_FLOW)/upsize.tcl
+set resized_nets [upsize_slow_drivers $layout_dont_use $reports/${stage}_upsize.rpt 3]
 detailed_placement -max_displacement $dpl_max_displacement_um
 
 eco_unroute_moved $places
+upsize_unroute $resized_nets
 global_connect
 global_route -end_incremental -congestion_iterations $grt_congestion_iterations
 lassign [split $routing_layers -] bottom_layer top_layer
