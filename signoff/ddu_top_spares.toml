@@ -16,12 +16,12 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "log
 except = ["spare_*"]
 reason = "spare cells and their tie cells go into free sites of the routed top, and their tie nets alone are routed; no cell of the routed top moves or changes"
 
-# the plan's 47 clusters of 16 cells; each cluster's two tie nets are routed, and the router may move up to four
+# the plan's 49 clusters of 16 cells; each cluster's two tie nets are routed, and the router may move up to four
 # existing nets aside to reach the cluster's pins
 [[goal]]
 figure = "cells_added"
-min = 752
-max = 752
+min = 784
+max = 784
 
 [[goal]]
 figure = "cells_moved"
@@ -37,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 282
+max = 294
 
 [[mode]]
 name = "func"
