@@ -80,16 +80,16 @@ ddu_top_rev3,wire_length_um,735624
 ddu_top_spares,bench_fields_per_kcycle,1000
 ddu_top_spares,bench_hit_latency_cycles,16
 ddu_top_spares,bench_mbist_cycles,5131
-ddu_top_spares,cell_area_um2,7440.35
-ddu_top_spares,core_area_um2,109944
-ddu_top_spares,die_area_um2,109944
-ddu_top_spares,excepted_endpoints,368
+ddu_top_spares,cell_area_um2,7410.34
+ddu_top_spares,core_area_um2,109373
+ddu_top_spares,die_area_um2,109373
+ddu_top_spares,excepted_endpoints,344
 ddu_top_spares,exceptions,11
-ddu_top_spares,hold_slack_ns,0.004149
+ddu_top_spares,hold_slack_ns,0.004024
 ddu_top_spares,max_delays_ns,0.941
 ddu_top_spares,period_ns,0.941
-ddu_top_spares,power_mw,181.886
-ddu_top_spares,setup_slack_ns,0.037205
-ddu_top_spares,synth_cells,28780
+ddu_top_spares,power_mw,181.705
+ddu_top_spares,setup_slack_ns,0.036072
+ddu_top_spares,synth_cells,28851
 ddu_top_spares,timed_endpoints,80581
-ddu_top_spares,wire_length_um,735268
+ddu_top_spares,wire_length_um,726415
