@@ -143,8 +143,8 @@ spares-top-signoff: $(SPARES_TOP)/15_final.gds | spares-bank-signoff
 spares-bank-route-checks: $(SPARES_BANK)/6_final.gds
 	$(BANK_CHECK) slack $(SPARES_BANK)/reports/6_final_summary.rpt $(BANK_ROUTE_TARGETS)
 
-# flat timing, the scan shift of every chain against release 1.1's descriptions, the memory BIST of all 22
-# macros with the fault runs, and the targets, each on the spared levels and on revision 3
+# flat timing, the scan shift of every chain against the unspared levels' descriptions, the memory BIST of all 22
+# macros with the fault runs, and the targets, each on the spared levels
 SPARES_FLAT_LEVELS = ddu_bank=$(SPARES_BANK)/reports/6_final_summary.rpt
 .PHONY: spares-scan-sim-bank spares-checks
 spares-scan-sim-bank: $(SPARES_BANK)/6_final.gds $(SCAN_BANK_DESCRIPTION)
@@ -191,8 +191,8 @@ $(SPARES_BANK)/reports/insertion.rpt: $(SPARES_BANK_VIEW_FILES) flow/scripts/ins
 	$(BANK_PYTHON) flow/scripts/insertion.py --design $(BANK) \
 	  $(foreach corner,$(BANK_VIEW_CORNERS),--corner $(corner) $(SPARES_BANK)/reports/7_views_$(corner)_clock.rpt) > $@
 
-# the views of both spared levels and of revision 3, by release 1.1's hand-off rules: the rules are made again with
-# each hand-off folder and final layouts, and the variables are set back after
+# the views of both spared levels, by the levels' own hand-off rules: the rules are made again with the spared
+# hand-off folder and final layouts, and the variables are set back after
 SPARES_HANDOFF := $(HANDOFF)/spares
 # the hand-off rules of some levels, the top's timing views among them, for the folder and layouts set at the call
 spares_handoff_rules = \
@@ -232,8 +232,7 @@ $(SPARES_HANDOFF)/work/ddu_top/views.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-# the spared top's abstract must equal revision 2's and revision 3's the spared top's, since spares and rewiring
-# keep the outline, pins and grid
+# the spared top's abstract must equal the unspared top's, since the spares keep the outline, pins and grid
 define spares_top_abstract
 $(1)/ddu_top/ddu_top.lef: $(1)/ddu_top/ddu_top_SS.lib flow/scripts/abstract.py $(2)/ddu_top/ddu_top.lef
 	$(HANDOFF_PYTHON) flow/scripts/abstract.py $(1)/work/ddu_top/ddu_top_written.lef \
@@ -262,8 +261,8 @@ $(SPARES_HANDOFF)/work/ddu_bank/release_view.ok: $(SPARES_HANDOFF)/ddu_bank/ddu_
 	  || { cat $(SPARES_HANDOFF)/view_check_release_bank.rpt 2> /dev/null; exit 1; }
 	touch $@
 
-# the chains of the spared levels must be described exactly as release 1.1's and revision 2's, and revision 3's
-# as the spared top's, since no spare flop joins a chain
+# the chains of the spared levels must be described exactly as those of the unspared levels, since no spare flop
+# joins a chain
 SPARES_SCAN_BANK = --bank-netlist $(SPARES_BANK)/6_final.v --bank-chains $(BANK_OUT)/reports/3_2_scan_stitch_chains.rpt
 $(SPARES_HANDOFF)/ddu_bank/ddu_bank_scan_chains.txt: $(SPARES_BANK)/6_final.gds $(HANDOFF)/ddu_bank/ddu_bank_scan_chains.txt \
   flow/scripts/scan_description.py
