@@ -3,7 +3,7 @@ Interface
 
 Geirrod-DDU takes string fields from the RPC parser, returns a 21-bit handle for each key and sends the handles to the DMA engine as pointer patches, in the order in which the fields arrived. A key that is new is given space in an arena in memory, its bytes are written there over AXI4, and it is inserted into one of four hash banks. This chapter gives everything that can be seen at the ports of ``ddu_top`` and in its registers. The bank partition ``ddu_bank`` is described in the specification (chapter Bank partition), since only ``ddu_top`` instantiates it.
 
-Three revisions of the block exist. Revision 1 is built by releases 1.0 and 1.1. Revision 2 is built by release 1.2, as a change to the routed layout of release 1.1, and differs from revision 1 only in two registers: ``ALLOC_PTR`` can be written while the block is idle (Loading the allocation pointer), and ``ID`` reads 0x4444_5502. Revision 3 differs from revision 2 only in the first cycles of a table clear, from its start until the banks report it, in which ``STATUS`` shows the clear and neither a write of ``ALLOC_PTR`` nor a BIST start is taken (First cycles of a clear), and in ``ID``, which reads 0x4444_5503. Ports, reset values, the other registers, the table clear, the memory BIST and the allocation rules are the same in all three. Where this chapter gives no revision, it describes all of them.
+Four revisions of the block exist. Revision 1 is built by releases 1.0 and 1.1. Revision 2 is built by release 1.2, as a change to the routed layout of release 1.1, and differs from revision 1 only in two registers: ``ALLOC_PTR`` can be written while the block is idle (Loading the allocation pointer), and ``ID`` reads 0x4444_5502. Revision 3 differs from revision 2 only in the first cycles of a table clear, from its start until the banks report it, in which ``STATUS`` shows the clear and neither a write of ``ALLOC_PTR`` nor a BIST start is taken (First cycles of a clear), and in ``ID``, which reads 0x4444_5503. Revision 4 is built by release 1.4, laid out anew from its RTL, and differs from revision 3 only in ``m_axi_awvalid`` and ``m_axi_wvalid``, which go to 0 as soon as ``rst_n`` falls (Clocks and resets), and in ``ID``, which reads 0x4444_5504. Ports, reset values, the other registers, the table clear, the memory BIST and the allocation rules are the same in all four. Where this chapter gives no revision, it describes all of them.
 
 Ports
 -----
@@ -172,7 +172,7 @@ The bank and set of a key follow from its bytes, which decides which keys compet
 Arena allocation
 ^^^^^^^^^^^^^^^^
 
-The arena is a run of 8-byte granules starting at ``ARENA_BASE``. A key of 1 to 8 bytes takes one granule and a key of 9 to 16 bytes takes two. The allocation pointer ``ALLOC_PTR`` starts at 1 after every reset and every table clear, so handle 0 is never given out. A two-granule key always starts on an even granule: where the pointer is odd, one granule is skipped. An allocation is refused when it would pass ``ARENA_LIMIT``: a key is given handle ``h`` only if ``h + granules <= ARENA_LIMIT``. A refused allocation leaves the pointer where it was, so a later one-granule key can still fit. In revision 2 software can also load the pointer while the block is idle (Loading the allocation pointer).
+The arena is a run of 8-byte granules starting at ``ARENA_BASE``. A key of 1 to 8 bytes takes one granule and a key of 9 to 16 bytes takes two. The allocation pointer ``ALLOC_PTR`` starts at 1 after every reset and every table clear, so handle 0 is never given out. A two-granule key always starts on an even granule: where the pointer is odd, one granule is skipped. An allocation is refused when it would pass ``ARENA_LIMIT``: a key is given handle ``h`` only if ``h + granules <= ARENA_LIMIT``. A refused allocation leaves the pointer where it was, so a later one-granule key can still fit. In revisions 2 to 4 software can also load the pointer while the block is idle (Loading the allocation pointer).
 
 When several banks ask in one cycle, the requests are served in bank order, bank 0 first, so the handles that they receive rise with the bank number. Which of two fields in different banks is served first therefore follows from their bank numbers and the banks' pipelines, not from their order in the field stream; the handles of new keys are not in arrival order.
 
@@ -267,7 +267,7 @@ Clocks and resets
    * - Output
      - 0 from
    * - ``m_axi_awvalid``, ``m_axi_wvalid``
-     - the fall of ``rst_n``, without a clock edge, as AXI4 requires of a master in reset
+     - revision 4: the fall of ``rst_n``, without a clock edge, as AXI4 requires of a master in reset; revisions 1 to 3: the third ``clk`` edge after ``rst_n`` falls
    * - ``fld_ready``, ``pat_valid``, ``m_axi_bready``
      - the third ``clk`` edge after ``rst_n`` falls
 
@@ -295,7 +295,7 @@ The slave follows AMBA APB with ``PREADY`` and ``PSLVERR``. An access to a regis
    * - 0x000
      - ``ID``
      - RO
-     - 0x4444_5501 (revision 1), 0x4444_5502 (revision 2), 0x4444_5503 (revision 3)
+     - 0x4444_5501 (revision 1), 0x4444_5502 (revision 2), 0x4444_5503 (revision 3), 0x4444_5504 (revision 4)
      - identification
    * - 0x004
      - ``CTRL``
@@ -306,7 +306,7 @@ The slave follows AMBA APB with ``PREADY`` and ``PSLVERR``. An access to a regis
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 ``IDLE``: no field in flight and no write outstanding. Bit 1 ``CLEARING``: a clear waits or runs; in revision 3 ``IDLE`` is also 0 and ``CLEARING`` 1 in the first cycles of a clear (First cycles of a clear). Bit 2 ``BIST_BUSY``. Bit 3 ``BIST_DONE`` (sticky until the next start). Bit 4 ``BIST_REFUSED`` (sticky, write 1 to clear). Bit 5 ``WRITE_ERROR`` (sticky until ``rst_n``). Bit 6 ``PARITY_ERROR`` (sticky, write 1 to clear)
+     - bit 0 ``IDLE``: no field in flight and no write outstanding. Bit 1 ``CLEARING``: a clear waits or runs; in revisions 3 and 4 ``IDLE`` is also 0 and ``CLEARING`` 1 in the first cycles of a clear (First cycles of a clear). Bit 2 ``BIST_BUSY``. Bit 3 ``BIST_DONE`` (sticky until the next start). Bit 4 ``BIST_REFUSED`` (sticky, write 1 to clear). Bit 5 ``WRITE_ERROR`` (sticky until ``rst_n``). Bit 6 ``PARITY_ERROR`` (sticky, write 1 to clear)
    * - 0x00C
      - ``BIST_FAIL``
      - RO
@@ -329,7 +329,7 @@ The slave follows AMBA APB with ``PREADY`` and ``PSLVERR``. An access to a regis
      - arena size in granules, bits 20:0
    * - 0x01C
      - ``ALLOC_PTR``
-     - RO (revision 1), RW (revisions 2 and 3)
+     - RO (revision 1), RW (revisions 2 to 4)
      - 1
      - next free granule, bits 20:0; written only while idle (Loading the allocation pointer)
    * - 0x020
@@ -382,15 +382,15 @@ Writes to ``ARENA_BASE_LO``, ``ARENA_BASE_HI`` and ``ARENA_LIMIT`` take effect f
 Loading the allocation pointer
 ------------------------------
 
-This section applies to revisions 2 and 3. In revision 1 ``ALLOC_PTR`` is read-only, and a write to it is ignored without an error.
+This section applies to revisions 2 to 4. In revision 1 ``ALLOC_PTR`` is read-only, and a write to it is ignored without an error.
 
-The driver keeps handles unique across a table clear: it reads ``ALLOC_PTR`` before the clear and writes it back once the clear has ended, so that consumers of earlier patches never see a handle that now names another key's bytes. It waits until ``STATUS`` shows ``CLEARING`` at 0, in one read in revision 3 and in two successive reads in revision 2 (First cycles of a clear), writes ``ALLOC_PTR`` and reads it back, and writes it again if the read-back differs. A write to ``ALLOC_PTR`` is taken only while the block is idle, which is the condition under which a BIST start is taken: ``CTRL.ENABLE`` is 0, ``STATUS.IDLE`` is 1, ``STATUS.CLEARING`` and ``STATUS.BIST_BUSY`` are 0, and no clear or BIST start is waiting. A write that is taken sets the next free granule to bits 20:0 of the written value, and bits 31:21 are ignored. A write of 0 sets it to 1, so handle 0 is never given out. ``ALLOC_PTR`` reads the new value in every later access, and the next key that needs space is given space from there, by the rules of Arena allocation. A write that is not taken changes nothing and completes without ``PSLVERR``, and no status bit records it, so the driver reads ``ALLOC_PTR`` back. A clear, whether written to ``CTRL.CLEAR`` or started after a reset, still sets the pointer to 1, and so does a BIST start, so the pointer reads 1 after every BIST run.
+The driver keeps handles unique across a table clear: it reads ``ALLOC_PTR`` before the clear and writes it back once the clear has ended, so that consumers of earlier patches never see a handle that now names another key's bytes. It waits until ``STATUS`` shows ``CLEARING`` at 0, in two successive reads in revision 2 and in one read in revisions 3 and 4 (First cycles of a clear), writes ``ALLOC_PTR`` and reads it back, and writes it again if the read-back differs. A write to ``ALLOC_PTR`` is taken only while the block is idle, which is the condition under which a BIST start is taken: ``CTRL.ENABLE`` is 0, ``STATUS.IDLE`` is 1, ``STATUS.CLEARING`` and ``STATUS.BIST_BUSY`` are 0, and no clear or BIST start is waiting. A write that is taken sets the next free granule to bits 20:0 of the written value, and bits 31:21 are ignored. A write of 0 sets it to 1, so handle 0 is never given out. ``ALLOC_PTR`` reads the new value in every later access, and the next key that needs space is given space from there, by the rules of Arena allocation. A write that is not taken changes nothing and completes without ``PSLVERR``, and no status bit records it, so the driver reads ``ALLOC_PTR`` back. A clear, whether written to ``CTRL.CLEAR`` or started after a reset, still sets the pointer to 1, and so does a BIST start, so the pointer reads 1 after every BIST run.
 
 The pointer and the room that the allocator derives from it and from ``ARENA_LIMIT`` are settled three ``clk`` cycles after the write. Because accesses are carried one at a time through the handshake between the clocks, the next access, such as the one that sets ``CTRL.ENABLE``, reaches the ``clk`` domain more than 20 ``clk`` cycles later.
 
 The block does not compare the written value with the handles already given. A pointer written below a handle that is still in use, with no clear since that handle was given, makes later keys take that handle again, and their arena writes overwrite the earlier key's bytes. Software lowers the pointer only after a clear.
 
-.. list-table:: Outcome of a write to ``ALLOC_PTR`` (revisions 2 and 3)
+.. list-table:: Outcome of a write to ``ALLOC_PTR`` (revisions 2 to 4)
    :header-rows: 1
 
    * - Case
@@ -427,18 +427,18 @@ The block does not compare the written value with the handles already given. A p
 First cycles of a clear
 -----------------------
 
-A table clear that waits for the block to become idle (``CTRL.CLEAR`` written while fields are in flight or writes outstanding, or during the clear after a reset) starts in the ``clk`` cycle C after the block has become idle, which no access can foresee. The banks report it as busy from C+3. In revisions 1 and 2 the idle condition of a BIST start and of a pointer write sees the clear in C, by its start, and from C+3, by the banks' report, but not in C+1 and C+2, and ``STATUS`` sees it only from C+3. Revision 3 counts C to C+2 as part of the clear.
+A table clear that waits for the block to become idle (``CTRL.CLEAR`` written while fields are in flight or writes outstanding, or during the clear after a reset) starts in the ``clk`` cycle C after the block has become idle, which no access can foresee. The banks report it as busy from C+3. In revisions 1 and 2 the idle condition of a BIST start and of a pointer write sees the clear in C, by its start, and from C+3, by the banks' report, but not in C+1 and C+2, and ``STATUS`` sees it only from C+3. Revisions 3 and 4 count C to C+2 as part of the clear.
 
 A clear written while the block is idle starts in the fifth ``clk`` cycle after its access, and the banks report it three cycles later. Accesses reach the ``clk`` domain more than 20 cycles apart, so no access meets the first cycles of such a clear, and the next one is refused or ignored as in any running clear.
 
-The driver therefore needs one read of ``STATUS`` with ``CLEARING`` at 0 in revision 3 to know that a clear has ended. In revisions 1 and 2 it needs two successive reads: the banks' clear takes about 260 cycles, so of two reads that come more than 20 cycles apart at most one falls in C to C+2.
+The driver therefore needs one read of ``STATUS`` with ``CLEARING`` at 0 in revisions 3 and 4 to know that a clear has ended. In revisions 1 and 2 it needs two successive reads: the banks' clear takes about 260 cycles, so of two reads that come more than 20 cycles apart at most one falls in C to C+2.
 
 .. list-table:: Outcome of an access in the first cycles of a clear that waited
    :header-rows: 1
 
    * - Case
      - Revisions 1 and 2
-     - Revision 3
+     - Revisions 3 and 4
    * - ``STATUS`` read in C, C+1 or C+2
      - ``IDLE`` 1, ``CLEARING`` 0
      - ``IDLE`` 0, ``CLEARING`` 1
@@ -515,7 +515,7 @@ Simultaneous requests
      - the APB access completes with ``PSLVERR``, or without it where its cycle in the ``clk`` domain came before the reset reached that domain; a write may or may not have reached its register before the reset, which clears it anyway
    * - ``presetn`` during a transfer between the clocks
      - the access is abandoned; a write has been applied whole or not at all
-   * - a write to ``ALLOC_PTR`` (revisions 2 and 3) and a clear, a BIST start, ``CTRL.ENABLE`` or a reset
+   * - a write to ``ALLOC_PTR`` (revisions 2 to 4) and a clear, a BIST start, ``CTRL.ENABLE`` or a reset
      - given in Loading the allocation pointer
    * - an access or a reset in the first cycles of a clear that waited
      - given in First cycles of a clear
