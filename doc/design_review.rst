@@ -294,7 +294,7 @@ Revision 3's change (Interface, First cycles of a clear), its metal-only change 
    * - 37
      - Revision 3 takes every NAND2 and AND2 and three of the four NOR2 of clusters 0 and 2, the two nearest the register decode, where revisions 2 and 3 both changed the logic. The nearest free AND2 is then 37.6 µm away along the axes, and the spare distance over the clusters that are still complete is 39.4 µm. The spare flip-flops also add 98 registers without a clock at the top and 32 in each bank to sign-off's count.
      - moderate
-     - open. The next change at the decode takes its gates from clusters 1, 3 and 5 or builds an AND from an AO22 with a tied pair. A later release should give the decode a cluster of its own or more NAND2 and NOR2 a cluster. The unclocked registers of sign-off's clock check are the spare flip-flops alone (98 and 32)
+     - open for release 1.3. Release 1.4 lays the top out anew with every spare tied, so the clusters at the decode are whole again, but a change there still finds one AND2 and two NAND2 a cluster. The unclocked registers of sign-off's clock check are the spare flip-flops alone (98 at the top of release 1.4 and 32 in each bank)
      - ``make rev3-targets`` prints the spares in use and the distance over the complete clusters (rev3-edit-1)
    * - 38
      - Since revision 1, with ``CTRL.ENABLE`` left at 1, a field is accepted in the cycle after a clear starts: ``accept_enable`` sees ``clear_pending`` low and ``start_hold_q`` still 0 in C, and ``fld_ready`` is registered. The banks take the field after their clear, so its handle is right, but the Interface said that ``fld_ready`` stays 0 throughout the clear.
@@ -321,3 +321,58 @@ Revision 3's change (Interface, First cycles of a clear), its metal-only change 
      - minor
      - open: the check is release 1.1's bench, which this release does not edit. Sampling after the drive settles would mend it
      - none; seen in a run of the team's simulator on a copy
+
+Review of revision 4 and release 1.4's top
+-------------------------------------------
+
+Revision 4's change (Interface, Clocks and resets), the project's own checks of the laid-out block and the new layout of the top (Specification, Revision 4) were reviewed against the requirements, AMBA AXI4 and the plan alone. The reset was driven at one phase of a held write on the RTL, the checks were given bad inputs, and the new layout was read from its reports, DEF files and sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 43
+     - ``m_axi_awvalid`` and ``m_axi_wvalid`` came straight from the engine's flops, which the synchronized reset clears at the third ``clk`` edge after ``rst_n`` falls. With a write offered and held by the fabric, both were 1 at the fall and at the next two edges while ARESETn was low, against AMBA AXI4 A3.1.2. The fabric is reset by the same ``rst_n``, so no write was lost or doubled.
+     - serious
+     - revision 4 gates both with the ``clk`` synchronizer's immediate output. No other output of the block has its value during reset fixed by its protocol: ``apb_pready`` and ``apb_pslverr`` were already gated by the ``pclk`` synchronizer, AXI4 leaves ``BREADY`` free, and the field and patch streams are the block's own
+     - the ``resets`` run of revision 4's bench, and ``make rev4-before-mend`` on revision 3's RTL (rev4-bench-1)
+   * - 44
+     - The flat timing summary compared no slack with 0, so a session at -85 ps of setup and -30 ps of hold passed, and every flat timing step of ``make signoff`` passed whatever the slack.
+     - serious
+     - the summary fails on a negative setup or hold slack of any session and on a negative slack into, out of or inside the banks
+     - ``make flat-timing-selftest`` (a case with negative session slack and one with a single negative boundary slack), in CI
+   * - 45
+     - The target rules of revision 2, the spared levels and revision 3 gave ``make targets`` no SRAM or global-route report, so it took the newest ones under release 1.1's build folders, and the 40 ps SRAM target and the overflow items of those layouts were claimed from release 1.1's reports.
+     - serious
+     - every report is passed by its make variable, a missing one fails as not measured, and the script looks for nothing. A spared level is judged by its start layout's global route, which the insertion leaves as it was, and the insertion's own route of the tie nets must end without overflow
+     - ``make targets-selftest`` (a report left out), in CI, and the spared levels' targets (make-signoff-9)
+   * - 46
+     - The floorplan snapped the channel to the 0.432 µm step and then rounded each bank's place up, which gave channels of 12.042 µm against the requirements' 12 µm, and nothing judged it.
+     - moderate
+     - each bank stands at the last step within 12 µm (11.610 µm), the floorplan script stops on a wider channel, and ``make targets`` measures the channels from the banks' places in the final DEF
+     - ``channel_top`` of ``make targets``, and its self-test cases at 12.042 and 11.610 µm
+   * - 47
+     - The floorplan's grouping let only nets of up to 16 cells carry a region's vote, so 75 gates whose nets were all larger stood in no region, and the placer pushed such a gate out of the fenced regions around it. In the first layout of revision 4 the enable of the patch output registers went 200 µm west of its driver and its loads, and ``pat_ready`` missed setup by 131 ps after placement and by 100 ps at global route.
+     - serious
+     - such a gate joins the region that holds most of its nets' cells
+     - the top's placement and global route reports (top-route-12)
+   * - 48
+     - The spare plan moved its centres after it had chosen them, and on the new top left the port cells at the foot of the channel between banks 1 and 2 30.1 µm from their cluster, so the spare distance came to 30.7 µm against 28.
+     - moderate
+     - the plan adds a cluster at the farthest cell until every cell lies within 24 µm of a centre, within the 2% share
+     - ``spare_distance`` of ``make targets`` (top-route-12)
+   * - 49
+     - With the narrower die the top's M5 straps, laid at a fixed pitch from the die's edge, moved against the east column, and the rows beside the patch queue's register file were fed from one end, 9.5 µm away. Sign-off's static drop reached 2.105% in the rows beside the patch queue's register file, against the top's 2%.
+     - serious
+     - the top's vertical straps are counted from the east edge, so that they stand at release 1.1's places against the macro column. Aligning the M5 straps to the register file instead moved the worst drop to its other side (2.041%)
+     - sign-off's IR check of the spared top (top-route-12)
+   * - 50
+     - The flow checked slew at global route alone. After the detailed route of the first layout of revision 4, an INVx1 of the slot FIFO drove 40 µm of wire round the macros at 0.47 ns against the 0.32 ns limit, which only sign-off found. repair_design in the eco on the extracted wires, at the placement's 20% margins, buffered some 3,000 cells and cost 100 ps of setup.
+     - moderate
+     - the top's eco takes the driver of each net over the limit up to the next larger drive of its function and flavour and routes its nets again, and the final stages of the top and the spared top fail on any slew, load or fanout violation. repair_design at no margin on the extracted wires also buffered some 4,500 cells, so it is not used
+     - the flow's check of ``15_final_electrical.rpt`` at both; the eco's upsizing report (top-route-12)

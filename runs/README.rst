@@ -963,3 +963,36 @@ Each row is one run of the flow or of the sign-off checks that decided something
      - n/a
      - 18 of 18 steps, 639 s beside make-signoff-8
      - `make-signoff-8 <make-signoff-8.rst>`__
+   * - rev4-bench-1
+     - c391d98
+     - ``ddu_top``, revision 4
+     - bench, coverage and mutants on revision 4's RTL; its AXI reset test on revision 3's RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lines 99.8%, branches 99.4%, mutants 96.7%; six failures before the mend, exactly those listed
+     - `rev4-bench-1 <rev4-bench-1.rst>`__
+   * - top-route-12
+     - 8bec329
+     - ``ddu_top``, revision 4, spared
+     - the top laid out from revision 4's RTL, seven layouts; spares, sign-off
+     - +36.1 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - 59
+     - 0 (sign-off DRC)
+     - 41,886 cells, 784 of them spares, 7,410.3 um2, die 399.5 x 273.8
+     - `top-route-12 <top-route-12.rst>`__
+   * - handoff-6
+     - 8bec329
+     - both levels, spared
+     - ``make handoff`` on top-route-12 and spares-bank-1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - view check within 2.0 ps; least 26.3 ps setup (scan), 15.1 ps hold (AXI)
+     - `handoff-6 <handoff-6.rst>`__
