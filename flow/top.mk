@@ -138,6 +138,10 @@ $(eval $(call top_scene_stage,10_grt,global_route,$(TOP_BUILD)/9_cts.odb flow/co
 $(eval $(call top_scene_stage,11_route,detail_route,$(TOP_BUILD)/10_grt.odb,10_grt,1))
 $(eval $(call top_scene_stage,12_fill,fill,$(TOP_BUILD)/11_route.odb flow/common/supply_report.tcl,11_route,1))
 $(eval $(call top_scene_stage,13_final,final,$(TOP_BUILD)/12_fill.odb,12_fill,1))
+# the extraction that the eco reads is written with the final stage's database
+$(TOP_BUILD)/13_final.spef: $(TOP_BUILD)/13_final.odb
+	@test -f $@
+
 $(eval $(call top_scene_stage,14_eco,eco,$(TOP_BUILD)/13_final.odb $(TOP_BUILD)/13_final.spef flow/common/supply_report.tcl flow/common/eco_reroute.tcl flow/common/thresholds.tcl flow/common/downsize.tcl $(TOP_FLOW)/port_hold.tcl $(TOP_FLOW)/upsize.tcl,13_final,1,\
   ECO_SPEF=$(TOP_BUILD)/13_final.spef))
 $(eval $(call top_scene_stage,15_final,final,$(TOP_BUILD)/14_eco.odb,14_eco,1))
