@@ -996,3 +996,25 @@ Each row is one run of the flow or of the sign-off checks that decided something
      - n/a
      - view check within 2.0 ps; least 26.3 ps setup (scan), 15.1 ps hold (AXI)
      - `handoff-6 <handoff-6.rst>`__
+   * - make-signoff-9
+     - 5d0db4e
+     - both levels, spared
+     - ``make signoff`` and ``make handoff`` on a clean clone, empty ``HOME``: release 1.1's bank, the spared bank, the top from revision 4's RTL and the spared top
+     - +36.1 (spared top, sign-off)
+     - 0
+     - +4.0 (spared top, sign-off)
+     - 59 (the top's last global route)
+     - 0 (sign-off DRC)
+     - 9 of 9 steps, 79 minutes; three layouts SIGNOFF PASS
+     - `make-signoff-9 <make-signoff-9.rst>`__
+   * - ci-time-8
+     - 5d0db4e
+     - CI
+     - ``.ci/run`` on a clean clone, empty ``HOME``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18 of 18 steps, 828 s beside make-signoff-9
+     - `make-signoff-9 <make-signoff-9.rst>`__
