@@ -2,31 +2,12 @@
 # rounds until none is over; repair_design on the extracted wires buffered some 4,000 cells and lost 100 ps of setup
 source flow/common/downsize.tcl
 
+# the next larger member of each family is the one whose next smaller member it is
 proc upsize_larger_masters {dont_use} {
-  set by_family {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      set name [$master getName]
-      set family [downsize_family $name]
-      if {$family eq ""} continue
-      set barred 0
-      foreach pattern $dont_use {
-        if {[string match $pattern $name]} { set barred 1 }
-      }
-      if {$barred} continue
-      dict lappend by_family $family [list [expr {[$master getWidth] * [$master getHeight]}] $master]
-    }
-  }
+  set db [ord::get_db]
   set larger {}
-  dict for {family members} $by_family {
-    set members [lsort -integer -index 0 $members]
-    for {set i 0} {$i < [llength $members] - 1} {incr i} {
-      set here [lindex $members $i]
-      set above [lindex $members [expr {$i + 1}]]
-      if {[lindex $above 0] > [lindex $here 0]} {
-        dict set larger [[lindex $here 1] getName] [lindex $above 1]
-      }
-    }
+  dict for {name smaller} [downsize_smaller_masters $dont_use {}] {
+    dict set larger [$smaller getName] [$db findMaster $name]
   }
   return $larger
 }
