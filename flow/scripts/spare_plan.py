@@ -104,6 +104,13 @@ def nearest_centre(points, centres):
     return index
 
 
+# the centres refined and moved onto cells, each cell's nearest centre and its distance to it
+def settle(points, centres):
+    centres = onto_cells(points, refine(points, centres, 40), 8)
+    nearest = nearest_centre(points, centres)
+    return centres, nearest, numpy.sqrt(((points - centres[nearest]) ** 2).sum(axis=1))
+
+
 def main():
     parser = argparse.ArgumentParser(description="cluster centres of a level's spare cells")
     parser.add_argument("--def", dest="def_path", required=True)
@@ -121,11 +128,7 @@ def main():
     points = logic_points(design, lef_sizes(args.lef), plan["prefix"])
 
     per_cluster = sum(kind["count"] for kind in plan["kinds"]) + 2
-    centres = first_centres(points, square, square / math.sqrt(2))
-    centres = refine(points, centres, 40)
-    centres = onto_cells(points, centres, 8)
-    nearest = nearest_centre(points, centres)
-    reach = numpy.sqrt(((points - centres[nearest]) ** 2).sum(axis=1))
+    centres, nearest, reach = settle(points, first_centres(points, square, square / math.sqrt(2)))
 
     # sparse logic, such as the port cells at the foot of a channel, can leave a cell farther from its centre than
     # the plan allows once the centres have moved: a cluster goes to the farthest cell until none is
@@ -133,11 +136,7 @@ def main():
         if per_cluster * (len(centres) + 1) > level["share_pct"] / 100.0 * len(points):
             sys.exit(f"spare_plan: {len(centres)} clusters leave a cell {reach.max():.2f} um from its centre, and one "
                      f"more would pass {level['share_pct']}% of the logic cells")
-        centres = numpy.vstack([centres, points[reach.argmax()]])
-        centres = refine(points, centres, 40)
-        centres = onto_cells(points, centres, 8)
-        nearest = nearest_centre(points, centres)
-        reach = numpy.sqrt(((points - centres[nearest]) ** 2).sum(axis=1))
+        centres, nearest, reach = settle(points, numpy.vstack([centres, points[reach.argmax()]]))
 
     with open(args.tcl, "w") as out:
         out.write(f"set spare_prefix {plan['prefix']}\n")
