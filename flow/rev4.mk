@@ -32,3 +32,24 @@ rev4-fourstate: $(REV4_SRC)/design.json
 	  && grep -qx 'FOURSTATE PASS' $(REV4_BUILD)/fourstate/fourstate.log \
 	  || { tail -20 $(REV4_BUILD)/fourstate/fourstate.log; exit 1; }
 	@tail -3 $(REV4_BUILD)/fourstate/fourstate.log
+
+# timing figures of the Interface and Specification, measured on revision 4's rtl: every listed figure must be
+# printed, and the run must end
+REV4_FIGURES := $(REV4_BUILD)/figures
+REV4_FIGURES_RUN := tools/figures_sim.sh
+REV4_FIGURE_NAMES ?= reset_clear_cycles clear_start_after_access clear_cycles miss_latency_cycles hit_latency_cycles \
+  insert_pending_cycles pat_valid_rise_edge spread_quarter_new_fields_per_kcycle bank0_hits_fields_per_kcycle \
+  bank0_quarter_new_fields_per_kcycle bank0_all_new_fields_per_kcycle bank2_quarter_new_fields_per_kcycle \
+  bank2_all_new_fields_per_kcycle ready_low_after_error
+
+.PHONY: rev4-figures
+rev4-figures: $(REV4_SRC)/design.json tests/figures/figures_tb.sv
+	@mkdir -p $(REV4_FIGURES)
+	@{ echo '-f $(REV4_SRC)/design.f'; echo tests/figures/figures_tb.sv; } > $(REV4_FIGURES)/files.f
+	@$(REV4_FIGURES_RUN) $(REV4_FIGURES)/files.f $(REV4_FIGURES)/figures.log \
+	  && grep -qx 'FIGURES DONE' $(REV4_FIGURES)/figures.log \
+	  || { grep -v 'warning:' $(REV4_FIGURES)/figures.log | tail -20; echo "rev4-figures: the run failed"; exit 1; }
+	@for name in $(REV4_FIGURE_NAMES); do \
+	  grep -q "^FIGURE $$name [0-9]*$$" $(REV4_FIGURES)/figures.log \
+	  || { echo "rev4-figures: no figure $$name in $(REV4_FIGURES)/figures.log"; exit 1; }; done
+	@grep -E '^(FIGURE|[a-z0-9_]+: |error: )' $(REV4_FIGURES)/figures.log
