@@ -140,7 +140,7 @@ Clocks and resets
 
 The port budgets count from the register nearest the mean arrival of ``clk``, so the block's side of each interface is later than the ``clk`` pin by that insertion delay, and the chip times the parser, the DMA engine and the memory fabric against the clock at the pin delayed by it. With sign-off's ``BUFx2_ASAP7_75t_R`` at the pin the flow's extraction gives a mean of 470.3 ps at SS and 269.1 ps at FF, and every one of the 1,708 clocked port registers lies within 23.4 ps of that mean at SS and within 17.7 ps at FF (run top-route-12). Sign-off measured the port registers within 19.3 ps of their mean of 481 ps at SS (run top-route-12). A chip clock that reaches the pin off the mean moves every interface's setup and hold margin by that error (Hand-off views).
 
-``rst_n`` is also the reset of the block's peers on ``clk``, which are the parser's field stream, the DMA engine's patch stream and the AXI port (its ARESETn), and the chip must reset them together (Interface, Clocks and resets). In revision 4 ``rst_n`` also reaches ``m_axi_awvalid`` and ``m_axi_wvalid`` through the asynchronous-clear stages of the ``clk`` reset synchronizer, without a clock edge, on a path that the constraints bound by one ``clk`` period from ``rst_n`` and that a chip should treat as the reset's own, not as a clocked path. ``presetn`` belongs to the APB peer. Each reset may be asserted asynchronously, alone or with the other, and must be held low for at least 50 ns, which covers 53 cycles of ``clk`` and 5 of ``pclk``. Its release takes four more edges of its own clock through the synchronizer. After ``rst_n`` the block clears its tables for about 260 cycles before it takes fields, and software then sets ``CTRL.ENABLE``.
+``rst_n`` is also the reset of the block's peers on ``clk``, which are the parser's field stream, the DMA engine's patch stream and the AXI port (its ARESETn), and the chip must reset them together (Interface, Clocks and resets). In revision 4 ``rst_n`` also reaches ``m_axi_awvalid`` and ``m_axi_wvalid`` through the asynchronous-clear stages of the ``clk`` reset synchronizer, without a clock edge, on a path that the constraints bound by one ``clk`` period from ``rst_n`` and that a chip should treat as the reset's own, not as a clocked path. ``presetn`` belongs to the APB peer. Each reset may be asserted asynchronously, alone or with the other, and must be held low for at least 50 ns, which covers 53 cycles of ``clk`` and 5 of ``pclk``. Its release takes four more edges of its own clock through the synchronizer. After ``rst_n`` the block clears its tables (Interface, First cycles of a clear) before it takes fields, and software then sets ``CTRL.ENABLE``.
 
 Memory BIST over APB
 --------------------

@@ -113,7 +113,7 @@ A field is accepted at a rising edge of ``clk`` at which ``fld_valid`` and ``fld
 
 Key bytes at and above the length are ignored: two fields whose first *length* bytes and lengths are equal carry the same key. A length of 0 or above 16 is a protocol error. Such a field is counted in ``BAD_LENGTH`` and answered in its place in the patch stream by a null patch (handle 0). It is looked up nowhere and changes no table.
 
-``fld_ready`` is 0 while ``rst_n`` is low, during the table clear that follows every reset, every ``CTRL.CLEAR`` and every BIST run, while ``CTRL.ENABLE`` is 0, and while a fatal write error is recorded. It is also 0 for back-pressure, when 256 fields are in flight (accepted and not yet sent as patches) or when the input register cannot move on. If ``CTRL.ENABLE`` is left at 1 across a ``CTRL.CLEAR``, one field can still be accepted in the cycle after the clear starts. The banks take it after their clear, so its handle is right, but the driver clears ``ENABLE`` before a clear, as the register table asks.
+``fld_ready`` is 0 in reset (Clocks and resets), during the table clear that follows every reset, every ``CTRL.CLEAR`` and every BIST run, while ``CTRL.ENABLE`` is 0, and while a fatal write error is recorded. It is also 0 for back-pressure, when 256 fields are in flight (accepted and not yet sent as patches) or when the input register cannot move on. If ``CTRL.ENABLE`` is left at 1 across a ``CTRL.CLEAR``, one field can still be accepted in the cycle after the clear starts. The banks take it after their clear, so its handle is right, but the driver clears ``ENABLE`` before a clear, as the register table asks.
 
 Patch stream
 ------------
@@ -162,12 +162,12 @@ Outcome of each field:
      - a new handle
      - the key replaces the set's round-robin victim. Without contention a field with the victim's key that follows the new key's field by up to nine cycles reads the set before the new key is written, so it still receives the victim's old handle and ``HITS`` counts it. That handle's bytes stay in the arena, so the patch is correct. From ten cycles on such a field is inserted again with a new handle
 
-The same key twice, in any two fields at any distance, gives one insert and one handle. Two different keys of one set in consecutive fields are inserted into two different ways. Fields to different banks are processed side by side, but their patches still leave in arrival order. Each bank takes one lookup a cycle, so a run of fields that all hit in one bank is still accepted at one field a cycle, apart from the occasional cycle that a write to that bank's SRAMs takes.
+The same key twice, in any two fields at any distance, gives one insert and one handle. Two different keys of one set in consecutive fields are inserted into two different ways. Fields to different banks are processed side by side, but their patches still leave in arrival order. Each bank takes one lookup a cycle, so a run of fields that all hit in one bank is still accepted at one field a cycle, apart from the occasional cycle that a write to that bank's SRAMs takes. An insert costs its bank more than a lookup. A run of fields that all fall in one bank is accepted at about 0.72 fields a cycle when a quarter of them carry new keys, and at about 0.43 to 0.45 when every key is new, while fields that the hash spreads evenly over the banks are still accepted at one a cycle with a quarter of them new (run interface-figures-1).
 
 Bank and set of a key
 ^^^^^^^^^^^^^^^^^^^^^
 
-The bank and set of a key follow from its bytes, which decides which keys compete for the four ways of a set. The key is masked to its length (bytes at and above the length read as 0) and XOR-folded to 32 bits, ``fold = k[31:0] ^ k[63:32] ^ k[95:64] ^ k[127:96]``, and the length is XORed into bits 7:0 of the fold. The hash is the low 32 bits of ``fold * 0x9E3779B1``. Hash bits 31:30 give the bank and bits 29:22 the set. Each bank holds 256 sets of four ways. A new key takes the first free way of its set. In a full set it replaces the way that the round-robin pointer of its bank names. That pointer is 0 after every reset and table clear and advances by one, modulo four, when an insert into any set of the bank is granted space, which without contention happens at the end of the 14th cycle after that insert's field is accepted. A new key chooses its victim in the 9th cycle after its own field, so an earlier insert has moved the pointer for it when its field follows that insert's field by six cycles or more, and has not when it follows by one to five. Where a way has an insert pending, the new key takes the next way after the pointer that has none. A set that has been offered no more than four different new keys since the last clear, counting keys whose insert was refused for lack of arena space, displaces none of them, and without contention the victim in a full set is exactly the way that the pointer names. Ways are filled from way 0 upwards.
+The bank and set of a key follow from its bytes, which decides which keys compete for the four ways of a set. The key is masked to its length (bytes at and above the length read as 0) and XOR-folded to 32 bits, ``fold = k[31:0] ^ k[63:32] ^ k[95:64] ^ k[127:96]``, and the length is XORed into bits 7:0 of the fold. The hash is the low 32 bits of ``fold * 0x9E3779B1``. Hash bits 31:30 give the bank and bits 29:22 the set. Each bank holds 256 sets of four ways. A new key takes the first free way of its set. In a full set it replaces the way that the round-robin pointer of its bank names. That pointer is 0 after every reset and table clear and advances by one, modulo four, when an insert into any set of the bank is granted space, which without contention happens at the end of the 14th cycle after that insert's field is accepted. A new key chooses its victim in the 9th cycle after its own field, so an earlier insert has moved the pointer for it when its field follows that insert's field by six cycles or more, and has not when it follows by one to five. Where a way has an insert pending, the new key takes the next way after the pointer that has none. An insert is pending from its lookup until its key has been written into the bank or refused, up to 15 cycles after its field is accepted without contention. A set that has been offered no more than four different new keys since the last clear, counting keys whose insert was refused for lack of arena space, displaces none of them, and without contention the victim in a full set is exactly the way that the pointer names. Ways are filled from way 0 upwards.
 
 Arena allocation
 ^^^^^^^^^^^^^^^^
@@ -252,7 +252,7 @@ Each new key gives one write of one 16-byte beat. Because ``ARENA_BASE`` is 4 KB
 
 The address and data of a write are offered together, and each stays valid until it is taken, so either may be accepted first. At most 16 writes are outstanding (accepted address and no response yet). ``m_axi_bready`` is 1 whenever the block is out of reset. Writes of one bank leave in the order in which its keys were granted space. Writes of different banks may leave in any order, and neither follows field order.
 
-A response other than OKAY or EXOKAY is fatal. The block then sets ``STATUS.WRITE_ERROR`` and records the handle of the failed write in ``ERROR_HANDLE``. The patch of the field that inserted that key, and every patch after it, is held back, so no patch carries that handle. ``fld_ready`` goes to 0. Writes that were already granted still go out. Only ``rst_n`` clears the state.
+A response other than OKAY or EXOKAY is fatal. The block then sets ``STATUS.WRITE_ERROR`` and records the handle of the failed write in ``ERROR_HANDLE``. The patch of the field that inserted that key, and every patch after it, is held back, so no patch carries that handle. ``fld_ready`` is 0 from the fourth ``clk`` cycle after the edge that takes the failing response, so up to three more fields can be accepted. Fields already accepted are still looked up, granted and written, and their patches are held. Only ``rst_n`` clears the state.
 
 Clocks and resets
 -----------------
@@ -271,7 +271,7 @@ Clocks and resets
    * - ``fld_ready``, ``pat_valid``, ``m_axi_bready``
      - the third ``clk`` edge after ``rst_n`` falls
 
-While the ``clk`` domain is in reset, every APB access to a register completes with ``PSLVERR`` (reads return 0, writes are dropped). The registers return to their reset values. When the reset ends, the banks clear their tables (about 260 cycles); ``fld_ready`` stays 0 during that time and while ``CTRL.ENABLE`` is 0, which is its reset value. The APB slave answers normally during the clear.
+While the ``clk`` domain is in reset, every APB access to a register completes with ``PSLVERR`` (reads return 0, writes are dropped). The registers return to their reset values. When the reset ends, the banks clear their tables (First cycles of a clear). ``fld_ready`` stays 0 during that time and while ``CTRL.ENABLE`` is 0, which is its reset value. The APB slave answers normally during the clear.
 
 ``presetn`` resets the APB slave and the ``pclk`` half of the handshake. The ``clk`` domain runs on and traffic continues, with the configuration unchanged. While ``presetn`` is low ``apb_pready`` and ``apb_pslverr`` are 0 and no access is taken. An access that was in progress when the reset came is abandoned: a write has either been applied whole or not at all.
 
@@ -431,7 +431,9 @@ A table clear that waits for the block to become idle (``CTRL.CLEAR`` written wh
 
 A clear written while the block is idle starts in the fifth ``clk`` cycle after its access, and the banks report it three cycles later. Accesses reach the ``clk`` domain more than 20 cycles apart, so no access meets the first cycles of such a clear, and the next one is refused or ignored as in any running clear.
 
-The driver therefore needs one read of ``STATUS`` with ``CLEARING`` at 0 in revisions 3 and 4 to know that a clear has ended. In revisions 1 and 2 it needs two successive reads: the banks' clear takes about 260 cycles, so of two reads that come more than 20 cycles apart at most one falls in C to C+2.
+A clear that starts in cycle C, whether it waited or not, runs while the banks walk their 256 sets, one a cycle, and ``STATUS.CLEARING`` reads 0 again from cycle C+260 on. The clear after a reset starts when the ``clk`` domain leaves reset, and ``CLEARING`` reads 0 from the 258th cycle after the first one out of reset (run interface-figures-1).
+
+The driver therefore needs one read of ``STATUS`` with ``CLEARING`` at 0 in revisions 3 and 4 to know that a clear has ended. In revisions 1 and 2 it needs two successive reads: the clear lasts until C+260, so of two reads that come more than 20 cycles apart at most one falls in C to C+2.
 
 .. list-table:: Outcome of an access in the first cycles of a clear that waited
    :header-rows: 1
@@ -505,8 +507,8 @@ Simultaneous requests
      - the patch can leave from the next cycle on, never in the cycle of the response or before it
    * - a patch whose write failed, and a later patch whose write succeeded
      - both are held; patches leave in order only
-   * - an APB access while ``rst_n`` is low
-     - completes with ``PSLVERR``
+   * - an APB access that starts while ``rst_n`` is low
+     - completes with ``PSLVERR``, also when it ends after ``rst_n`` rises, unless its cycle in the ``clk`` domain comes before the reset reaches that domain
    * - an APB access during BIST
      - served normally; ``ENABLE`` takes effect at once, ``CLEAR`` is carried out after the run, a second ``BIST_START`` is refused
    * - ``CTRL.CLEAR`` while fields are in flight

@@ -1018,3 +1018,14 @@ Each row is one run of the flow or of the sign-off checks that decided something
      - n/a
      - 18 of 18 steps, 828 s beside make-signoff-9
      - `make-signoff-9 <make-signoff-9.rst>`__
+   * - interface-figures-1
+     - 9f1d5fe
+     - ``ddu_top``, revision 4, RTL
+     - ``make rev4-figures``: clear length, hit latency, pending inserts, field rates by bank and miss share, ``fld_ready`` after a failing write response
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clear 260 cycles from its start, hit 16 cycles to the patch, one bank 725 fields a kilocycle with a quarter new
+     - `interface-figures-1 <interface-figures-1.rst>`__
