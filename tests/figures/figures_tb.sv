@@ -219,7 +219,14 @@ module figures_tb;
   longint wlast_count = 0;
   longint b_count = 0;
 
+  // the fabric is reset with the block, and writes in flight are abandoned
   always @(posedge clk) begin
+    if (!rst_n) begin
+      b_due.delete();
+      b_id.delete();
+      aw_count = b_count;
+      m_axi_bvalid <= 1'b0;
+    end
     if (rst_n && m_axi_awvalid === 1'b1) begin
       b_due.push_back(cycle + B_DELAY);
       b_id.push_back(m_axi_awid);
@@ -260,6 +267,35 @@ module figures_tb;
     rdata = apb_prdata;
     if (apb_pready !== 1'b1) fail("no apb_pready");
     if (apb_pslverr !== 1'b0) fail($sformatf("apb_pslverr on the access to %h", address));
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // a read of ID that starts while rst_n is low, with rst_n released the given time after the access starts
+  task automatic apb_read_over_release(input realtime release_after, output bit error, output bit ended_after);
+    realtime start;
+    int waited = 0;
+    @(negedge pclk);
+    start = $realtime;
+    fork
+      begin
+        #(release_after);
+        rst_n = 1'b1;
+      end
+    join_none
+    apb_paddr = 12'h000;
+    apb_pwrite = 1'b0;
+    apb_psel = 1'b1;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (apb_pready !== 1'b1 && waited < 200);
+    if (apb_pready !== 1'b1) fail("no apb_pready");
+    error = apb_pslverr === 1'b1;
+    ended_after = $realtime > start + release_after;
     @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -366,6 +402,10 @@ module figures_tb;
     longint pending_longest;
     longint pat_rise;
     longint slot;
+    realtime release_times[$] = '{1.0, 5.0, 10.0, 20.0, 30.0, 40.0};
+    bit apb_error;
+    bit apb_ended_after;
+    int apb_errors;
 
     #RESET_TIME;
     rst_n = 1'b1;
@@ -449,6 +489,19 @@ module figures_tb;
     source_mode = SOURCE_QUEUE;
     $display("error: %0d fields accepted after the edge of the failing response, %0d writes and %0d patches after it",
              accepted_after_error, writes_after_error, patches_after_error);
+
+    // APB reads that start while rst_n is low and end after it rises
+    apb_errors = 0;
+    foreach (release_times[i]) begin
+      rst_n = 1'b0;
+      #(RESET_TIME);
+      apb_read_over_release(release_times[i], apb_error, apb_ended_after);
+      if (!apb_ended_after) fail($sformatf("the read over a release after %0.1f ns ended before the release", release_times[i]));
+      if (apb_error) apb_errors++;
+      #(RESET_TIME);
+    end
+    figure("reset_reads", release_times.size());
+    figure("reset_reads_with_pslverr", apb_errors);
 
     if (errors == 0) $display("FIGURES DONE");
     else $display("FIGURES FAIL");
