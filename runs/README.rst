@@ -1019,9 +1019,9 @@ Each row is one run of the flow or of the sign-off checks that decided something
      - 18 of 18 steps, 828 s beside make-signoff-9
      - `make-signoff-9 <make-signoff-9.rst>`__
    * - interface-figures-1
-     - 9f1d5fe
+     - ca146d7
      - ``ddu_top``, revision 4, RTL
-     - ``make rev4-figures``: clear length, hit latency, pending inserts, field rates by bank and miss share, ``fld_ready`` after a failing write response
+     - ``make rev4-figures``: clear length, hit latency, pending inserts, field rates by bank and miss share, ``fld_ready`` after a failing write response, APB reads over the release of ``rst_n``
      - n/a
      - n/a
      - n/a

@@ -1,7 +1,7 @@
 interface-figures-1
 ===================
 
-Timing figures that the Interface and the Specification give, measured on revision 4's RTL at 9f1d5fe by ``make rev4-figures`` (``tests/figures/figures_tb.sv``, seed 1, 4.5 s). The bench drives the ports as the chip would: fields from a queue or a random mix, a patch sink that is always ready, an AXI4 slave that takes every address and beat at once and answers each write 32 cycles after its address, and APB at 100 MHz. It reads ``STATUS.CLEARING`` as the register block would return it in each ``clk`` cycle and the pending flags of bank 0's in-flight entries, so that no figure depends on the slow APB polling. Every edge is counted at the rising edge of ``clk`` at which the handshake or flag is sampled.
+Timing figures that the Interface and the Specification give, measured on revision 4's RTL at ca146d7 by ``make rev4-figures`` (``tests/figures/figures_tb.sv``, seed 1, 4.5 s). The bench drives the ports as the chip would: fields from a queue or a random mix, a patch sink that is always ready, an AXI4 slave that takes every address and beat at once and answers each write 32 cycles after its address, and APB at 100 MHz. It reads ``STATUS.CLEARING`` as the register block would return it in each ``clk`` cycle and the pending flags of bank 0's in-flight entries, so that no figure depends on the slow APB polling. Every edge is counted at the rising edge of ``clk`` at which the handshake or flag is sampled.
 
 .. code-block:: text
 
@@ -20,6 +20,8 @@ Timing figures that the Interface and the Specification give, measured on revisi
    bank2_all_new: 1715 fields, 1715 new, 1713 inserts counted in 4000 cycles
    FIGURE ready_low_after_error 4
    error: 3 fields accepted after the edge of the failing response, 6 writes and 5 patches after it
+   FIGURE reset_reads 6
+   FIGURE reset_reads_with_pslverr 6
    FIGURES DONE
 
 .. list-table::
@@ -46,9 +48,12 @@ Timing figures that the Interface and the Specification give, measured on revisi
    * - failing write response taken at edge e: the first edge after it at which ``fld_ready`` is 0, with ``fld_ready`` 0 for the 500 cycles that follow
      - e+4, three fields accepted at e+1 to e+3
      - Interface, AXI4 write master
+   * - reads of ``ID`` that start 50 ns into a reset of ``rst_n``, with ``rst_n`` released 1, 5, 10, 20, 30 and 40 ns after each starts, each ending after the release
+     - 6 of 6 complete with ``PSLVERR``
+     - Interface, Simultaneous requests
 
 A miss without contention took 63 cycles to its patch, which is the write response's 32 cycles and the way out. The hit keys of the rate runs are 96 of each bank's keys in sets 0 to 47, at most four a set, so no insert displaces one, and the new keys fall in sets 48 to 255. The design's ``INSERTS`` count in each window differs from the bench's count of new keys by a few, because an insert is counted at its outcome, some cycles after its field. A second run of a copy of the bench with ``B_DELAY`` at 8 in place of 32 gave the same rates, so the one-bank rates are set by the bank, not by the 16 outstanding writes.
 
 The target fails unless the run ends with ``FIGURES DONE`` and prints every figure in ``REV4_FIGURE_NAMES``. It was seen to fail on a list that named a figure the bench does not print (``rev4-figures: no figure no_such_figure``) and on a run cut short by its time-out (``FIGURES_TIMEOUT=2``, ``rev4-figures: the run failed``).
 
-Not measured: the figures with contention, the rates with the patch sink or the fabric stalling, and the outcome of APB accesses around ``rst_n`` (Interface, Simultaneous requests), which the Interface states from the design and this run does not time. The figures are on the RTL only, and ``make rev4-figures`` is not part of CI.
+Not measured: the figures with contention, the rates with the patch sink or the fabric stalling, and an access whose cycle in the ``clk`` domain comes before a falling ``rst_n`` reaches that domain, which this run does not make. The figures are on the RTL only, and ``make rev4-figures`` is not part of CI.
