@@ -18,53 +18,7 @@ module figures_tb;
   localparam logic [31:0] CTRL_ENABLE = 32'h1;
   localparam logic [31:0] CTRL_CLEAR = 32'h2;
 
-  logic clk = 1'b0;
-  logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
-  logic test_mode = 1'b0;
-  logic scan_en = 1'b0;
-  logic [SCAN_PORTS-1:0] scan_in = '0;
-  logic [SCAN_PORTS-1:0] scan_out;
-
-  logic fld_valid = 1'b0;
-  logic fld_ready;
-  logic [FIELD_BITS-1:0] fld_data = '0;
-  logic pat_valid;
-  logic pat_ready = 1'b1;
-  logic [PATCH_BITS-1:0] pat_data;
-  logic [PAYLOAD_BITS-1:0] pay_in = '0;
-  logic [PAYLOAD_BITS-1:0] pay_out;
-
-  logic m_axi_awvalid;
-  logic m_axi_awready = 1'b1;
-  logic [AXI_ID_BITS-1:0] m_axi_awid;
-  logic [AXI_ADDR_BITS-1:0] m_axi_awaddr;
-  logic [7:0] m_axi_awlen;
-  logic [2:0] m_axi_awsize;
-  logic [1:0] m_axi_awburst;
-  logic m_axi_awlock;
-  logic [3:0] m_axi_awcache;
-  logic [2:0] m_axi_awprot;
-  logic [3:0] m_axi_awqos;
-  logic m_axi_wvalid;
-  logic m_axi_wready = 1'b1;
-  logic [AXI_DATA_BITS-1:0] m_axi_wdata;
-  logic [AXI_STRB_BITS-1:0] m_axi_wstrb;
-  logic m_axi_wlast;
-  logic m_axi_bvalid = 1'b0;
-  logic m_axi_bready;
-  logic [AXI_ID_BITS-1:0] m_axi_bid = '0;
-  logic [1:0] m_axi_bresp = '0;
-
-  logic apb_psel = 1'b0;
-  logic apb_penable = 1'b0;
-  logic apb_pwrite = 1'b0;
-  logic [APB_ADDR_BITS-1:0] apb_paddr = '0;
-  logic [APB_DATA_BITS-1:0] apb_pwdata = '0;
-  logic [APB_DATA_BITS-1:0] apb_prdata;
-  logic apb_pready;
-  logic apb_pslverr;
+  `include "tests/common/ddu_top_ports.svh"
 
   ddu_top u_dut (.*);
 
@@ -251,7 +205,8 @@ module figures_tb;
   // APB master
 
   task automatic apb_access(input logic write, input logic [APB_ADDR_BITS-1:0] address,
-                            input logic [APB_DATA_BITS-1:0] wdata, output logic [APB_DATA_BITS-1:0] rdata);
+                            input logic [APB_DATA_BITS-1:0] wdata, output logic [APB_DATA_BITS-1:0] rdata,
+                            output bit error);
     int waited = 0;
     @(negedge pclk);
     apb_paddr = address;
@@ -265,45 +220,37 @@ module figures_tb;
       waited++;
     end while (apb_pready !== 1'b1 && waited < 200);
     rdata = apb_prdata;
+    error = apb_pslverr === 1'b1;
     if (apb_pready !== 1'b1) fail("no apb_pready");
-    if (apb_pslverr !== 1'b0) fail($sformatf("apb_pslverr on the access to %h", address));
     @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
   endtask
 
-  // a read of ID that starts while rst_n is low, with rst_n released the given time after the access starts
+  // a read of ID that starts while rst_n is low, with rst_n released the given time after the access starts,
+  // which is the next falling edge of pclk
   task automatic apb_read_over_release(input realtime release_after, output bit error, output bit ended_after);
     realtime start;
-    int waited = 0;
-    @(negedge pclk);
-    start = $realtime;
+    logic [APB_DATA_BITS-1:0] unused;
+    @(posedge pclk);
+    start = $realtime + PCLK_HALF;
     fork
       begin
-        #(release_after);
+        #(PCLK_HALF + release_after);
         rst_n = 1'b1;
       end
     join_none
-    apb_paddr = 12'h000;
-    apb_pwrite = 1'b0;
-    apb_psel = 1'b1;
-    @(negedge pclk);
-    apb_penable = 1'b1;
-    do begin
-      @(posedge pclk);
-      waited++;
-    end while (apb_pready !== 1'b1 && waited < 200);
-    if (apb_pready !== 1'b1) fail("no apb_pready");
-    error = apb_pslverr === 1'b1;
-    ended_after = $realtime > start + release_after;
-    @(negedge pclk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
+    apb_access(1'b0, 12'h000, '0, unused, error);
+
+    // apb_access returns half a pclk cycle after the edge that ended the access
+    ended_after = $realtime - PCLK_HALF > start + release_after;
   endtask
 
   task automatic apb_write(input logic [APB_ADDR_BITS-1:0] address, input logic [APB_DATA_BITS-1:0] wdata);
     logic [APB_DATA_BITS-1:0] unused;
-    apb_access(1'b1, address, wdata, unused);
+    bit error;
+    apb_access(1'b1, address, wdata, unused, error);
+    if (error) fail($sformatf("apb_pslverr on the access to %h", address));
   endtask
 
   // STATUS.CLEARING as a read in the clk domain would see it

@@ -17,53 +17,7 @@ module fourstate_tb;
   localparam int PCLK_RESET_DELAY = 4;
   localparam int APB_WAIT_LIMIT = 200;
 
-  logic clk = 1'b0;
-  logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
-  logic test_mode = 1'b0;
-  logic scan_en = 1'b0;
-  logic [SCAN_PORTS-1:0] scan_in = '0;
-  logic [SCAN_PORTS-1:0] scan_out;
-
-  logic fld_valid = 1'b0;
-  logic fld_ready;
-  logic [FIELD_BITS-1:0] fld_data = '0;
-  logic pat_valid;
-  logic pat_ready = 1'b1;
-  logic [PATCH_BITS-1:0] pat_data;
-  logic [PAYLOAD_BITS-1:0] pay_in = '0;
-  logic [PAYLOAD_BITS-1:0] pay_out;
-
-  logic m_axi_awvalid;
-  logic m_axi_awready = 1'b1;
-  logic [AXI_ID_BITS-1:0] m_axi_awid;
-  logic [AXI_ADDR_BITS-1:0] m_axi_awaddr;
-  logic [7:0] m_axi_awlen;
-  logic [2:0] m_axi_awsize;
-  logic [1:0] m_axi_awburst;
-  logic m_axi_awlock;
-  logic [3:0] m_axi_awcache;
-  logic [2:0] m_axi_awprot;
-  logic [3:0] m_axi_awqos;
-  logic m_axi_wvalid;
-  logic m_axi_wready = 1'b1;
-  logic [AXI_DATA_BITS-1:0] m_axi_wdata;
-  logic [AXI_STRB_BITS-1:0] m_axi_wstrb;
-  logic m_axi_wlast;
-  logic m_axi_bvalid = 1'b0;
-  logic m_axi_bready;
-  logic [AXI_ID_BITS-1:0] m_axi_bid = '0;
-  logic [1:0] m_axi_bresp = '0;
-
-  logic apb_psel = 1'b0;
-  logic apb_penable = 1'b0;
-  logic apb_pwrite = 1'b0;
-  logic [APB_ADDR_BITS-1:0] apb_paddr = '0;
-  logic [APB_DATA_BITS-1:0] apb_pwdata = '0;
-  logic [APB_DATA_BITS-1:0] apb_prdata;
-  logic apb_pready;
-  logic apb_pslverr;
+  `include "tests/common/ddu_top_ports.svh"
 
   `FOURSTATE_DUT u_dut (.*);
 
