@@ -36,7 +36,8 @@ rev4-fourstate: $(REV4_SRC)/design.json
 # timing figures of the Interface and Specification, measured on revision 4's rtl: every listed figure must be
 # printed, and the run must end
 REV4_FIGURES := $(REV4_BUILD)/figures
-REV4_FIGURES_RUN := tools/figures_sim.sh
+FIGURES_TIMEOUT ?= 600
+REV4_FIGURES_RUN = env FOURSTATE_TOP=figures_tb SIM_TIMEOUT=$(FIGURES_TIMEOUT) $(FOURSTATE_RUN)
 REV4_FIGURE_NAMES ?= reset_clear_cycles clear_start_after_access clear_cycles miss_latency_cycles hit_latency_cycles \
   insert_pending_cycles pat_valid_rise_edge spread_quarter_new_fields_per_kcycle bank0_hits_fields_per_kcycle \
   bank0_quarter_new_fields_per_kcycle bank0_all_new_fields_per_kcycle bank2_quarter_new_fields_per_kcycle \
