@@ -40,8 +40,8 @@ FIGURES_TIMEOUT ?= 600
 REV4_FIGURES_RUN = env FOURSTATE_TOP=figures_tb SIM_TIMEOUT=$(FIGURES_TIMEOUT) $(FOURSTATE_RUN)
 REV4_FIGURE_NAMES ?= reset_clear_cycles clear_start_after_access clear_cycles miss_latency_cycles hit_latency_cycles \
   insert_pending_cycles pat_valid_rise_edge spread_quarter_new_fields_per_kcycle bank0_hits_fields_per_kcycle \
-  bank0_quarter_new_fields_per_kcycle bank0_all_new_fields_per_kcycle bank2_quarter_new_fields_per_kcycle \
-  bank2_all_new_fields_per_kcycle ready_low_after_error reset_reads reset_reads_with_pslverr
+  $(foreach b,0 1 2 3,bank$(b)_quarter_new_fields_per_kcycle bank$(b)_all_new_fields_per_kcycle) \
+  ready_low_after_error reset_reads reset_reads_with_pslverr
 
 .PHONY: rev4-figures
 rev4-figures: $(REV4_SRC)/design.json tests/figures/figures_tb.sv

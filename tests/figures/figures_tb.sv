@@ -417,10 +417,10 @@ module figures_tb;
     wait_idle("pool");
     rate("spread_quarter_new", -1, 25);
     rate("bank0_hits", 0, 0);
-    rate("bank0_quarter_new", 0, 25);
-    rate("bank0_all_new", 0, 100);
-    rate("bank2_quarter_new", 2, 25);
-    rate("bank2_all_new", 2, 100);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      rate($sformatf("bank%0d_quarter_new", bank), bank, 25);
+      rate($sformatf("bank%0d_all_new", bank), bank, 100);
+    end
 
     // a failing write response under traffic
     mix_bank = -1;
