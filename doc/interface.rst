@@ -162,7 +162,7 @@ Outcome of each field:
      - a new handle
      - the key replaces the set's round-robin victim. Without contention a field with the victim's key that follows the new key's field by up to nine cycles reads the set before the new key is written, so it still receives the victim's old handle and ``HITS`` counts it. That handle's bytes stay in the arena, so the patch is correct. From ten cycles on such a field is inserted again with a new handle
 
-The same key twice, in any two fields at any distance, gives one insert and one handle. Two different keys of one set in consecutive fields are inserted into two different ways. Fields to different banks are processed side by side, but their patches still leave in arrival order. Each bank takes one lookup a cycle, so a run of fields that all hit in one bank is still accepted at one field a cycle, apart from the occasional cycle that a write to that bank's SRAMs takes. An insert costs its bank more than a lookup. A run of fields that all fall in one bank is accepted at about 0.72 fields a cycle when a quarter of them carry new keys, and at about 0.43 to 0.45 when every key is new, while fields that the hash spreads evenly over the banks are still accepted at one a cycle with a quarter of them new (run interface-figures-1).
+The same key twice, in any two fields at any distance, gives one insert and one handle. Two different keys of one set in consecutive fields are inserted into two different ways. Fields to different banks are processed side by side, but their patches still leave in arrival order. Each bank takes one lookup a cycle, so a run of fields that all hit in one bank is still accepted at one field a cycle, apart from the occasional cycle that a write to that bank's SRAMs takes. An insert costs its bank more than a lookup. A run of fields that all fall in one bank is accepted at 0.72 to 0.73 fields a cycle when a quarter of them carry new keys, and at 0.43 to 0.45 in banks 0 to 2 and 0.375 in bank 3 when every key is new, while fields that the hash spreads evenly over the banks are still accepted at one a cycle with a quarter of them new (run interface-figures-2).
 
 Bank and set of a key
 ^^^^^^^^^^^^^^^^^^^^^
@@ -252,7 +252,7 @@ Each new key gives one write of one 16-byte beat. Because ``ARENA_BASE`` is 4 KB
 
 The address and data of a write are offered together, and each stays valid until it is taken, so either may be accepted first. At most 16 writes are outstanding (accepted address and no response yet). ``m_axi_bready`` is 1 whenever the block is out of reset. Writes of one bank leave in the order in which its keys were granted space. Writes of different banks may leave in any order, and neither follows field order.
 
-A response other than OKAY or EXOKAY is fatal. The block then sets ``STATUS.WRITE_ERROR`` and records the handle of the failed write in ``ERROR_HANDLE``. The patch of the field that inserted that key, and every patch after it, is held back, so no patch carries that handle. ``fld_ready`` is 0 from the fourth ``clk`` cycle after the edge that takes the failing response, so up to three more fields can be accepted. Fields already accepted are still looked up, granted and written, and their patches are held. Only ``rst_n`` clears the state.
+A response other than OKAY or EXOKAY is fatal. The block then sets ``STATUS.WRITE_ERROR`` and records the handle of the failed write in ``ERROR_HANDLE``. The patch of the field that inserted that key, and every patch after it, is held back, so no patch carries that handle. ``fld_ready`` is 0 from the fourth ``clk`` cycle after the edge that takes the failing response, so up to three more fields can be accepted. Writes that were already granted still go out, and fields already accepted may still be looked up, granted and written. Their patches are held. Only ``rst_n`` clears the state.
 
 Clocks and resets
 -----------------

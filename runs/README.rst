@@ -1029,3 +1029,14 @@ Each row is one run of the flow or of the sign-off checks that decided something
      - n/a
      - clear 260 cycles from its start, hit 16 cycles to the patch, one bank 725 fields a kilocycle with a quarter new
      - `interface-figures-1 <interface-figures-1.rst>`__
+   * - interface-figures-2
+     - 9c25517
+     - ``ddu_top``, revision 4, RTL
+     - ``make rev4-figures``: the one-bank field rates in all four banks, with a quarter of the keys new and with every key new
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - one bank 725 to 733 fields a kilocycle with a quarter new; with every key new 445, 433, 428 and 375 in banks 0 to 3
+     - `interface-figures-2 <interface-figures-2.rst>`__
