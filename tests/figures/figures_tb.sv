@@ -3,9 +3,6 @@
 module figures_tb;
   import ddu_pkg::*;
 
-  localparam realtime CLK_HIGH = 0.470;
-  localparam realtime CLK_LOW = 0.471;
-  localparam realtime PCLK_HALF = 5.0;
   localparam realtime RESET_TIME = 50.0;
   localparam int B_DELAY = 32;
   localparam int WARM_CYCLES = 300;
@@ -21,13 +18,6 @@ module figures_tb;
   `include "tests/common/ddu_top_ports.svh"
 
   ddu_top u_dut (.*);
-
-  always begin
-    #CLK_LOW clk = 1'b1;
-    #CLK_HIGH clk = 1'b0;
-  end
-
-  always #PCLK_HALF pclk = ~pclk;
 
   int errors = 0;
   longint cycle = 0;
@@ -204,34 +194,12 @@ module figures_tb;
 
   // APB master
 
-  task automatic apb_access(input logic write, input logic [APB_ADDR_BITS-1:0] address,
-                            input logic [APB_DATA_BITS-1:0] wdata, output logic [APB_DATA_BITS-1:0] rdata,
-                            output bit error);
-    int waited = 0;
-    @(negedge pclk);
-    apb_paddr = address;
-    apb_pwrite = write;
-    apb_pwdata = wdata;
-    apb_psel = 1'b1;
-    @(negedge pclk);
-    apb_penable = 1'b1;
-    do begin
-      @(posedge pclk);
-      waited++;
-    end while (apb_pready !== 1'b1 && waited < 200);
-    rdata = apb_prdata;
-    error = apb_pslverr === 1'b1;
-    if (apb_pready !== 1'b1) fail("no apb_pready");
-    @(negedge pclk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-  endtask
-
   // a read of ID that starts while rst_n is low, with rst_n released the given time after the access starts,
   // which is the next falling edge of pclk
   task automatic apb_read_over_release(input realtime release_after, output bit error, output bit ended_after);
     realtime start;
     logic [APB_DATA_BITS-1:0] unused;
+    logic pslverr;
     @(posedge pclk);
     start = $realtime + PCLK_HALF;
     fork
@@ -240,7 +208,8 @@ module figures_tb;
         rst_n = 1'b1;
       end
     join_none
-    apb_access(1'b0, 12'h000, '0, unused, error);
+    apb_access(1'b0, 12'h000, '0, unused, pslverr);
+    error = pslverr === 1'b1;
 
     // apb_access returns half a pclk cycle after the edge that ended the access
     ended_after = $realtime - PCLK_HALF > start + release_after;
@@ -248,9 +217,9 @@ module figures_tb;
 
   task automatic apb_write(input logic [APB_ADDR_BITS-1:0] address, input logic [APB_DATA_BITS-1:0] wdata);
     logic [APB_DATA_BITS-1:0] unused;
-    bit error;
+    logic error;
     apb_access(1'b1, address, wdata, unused, error);
-    if (error) fail($sformatf("apb_pslverr on the access to %h", address));
+    if (error === 1'b1) fail($sformatf("apb_pslverr on the access to %h", address));
   endtask
 
   // STATUS.CLEARING as a read in the clk domain would see it

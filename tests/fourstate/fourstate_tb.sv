@@ -8,25 +8,14 @@
 module fourstate_tb;
   import ddu_pkg::*;
 
-  localparam realtime CLK_HIGH = 0.470;
-  localparam realtime CLK_LOW = 0.471;
-  localparam realtime PCLK_HALF = 5.0;
   localparam realtime RESET_TIME = 50.0;
   localparam int RUN_CYCLES = 600;
   localparam int CLK_RESET_DELAY = 6;
   localparam int PCLK_RESET_DELAY = 4;
-  localparam int APB_WAIT_LIMIT = 200;
 
   `include "tests/common/ddu_top_ports.svh"
 
   `FOURSTATE_DUT u_dut (.*);
-
-  always begin
-    #CLK_LOW clk = 1'b1;
-    #CLK_HIGH clk = 1'b0;
-  end
-
-  always #PCLK_HALF pclk = ~pclk;
 
   int errors = 0;
   int clk_checks = 0;
@@ -85,27 +74,6 @@ module fourstate_tb;
     end
   end
 
-  task automatic apb_read(input logic [APB_ADDR_BITS-1:0] address, output logic [APB_DATA_BITS-1:0] data,
-                          output logic error);
-    int waited = 0;
-    @(negedge pclk);
-    apb_paddr = address;
-    apb_pwrite = 1'b0;
-    apb_psel = 1'b1;
-    @(negedge pclk);
-    apb_penable = 1'b1;
-    do begin
-      @(posedge pclk);
-      waited++;
-    end while (apb_pready !== 1'b1 && waited < APB_WAIT_LIMIT);
-    data = apb_prdata;
-    error = apb_pslverr;
-    if (apb_pready !== 1'b1) fail($sformatf("no apb_pready within %0d pclk cycles", APB_WAIT_LIMIT));
-    @(negedge pclk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-  endtask
-
   // the design's assertions are disabled by a reset that is 0, not by one that is still unknown,
   // so they stay off until the synchronized reset has reached the logic
   initial begin
@@ -125,7 +93,7 @@ module fourstate_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
     repeat (RUN_CYCLES) @(posedge clk);
-    apb_read(12'h000, id, id_error);
+    apb_access(1'b0, 12'h000, '0, id, id_error);
     if ($isunknown(id)) fail($sformatf("apb_prdata is %h at the end of the ID read", id));
     else if (id !== id_value) fail($sformatf("ID reads %h, expected %h", id, id_value));
     if (id_error !== 1'b0) fail($sformatf("apb_pslverr is %b on the ID read", id_error));
