@@ -1,6 +1,6 @@
 --- a/tb/ddu_tb.sv
 +++ b/tb/ddu_tb.sv
-@@ -7,10 +7,11 @@
+@@ -7,10 +7,12 @@
    // run selection
    string test_name = "workload";
    int    seed = 1;
@@ -10,10 +10,11 @@
    bit    trace = 1'b0;
    bit    verbose = 1'b0;
 +  bit    axi_reset_any_revision = 1'b0;
++  bit    window_keep_gap = 1'b0;
    real   period_ns = 0.941;
    real   clk_high_ns = 0.470;
    real   clk_low_ns = 0.471;
-@@ -819,6 +820,23 @@
+@@ -819,6 +821,23 @@
      end
    end
  
@@ -37,7 +38,69 @@
  
    always @(posedge clk) begin
      if (!rst_n) begin
-@@ -3712,6 +3730,71 @@
+@@ -2917,6 +2936,61 @@
+       send_burst(burst);
+       drain("bad lengths");
+       check_idle("bad lengths");
++      in_flight_window();
++    endtask
++
++    // Fields of bad lengths alone take no bank, so the count of fields in flight (accepted and not yet sent as
++    // patches) is the only thing that closes the input (Interface, Field stream). With the sink stopped exactly 256
++    // are taken and fld_ready stays 0. A slow sink then lets one field in for each patch that it takes and never
++    // more, so that a second stop finds exactly 256 in flight again. The source offers a field in every cycle: with
++    // +window_keep_gap it keeps the run's gap instead, and with +gap=2 the input stops at 255 (Interface, Field stream).
++    static task automatic in_flight_window();
++      string what;
++      longint accepted;
++      longint patches;
++      int ready_cycles;
++      int run_gap;
++      what = "in-flight window";
++      watchdog_cycles = watchdog_cycles + 10000;
++      run_gap = gap_period;
++      if (!window_keep_gap) gap_period = 0;
++      traffic_defaults();
++      traffic_bad_pct = 100;
++      sink_stall_until = cycle + 64'd1000000;
++      accepted = total_accepted;
++      source_auto = 1'b1;
++      wait_cycles(1000);
++      ready_cycles = 0;
++      for (int i = 0; i < 200; i++) begin
++        @(negedge clk);
++        if (fld_ready !== 1'b0) ready_cycles++;
++      end
++      if (total_accepted - accepted != IN_FLIGHT_LIMIT) begin
++        fail($sformatf("%s: %0d fields taken while the sink was stopped, not %0d", what, total_accepted - accepted,
++                       IN_FLIGHT_LIMIT));
++      end
++      if (ready_cycles != 0) fail($sformatf("%s: fld_ready is 1 in %0d of 200 cycles with the sink stopped", what, ready_cycles));
++      $display("%s: %0d fields taken while the sink was stopped", what, total_accepted - accepted);
++
++      // a slow sink, then a second stop
++      accepted = total_accepted;
++      patches = total_patches;
++      sink_ready_pct = 5;
++      sink_stall_until = cycle;
++      wait_cycles(2000);
++      sink_stall_until = cycle + 64'd1000000;
++      wait_cycles(200);
++      if (expected.size() != IN_FLIGHT_LIMIT) begin
++        fail($sformatf("%s: %0d fields in flight after the second stop, not %0d", what, expected.size(), IN_FLIGHT_LIMIT));
++      end
++      $display("%s: the slow sink took %0d patches and the input %0d fields, %0d in flight after the second stop", what,
++               total_patches - patches, total_accepted - accepted, expected.size());
++      source_auto = 1'b0;
++      sink_ready_pct = 100;
++      sink_stall_until = cycle;
++      drain(what);
++      check_idle(what);
++      gap_period = run_gap;
+     endtask
+ 
+     // reset values of the register map
+@@ -3712,6 +3786,71 @@
        end
        drain("resets");
        check_idle("resets");
@@ -109,7 +172,7 @@
      endtask
  
      // resets in every cycle of a register write between the clocks
-@@ -4007,8 +4090,10 @@
+@@ -4007,8 +4146,11 @@
      void'($value$plusargs("revision=%d", revision));
      if (revision == 1) id_value = ID_VALUE_REVISION_1;
      if (revision == 2) id_value = ID_VALUE_REVISION_2;
@@ -117,6 +180,7 @@
      trace = $test$plusargs("trace");
      verbose = $test$plusargs("verbose");
 +    axi_reset_any_revision = $test$plusargs("axi_reset");
++    window_keep_gap = $test$plusargs("window_keep_gap");
      random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
      for (int i = 0; i < 8; i++) void'(rand32());
      $display("run %s seed %0d revision %0d clk period %0.3f ns", test_name, seed, revision, period_ns);

@@ -28,6 +28,7 @@ step "document check on a bad input" python3 scripts/check_docs.py --expect-fail
 step "bench, coverage and mutants of ddu_top on revision 4's rtl" make bench-top
 step "bench, coverage and mutants of ddu_bank" make bench-bank
 step "the AXI reset test on revision 3's rtl, which fails at exactly its checks" make rev4-before-mend
+step "the in-flight window test on an ingest that takes a 257th field, which fails at exactly its checks" make rev4-window-wide
 step "flow of ddu_bank through placement, equivalence, early sign-off, floorplan check" make ci-bank
 step "flow of ddu_top through placement on the placed bank views, checks, early sign-off" make ci-top-placed
 step "four-state reset simulation of revision 4's rtl" make rev4-fourstate
