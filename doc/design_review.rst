@@ -124,7 +124,7 @@ Second review
      - serious
      - A bank sends on ``res_`` only while it holds a result credit and on ``wrq_`` only while it holds a write credit, so it stalls instead of overrunning the top.
      - fixed in the plan
-     - ``stalls`` run (``pat_ready`` held at 0 while 256 fields are sent, many to one bank), patch order model
+     - ``stalls`` run (``pat_ready`` held at 0 for 3,000 cycles while fields keep coming, most of them to one bank), patch order model
    * - 19
      - An asynchronous reset assertion went straight into synchronously reset flip-flops. ``presetn`` falling just before the ``pclk`` edge that loads the bridge's request, address and data made the request flip-flop load 1 while some data flip-flops were already reset, and the ``clk`` domain then wrote a mixed value.
      - serious

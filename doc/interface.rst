@@ -113,7 +113,7 @@ A field is accepted at a rising edge of ``clk`` at which ``fld_valid`` and ``fld
 
 Key bytes at and above the length are ignored: two fields whose first *length* bytes and lengths are equal carry the same key. A length of 0 or above 16 is a protocol error. Such a field is counted in ``BAD_LENGTH`` and answered in its place in the patch stream by a null patch (handle 0). It is looked up nowhere and changes no table.
 
-``fld_ready`` is 0 in reset (Clocks and resets), during the table clear that follows every reset, every ``CTRL.CLEAR`` and every BIST run, while ``CTRL.ENABLE`` is 0, and while a fatal write error is recorded. It is also 0 for back-pressure, when 256 fields are in flight (accepted and not yet sent as patches) or when the input register cannot move on. If ``CTRL.ENABLE`` is left at 1 across a ``CTRL.CLEAR``, one field can still be accepted in the cycle after the clear starts. The banks take it after their clear, so its handle is right, but the driver clears ``ENABLE`` before a clear, as the register table asks.
+``fld_ready`` is 0 in reset (Clocks and resets), during the table clear that follows every reset, every ``CTRL.CLEAR`` and every BIST run, while ``CTRL.ENABLE`` is 0, and while a fatal write error is recorded. It is also 0 for back-pressure, when 256 fields are in flight (accepted and not yet sent as patches) or when the input register cannot move on. The count of fields in flight takes a field in every cycle in which ``fld_ready`` is 1, whether one is offered or not, and learns a cycle later whether it was. While 255 fields are in flight and none is offered, ``fld_ready`` is therefore 1 and 0 in turn. A source that offers a field in every cycle fills the 256th place. One that offers a field only every other cycle, in the cycles in which ``fld_ready`` is 0, stops at 255 until a patch is sent. Each patch sent lets one more field in (run in-flight-window-1). If ``CTRL.ENABLE`` is left at 1 across a ``CTRL.CLEAR``, one field can still be accepted in the cycle after the clear starts. The banks take it after their clear, so its handle is right, but the driver clears ``ENABLE`` before a clear, as the register table asks.
 
 Patch stream
 ------------

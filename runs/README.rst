@@ -1040,3 +1040,14 @@ Each row is one run of the flow or of the sign-off checks that decided something
      - n/a
      - one bank 725 to 733 fields a kilocycle with a quarter new; with every key new 445, 433, 428 and 375 in banks 0 to 3
      - `interface-figures-2 <interface-figures-2.rst>`__
+   * - in-flight-window-1
+     - 78fbd85
+     - ``ddu_top``, revision 4, RTL
+     - ``make bench-top``, ``make rev4-window-wide`` and ``make rev4-window-gap``: the window of fields in flight with the sink stopped and slow, on the RTL, with a window one field wider, and with a source that offers every other cycle
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 256 fields taken with the sink stopped; the wider window fails at exactly its 94 checks; a source every other cycle stops at 255
+     - `in-flight-window-1 <in-flight-window-1.rst>`__
