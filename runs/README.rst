@@ -1051,3 +1051,25 @@ Each row is one run of the flow or of the sign-off checks that decided something
      - n/a
      - 256 fields taken with the sink stopped; the wider window fails at exactly its 94 checks; a source every other cycle stops at 255
      - `in-flight-window-1 <in-flight-window-1.rst>`__
+   * - make-signoff-10
+     - 78fbd85
+     - both levels, spared
+     - ``make signoff`` and ``make handoff`` on a clean clone, empty ``HOME``, with the in-flight window test in revision 4's bench
+     - +36.1 (spared top, sign-off)
+     - 0
+     - +4.0 (spared top, sign-off)
+     - 59 (the top's last global route)
+     - 0 (sign-off DRC)
+     - 9 of 9 steps, 82.5 minutes; three layouts SIGNOFF PASS
+     - `make-signoff-10 <make-signoff-10.rst>`__
+   * - ci-time-9
+     - fd3fd7f
+     - CI
+     - ``.ci/run`` on a clean clone, empty ``HOME``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19 of 19 steps, 1,098 s beside make-signoff-10
+     - `make-signoff-10 <make-signoff-10.rst>`__
